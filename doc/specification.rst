@@ -1,0 +1,353 @@
+.. =====================================================================
+.. specification.rst
+.. Bigeye-RTE engine specification
+.. =====================================================================
+
+===========================
+Bigeye-RTE specification
+===========================
+
+1. Design
+=========
+
+Bigeye-RTE is one ray traversal engine of the ray-tracing accelerator,
+which has 16 of them, one for each shader cluster. It holds a batch of up
+to 2,048 rays, 256 in each of eight identical partitions, and walks a
+four-wide bounding volume hierarchy level by level with ray streams. Each
+node is fetched once for each visit and broadcast to all eight
+partitions. Each partition tests its own rays of the visit against the
+node's four child boxes and appends the survivors to the lists of the
+next level. The process is ASAP7, and the clock is 1.0 GHz at the slow
+corner (SS, 0.63 V, 100 C), in one clock domain.
+
+The design has two levels. The partition ``rte_part`` is hardened once
+and placed eight times, as ``u_part0`` to ``u_part7``. The top level
+``rte_top`` holds the ray intake, the node fetch and broadcast, the level
+scheduler, the leaf arbiter, the configuration registers and the droop and
+thermal sensor ``rte_sensor`` (instance ``u_sensor``), an 18 x 12 um black
+box from the analog team. The ports, records and registers are given in
+the interface document, together with the box test's arithmetic.
+
+2. Units
+========
+
+The top contains the units listed below.
+
++------------------+-------------------------------------------------------------+
+| Unit             | Function                                                    |
++==================+=============================================================+
+| ``ray_intake``   | Port register, type decode, register writes, ray            |
+|                  | distribution to the partitions, batch start                 |
++------------------+-------------------------------------------------------------+
+| ``cfg_regs``     | Root pointer, batch size, visit throttle, sensor controls   |
++------------------+-------------------------------------------------------------+
+| ``node_fetch``   | Request issue, request credit, response port register,      |
+|                  | capture of child types and pointers                         |
++------------------+-------------------------------------------------------------+
+| ``node_bcast``   | Buffer tree from the response port register to the node     |
+|                  | pins of every partition, with no register of its own        |
++------------------+-------------------------------------------------------------+
+| ``level_sched``  | Pool of 64 visit entries with one linked queue per level,   |
+|                  | admission, offer and decision, completion collection        |
++------------------+-------------------------------------------------------------+
+| ``leaf_arb``     | Leaf link receivers, round-robin arbitration of eight       |
+|                  | partitions and the top's own records onto ``leaf_out``      |
++------------------+-------------------------------------------------------------+
+| ``sensor_if``    | Sensor input registers, output capture, alarm               |
+|                  | distribution, status record                                 |
++------------------+-------------------------------------------------------------+
+
+The partition contains the units listed below.
+
++------------------+-------------------------------------------------------------+
+| Unit             | Function                                                    |
++==================+=============================================================+
+| ``node_buf``     | Two-entry node buffer, the partition's node input register  |
++------------------+-------------------------------------------------------------+
+| ``list_mgr``     | List directory (64 entries), chunk allocator over a 64-bit  |
+|                  | free map, reservation by entry, list read and append, bank  |
+|                  | write queue                                                 |
++------------------+-------------------------------------------------------------+
+| ``list_ram`` x 4 | Wrapper of ``fakeram7_256x32``, 16 chunks of 16 words       |
++------------------+-------------------------------------------------------------+
+| ``ray_ram`` x 2  | Wrapper of ``fakeram_256x128``: origin and t-max in one,    |
+|                  | inverse direction and ray ID in the other                   |
++------------------+-------------------------------------------------------------+
+| ``ray_issue``    | Issues one ray every 4 / ``BOX_UNITS`` cycles, stalls on    |
+|                  | the alarm, the write queue and the leaf FIFO                |
++------------------+-------------------------------------------------------------+
+| ``box_setup``    | Per ray and node: the RP bounds of the interface's box test |
++------------------+-------------------------------------------------------------+
+| ``box_test``     | One child box a cycle each, ``BOX_UNITS`` of them           |
++------------------+-------------------------------------------------------------+
+| ``hit_route``    | Survivors of internal children to ``list_mgr``, hits of     |
+|                  | leaf children to the leaf FIFO                              |
++------------------+-------------------------------------------------------------+
+| ``leaf_fifo``    | Leaf records toward the top over a 32-bit link, with an     |
+|                  | empty flag and credit flow control                          |
++------------------+-------------------------------------------------------------+
+| ``part_ctrl``    | Offer answer, commit and cancel, visit queue, completion    |
+|                  | report                                                      |
++------------------+-------------------------------------------------------------+
+
+``BOX_UNITS`` is the sizing parameter, 1 or 2. SRAMs and clock gates are
+reached only through the wrappers ``ray_ram``, ``list_ram`` and
+``clock_gate``.
+
+3. Partition ports
+==================
+
+The partition's ports are listed below. Every signal from the top comes
+from a register of the top, and every signal to the top leaves a register
+of the partition, so each crossing has one cycle of wire.
+
++--------------------+-----+------+--------------------------------------------------+
+| Port               | Dir | Bits | Function                                         |
++====================+=====+======+==================================================+
+| ``clk``            | in  | 1    | Clock                                            |
++--------------------+-----+------+--------------------------------------------------+
+| ``rst_n``          | in  | 1    | Partition reset, third stage of the reset        |
+|                    |     |      | pipeline, synchronous, active low                |
++--------------------+-----+------+--------------------------------------------------+
+| ``scan_en``        | in  | 1    | Scan shift enable, clock gate test enable        |
++--------------------+-----+------+--------------------------------------------------+
+| ``scan_in``        | in  | 4    | Scan chain inputs                                |
++--------------------+-----+------+--------------------------------------------------+
+| ``scan_out``       | out | 4    | Scan chain outputs (low in the RTL)              |
++--------------------+-----+------+--------------------------------------------------+
+| ``alarm``          | in  | 1    | Droop alarm from the top's branch register       |
++--------------------+-----+------+--------------------------------------------------+
+| ``load_valid``     | in  | 1    | Ray load into this partition                     |
++--------------------+-----+------+--------------------------------------------------+
+| ``load_slot``      | in  | 8    | Slot of the ray                                  |
++--------------------+-----+------+--------------------------------------------------+
+| ``load_data``      | in  | 252  | Ray record bits 251:0                            |
++--------------------+-----+------+--------------------------------------------------+
+| ``batch_start``    | in  | 1    | Every ray of the batch is loaded                 |
++--------------------+-----+------+--------------------------------------------------+
+| ``offer_valid``    | in  | 1    | Offer of a visit                                 |
++--------------------+-----+------+--------------------------------------------------+
+| ``offer_entry``    | in  | 6    | Entry of the visit's list                        |
++--------------------+-----+------+--------------------------------------------------+
+| ``offer_children`` | in  | 24   | Entry of child c's list at bits 6c+5:6c          |
++--------------------+-----+------+--------------------------------------------------+
+| ``offer_last``     | in  | 1    | Level-15 visit: no child lists                   |
++--------------------+-----+------+--------------------------------------------------+
+| ``answer_valid``   | out | 1    | Answer to the offer                              |
++--------------------+-----+------+--------------------------------------------------+
+| ``answer_accept``  | out | 1    | 1 to accept, 0 to refuse                         |
++--------------------+-----+------+--------------------------------------------------+
+| ``decide_valid``   | in  | 1    | Decision on the offer                            |
++--------------------+-----+------+--------------------------------------------------+
+| ``decide_commit``  | in  | 1    | 1 to commit, 0 to cancel                         |
++--------------------+-----+------+--------------------------------------------------+
+| ``decide_entry``   | in  | 6    | Entry of the offered visit                       |
++--------------------+-----+------+--------------------------------------------------+
+| ``node_valid``     | in  | 1    | Node of the oldest committed visit without one   |
++--------------------+-----+------+--------------------------------------------------+
+| ``node_data``      | in  | 448  | Node bits 447:0                                  |
++--------------------+-----+------+--------------------------------------------------+
+| ``done_valid``     | out | 1    | Oldest committed visit completed                 |
++--------------------+-----+------+--------------------------------------------------+
+| ``done_mask``      | out | 4    | Internal children hit by some ray of the visit   |
++--------------------+-----+------+--------------------------------------------------+
+| ``leaf_valid``     | out | 1    | Leaf link beat                                   |
++--------------------+-----+------+--------------------------------------------------+
+| ``leaf_data``      | out | 32   | Leaf link beat data                              |
++--------------------+-----+------+--------------------------------------------------+
+| ``leaf_credit``    | in  | 1    | One leaf link beat freed at the top              |
++--------------------+-----+------+--------------------------------------------------+
+| ``leaf_empty``     | out | 1    | Leaf FIFO and link register empty                |
++--------------------+-----+------+--------------------------------------------------+
+
+4. Partition link protocol
+==========================
+
+4.1 Loading
+-----------
+
+A ray load writes the record into the two ray SRAMs at its slot: bits
+127:0 (origin and t-max) into one and bits 251:128 (inverse direction and
+ray ID) into the other. It also appends the slot to the list of root
+entry g = slot >> 6. Root group g always uses pool entry g, because the
+pool is empty at batch start. ``batch_start`` follows the last load of a
+batch over the same pipeline, and makes the partition write the partly
+filled words of the root lists.
+
+4.2 Offer and decision
+----------------------
+
+The top offers one visit at a time and sends the decision before the next
+offer. Each partition answers every offer once.
+
+* A partition with no ray on the offered entry, or with ``offer_last``
+  set, accepts without a reservation.
+* A partition that already holds a reservation tagged with the offered
+  entry accepts without reserving again.
+* Otherwise it accepts when four chunks are free, and reserves them in
+  the cycle of the decision to accept, one for each child. Chunk c comes
+  from bank c when that bank has a free chunk, and from any other bank
+  otherwise. It refuses when fewer than four chunks are free.
+
+The top commits when all eight partitions accept and cancels otherwise. A
+commit gives each child entry its reserved chunk with a count of zero and
+appends the visit to the partition's visit queue, which holds up to four
+visits. A cancel returns the reserved chunks to the free map.
+
+4.3 Nodes and visits
+--------------------
+
+Nodes arrive in commit order, and node i belongs to committed visit i.
+The top sends a node only while the partition has fewer than two nodes of
+uncompleted visits, so ``node_buf`` never overflows. The partition tests
+each ray of the visit's list against the four children, appends each
+survivor of an internal child to that child's list, and sends each hit of
+a leaf child to the leaf FIFO. For a level-15 visit, hits of internal
+children are only recorded in the mask.
+
+The partition reports the visit done, in commit order, once every ray of
+the visit has been tested, every append has been written to the list
+SRAMs and every leaf record has entered the leaf FIFO. In the same cycle
+it frees the chunk of the visit's own list and the chunks of children
+that received no ray. ``done_mask`` bit c is set when some ray of the
+visit in this partition hit child c and child c is internal. A partition
+with no ray on the entry reports done as soon as the node has arrived.
+
+4.4 Leaf link
+-------------
+
+A leaf record travels as two 32-bit beats: first the ray ID in bits 27:0,
+then the leaf pointer. The partition starts with four credits after
+reset, spends one for each beat and regains one for each ``leaf_credit``
+pulse. ``leaf_empty`` leaves the same output register stage as
+``leaf_valid``, so when the top sees it high, every beat sent before has
+already reached the top.
+
+4.5 Stalls
+----------
+
+``ray_issue`` issues a ray only when the write queue and the leaf FIFO
+can absorb the worst case of every ray already issued plus this one: four
+appends or four leaf records for each ray, and the four partly filled
+words that the end of a visit writes. A list read never returns a word
+older than an append made before it.
+
+5. Admission
+============
+
+Each visit holds its own pool entry while pending and in flight, and an
+admitted visit below level 15 also holds four entries for its children
+until it completes. A completed visit releases its own entry and the
+entries of children that no ray hit or that are not internal.
+
+The engine never admits a visit that could leave a depth-first traversal
+without entries. A pure depth-first traversal that starts from a pending
+visit at level L reserves four entries at each level from L to 14 and
+releases one at each completion, so its use rises by at most
+3 * (15 - L) + 1 entries above the current use, and by none for L = 15.
+Every later descent starts from a lower use. The reserve is therefore
+
+   R = 3 * (15 - Lmin) + 1, or 0 when nothing is pending below level 15,
+
+where Lmin is the shallowest level among the pending visits and the child
+levels (level + 1) of the visits in flight. With F free entries, a visit
+that needs c entries (4 below level 15, 0 at level 15) is admitted when
+F - c >= R. With nothing in flight, the deepest pending visit is admitted
+without this test: every earlier admission kept the depth-first
+traversal within the pool, and this visit is its next step.
+
+At batch start with four root groups the use is 4 and R is 46, so the
+first root takes entries up to 12 and the engine can hold the four roots
+in flight. A full descent reaches at most 50 entries in use. Each
+partition's chunks never exceed the pool's entries in use, because a
+partition holds a chunk only for an entry on which it has rays or a
+reservation, and it frees chunks no later than the top frees entries.
+Refusals therefore do not occur in operation, and the offer and cancel
+path stays as protection against a lost decision.
+
+Among pending visits the deepest level is taken first, in first-in
+first-out order within a level.
+
+6. Pipelines
+============
+
+6.1 Node path
+-------------
+
+The node path has four register stages from the port to the box test.
+
++-------+----------------------------------------------------+-----------+
+| Stage | Register                                           | Place     |
++=======+====================================================+===========+
+| 1     | Response port register                             | Top       |
++-------+----------------------------------------------------+-----------+
+| 2     | ``node_buf`` entry, loaded straight from the pins  | Partition |
++-------+----------------------------------------------------+-----------+
+| 3     | First ``box_setup`` register                       | Partition |
++-------+----------------------------------------------------+-----------+
+| 4     | Second ``box_setup`` register, read by the test    | Partition |
++-------+----------------------------------------------------+-----------+
+
+A node loaded into ``node_buf`` at edge k is used by the first ray of its
+visit at box setup from edge k, when that ray has been read, so the first
+test of the node starts at edge k + 2. The child planes, types and
+pointers are read from ``node_buf`` by the box test and ``hit_route``
+for as long as the visit's rays are in the pipeline.
+
+6.2 Ray path
+------------
+
+The list read (one SRAM cycle) gives four slots. Each ray read spends its
+cycle in the ray SRAMs and is registered before ``box_setup``. Box setup
+takes two stages and the box test three. ``ray_issue`` reads the list and
+the first rays of the next visit ahead of its node.
+
+6.3 Alarm path
+--------------
+
+The alarm passes the sensor interface's capture register, the top's branch
+register and the partition's input register, and the issue stall acts in
+the fourth cycle. A ray is issued when it enters box setup.
+
+7. Reset
+========
+
+``rst_n`` is registered at the top (stage 1) and reaches the partitions
+through two more stages. The top's logic is in reset while stage 1 or
+stage 3 is low, and the partitions while stage 3 is low, so both levels
+leave reset at the same edge. Messages from the partitions that left
+before their reset reach the top while the top is still in reset. The
+top's ready and valid outputs are gated with stage 1, so reset acts at the
+first edge that samples the pin low. The minimum length of 8 cycles covers
+the three stages, the one-cycle crossings both ways and the partitions'
+output registers.
+
+8. Droop and thermal sensor
+===========================
+
+The sensor ``rte_sensor`` has the pins listed below. It is clocked by
+``clk``, stays out of scan, and draws 2 mA through ``VDD`` and ``VSS`` on
+M5.
+
++-----------------+-----+------+---------------------------------------------+
+| Pin             | Dir | Bits | Function                                    |
++=================+=====+======+=============================================+
+| ``clk``         | in  | 1    | Clock                                       |
++-----------------+-----+------+---------------------------------------------+
+| ``en``          | in  | 1    | Enable                                      |
++-----------------+-----+------+---------------------------------------------+
+| ``trim``        | in  | 8    | Trim                                        |
++-----------------+-----+------+---------------------------------------------+
+| ``threshold``   | in  | 6    | Droop code at which the alarm rises         |
++-----------------+-----+------+---------------------------------------------+
+| ``temperature`` | out | 10   | Temperature code                            |
++-----------------+-----+------+---------------------------------------------+
+| ``droop``       | out | 6    | Droop code                                  |
++-----------------+-----+------+---------------------------------------------+
+| ``alarm``       | out | 1    | Droop code at or above the threshold        |
++-----------------+-----+------+---------------------------------------------+
+
+Outputs are valid 220 ps after the rising edge at its clock pin, and are
+low while ``en`` is low. Inputs need 100 ps of setup and 30 ps of hold.
+``scan_mode`` holds the inputs at their reset values (enable 0, trim 0x80,
+threshold 0x20).
