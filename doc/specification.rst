@@ -166,9 +166,9 @@ of the partition, so each crossing has one cycle of wire.
 4.1 Loading
 -----------
 
-A ray load writes the record into the two ray SRAMs at its slot: bits
-127:0 (origin and t-max) into one and bits 251:128 (inverse direction and
-ray ID) into the other. It also appends the slot to the list of root
+A ray load writes the record into the two ray SRAMs at its slot: the
+origin and t-max into one, and the inverse direction and ray ID into the
+other. It also appends the slot to the list of root
 entry g = slot >> 6. Root group g always uses pool entry g, because the
 pool is empty at batch start. ``batch_start`` follows the last load of a
 batch over the same pipeline, and makes the partition write the partly
@@ -294,12 +294,20 @@ test of the node starts at edge k + 2. The child planes, types and
 pointers are read from ``node_buf`` by the box test and ``hit_route``
 for as long as the visit's rays are in the pipeline.
 
+The first box-test stage forms the plane products, which need only the
+scaled inverse directions of stage 4. The offset bounds need one more
+multiply, so they finish in a third setup register beside that stage and
+join the test at its second stage. This keeps the node path at four
+stages without a fourth of arithmetic in each setup stage.
+
 6.2 Ray path
 ------------
 
 The list read (one SRAM cycle) gives four slots. Each ray read spends its
 cycle in the ray SRAMs and is registered before ``box_setup``. Box setup
-takes two stages and the box test three. ``ray_issue`` reads the list and
+takes two stages (three for the offsets) and the box test as many as its
+adders and comparisons need at 1.0 GHz, which the package ``box_pkg``
+states. ``ray_issue`` reads the list and
 the first rays of the next visit ahead of its node.
 
 6.3 Alarm path
@@ -351,3 +359,122 @@ Outputs are valid 220 ps after the rising edge at its clock pin, and are
 low while ``en`` is low. Inputs need 100 ps of setup and 30 ps of hold.
 ``scan_mode`` holds the inputs at their reset values (enable 0, trim 0x80,
 threshold 0x20).
+
+9. Clocks and modes
+===================
+
+One clock ``clk`` drives every register, both SRAM types and the sensor.
+There are no asynchronous inputs and no other clock domain. The modes are
+listed below.
+
++-----------+-------------+---------------------------------------------+
+| Mode      | Period (ns) | Conditions                                  |
++===========+=============+=============================================+
+| ``func``  | 1.0         | ``scan_en`` and ``scan_mode`` low           |
++-----------+-------------+---------------------------------------------+
+| ``shift`` | 10.0        | ``scan_en`` and ``scan_mode`` high          |
++-----------+-------------+---------------------------------------------+
+
+Setup uncertainty is 30 ps and hold uncertainty 8 ps in both modes, with
+5% on-chip variation on cells and nets, early and late, and 10% on the
+SRAMs, whose views are typical only. Timing is signed off at SS with
+maximum RC and at FF with minimum RC.
+
+Clock gates are ``ICGx1`` cells behind ``clock_gate``, with the test
+enable on ``scan_en``. Every flip-flop becomes a scan flip-flop in the
+layout. Each partition has four chains. The top has eight chains, each
+through one partition's four chains and a share of the top's own
+registers, with lockup latches where a chain crosses a level. The sensor
+stays out of scan.
+
+The partition publishes its clock insertion delay in its timing view, and
+the top's tree is balanced to it.
+
+10. Floorplan
+=============
+
+10.1 Partition
+--------------
+
+The partition holds about 28,000 cells and six SRAMs. The SRAM area is
+
+   2 x 16.72 x 84 + 4 x 8.36 x 42 = 2,809 + 1,404 = 4,213 um2.
+
+At the planned 53% utilization, the outline is sized from the first
+synthesis as (cell area + 4,213) / 0.53 and rounded up to the placement
+grid. The plan's estimate is 124 x 124 um. The two ray SRAMs stand on the
+west and east edges with their pins facing the box-test logic between
+them. The four list banks stand as two mirrored pairs whose pins face each
+other across a channel held by ``list_mgr``, because four banks in a row
+would need 168 um of one edge.
+
+Half of the node pins are on the north edge and half on the south edge.
+The ray load, offer, answer, completion and leaf link pins are on the east
+edge, reached through the vertical channels.
+
+10.2 Top
+--------
+
+The outline is an L. The node cache fills a notch at the north-east
+corner of 40% of the width and of the height. The partitions lie in a
+3 x 3 array without its north-east cell, with channels of exactly 12 um.
+With a west strip a, a south strip b and a partition side P, the sensor
+and its 10 um clock-buffer keep-out beside the inside corner need
+
+   0.6 W >= a + 2P + 12 + (18 + 10)
+
+   0.6 H >= b + 2P + 12 + (12 + 10)
+
+With P = 124, a = 12 and b = 16 both are met by a 500 x 500 um die, with
+the inside corner at (300, 300). The sensor's west and south neighbours
+are then 10 and 12 um away. Strips of about 90 um along the east edge and
+about 88 um along the north edge hold top logic.
+
+The node ports are on the notch's west and south faces near the inside
+corner, and ``node_fetch``, ``level_sched`` and ``sensor_if`` lie in the
+band along those faces. The ray input is on the south edge, with
+``ray_intake`` in the south strip, and the leaf output is on the west
+edge, with ``leaf_arb`` in the west strip.
+
+The partitions of rows 1 and 3, counted from the south, are mirrored about
+the x axis. The south strip, the two horizontal channels and the north
+strip then each carry one half of the node bus, 224 wires in about 437
+tracks of M4 and M6. The ray distribution uses the vertical channels and
+the east strip on M3 and M5, because it does not fit a horizontal channel
+beside half of the node bus.
+
+The sensor is fixed at the inside corner with a 4 um placement halo, a
+10 um keep-out for clock buffers, every partition at least 10 um away,
+and a routing blockage below M6 over the sensor and its halo. Its signal
+pins are on M6 and its supply pins on M5. The node bus turns the corner on
+M6 and M7.
+
+Partitions route on M1 to M6 and the top on M2 to M7. M8 and M9 carry
+power only.
+
+10.3 Node bus timing
+--------------------
+
+Stage 1 to stage 2 of the node path crosses up to about 600 um of
+buffered M4, M6 and M7, about 420 ps at SS. With 30 ps of uncertainty and
+5% derate, the partition's node pins get an input budget that leaves the
+top most of the cycle, and ``node_buf`` is loaded straight from the pins.
+
+11. Power
+=========
+
+The top's grid is a mesh on M8 and M9 fed at bump sites, and it joins
+each partition's M6 straps through stacked vias. The top's own rows have
+M1 rails, M2 followpins and M5 and M6 straps tied up to M8. The partition
+has M1 rails and M5 and M6 straps.
+
+The static drop of 2.5% of the supply is shared out as 1.0% inside the
+partition and 1.5% at the top, because the drops of the two levels add.
+The sensor's limit of 1% at its M5 supply pins is met with a bump site
+over it and at least 20 parallel via stacks from M5 to M8 on each rail.
+One stack is about 35 ohm, so a single stack would drop 69 mV at 2 mA and
+20 stacks drop about 3.5 mV, 0.5% of 0.7 V.
+
+The power figures for the drop are 4 mW for each 256x128 SRAM and 1.5 mW
+for each 256x32 SRAM (estimates), and 2 mA for the sensor. SLVT cells are
+at most 32% of the cells at each level.

@@ -1,0 +1,73 @@
+// =====================================================================
+// cfg_regs.sv
+// Configuration registers written from the ray port
+// =====================================================================
+
+module cfg_regs (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        write_valid,
+  input  logic [7:0]  write_address,
+  input  logic [31:0] write_data,
+  output logic [31:0] root_pointer,
+  output logic [11:0] batch_size,
+  output logic [2:0]  max_visits,
+  output logic        sensor_enable,
+  output logic [7:0]  sensor_trim,
+  output logic [5:0]  sensor_threshold
+);
+
+  localparam logic [7:0]  ADDRESS_ROOT_PTR   = 8'h00;
+  localparam logic [7:0]  ADDRESS_BATCH_SIZE = 8'h01;
+  localparam logic [7:0]  ADDRESS_MAX_VISITS = 8'h02;
+  localparam logic [7:0]  ADDRESS_SENSOR     = 8'h03;
+  localparam logic [11:0] BATCH_SIZE_FULL    = 12'd2048;
+  localparam logic [2:0]  MAX_VISITS_FULL    = 3'd4;
+
+  // Clamped field values
+  logic [11:0] written_size;
+  logic [2:0]  written_visits;
+
+  always_comb begin
+    written_size = write_data[11:0];
+    if (write_data[11:0] == 12'd0 || write_data[11:0] > BATCH_SIZE_FULL) begin
+      written_size = BATCH_SIZE_FULL;
+    end
+    written_visits = write_data[2:0];
+    if (write_data[2:0] == 3'd0 || write_data[2:0] > MAX_VISITS_FULL) begin
+      written_visits = MAX_VISITS_FULL;
+    end
+  end
+
+  // Register file
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      root_pointer     <= 32'd0;
+      batch_size       <= BATCH_SIZE_FULL;
+      max_visits       <= MAX_VISITS_FULL;
+      sensor_enable    <= 1'b0;
+      sensor_trim      <= 8'h80;
+      sensor_threshold <= 6'h20;
+    end else if (write_valid) begin
+      case (write_address)
+        ADDRESS_ROOT_PTR: begin
+          root_pointer <= write_data;
+        end
+        ADDRESS_BATCH_SIZE: begin
+          batch_size <= written_size;
+        end
+        ADDRESS_MAX_VISITS: begin
+          max_visits <= written_visits;
+        end
+        ADDRESS_SENSOR: begin
+          sensor_enable    <= write_data[0];
+          sensor_trim      <= write_data[15:8];
+          sensor_threshold <= write_data[21:16];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+endmodule

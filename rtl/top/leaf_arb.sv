@@ -1,0 +1,301 @@
+// =====================================================================
+// leaf_arb.sv
+// Leaf link receivers and output record arbiter
+// =====================================================================
+
+module leaf_arb (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        reset_stage1,
+  input  logic        scan_en,
+  input  logic [7:0]  part_leaf_valid,
+  input  logic [31:0] part_leaf_data [8],
+  input  logic [7:0]  part_leaf_empty,
+  output logic [7:0]  leaf_credit,
+  output logic        leaf_out_valid,
+  input  logic        leaf_out_ready,
+  output logic [63:0] leaf_out_data,
+  input  logic        error_valid,
+  input  logic [31:0] error_pointer,
+  output logic        error_taken,
+  input  logic        status_valid,
+  input  logic [63:0] status_record,
+  output logic        status_taken,
+  input  logic        empty_batch,
+  input  logic        traversal_done,
+  input  logic [11:0] batch_rays,
+  output logic        batch_closed,
+  output logic        batch_done_sent
+);
+
+  localparam logic [3:0] TYPE_LEAF  = 4'd1;
+  localparam logic [3:0] TYPE_DONE  = 4'd2;
+  localparam logic [3:0] TYPE_DEPTH = 4'd5;
+  localparam int         TOP        = 8;
+
+  // Link input registers
+  logic [7:0]  link_valid_q;
+  logic [31:0] link_data_q [8];
+  logic [7:0]  link_empty_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_valid_q <= 8'd0;
+      link_empty_q <= 8'd0;
+    end else begin
+      link_valid_q <= part_leaf_valid;
+      link_empty_q <= part_leaf_empty;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int p = 0; p < 8; p++) begin
+      link_data_q[p] <= part_leaf_data[p];
+    end
+  end
+
+  // Receivers, two records of two beats each
+  logic [1:0]  write_beat [8];
+  logic        read_slot [8];
+  logic [1:0]  slot_full [8];
+  logic [27:0] slot_ray [8][2];
+  logic [31:0] slot_pointer [8][2];
+  logic [2:0]  credit_return [8];
+  logic [8:0]  request;
+  logic [8:0]  grant;
+  logic        load_out;
+  logic [7:0]  receiver_idle;
+  logic [2:0]  queue_count;
+
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      request[p]       = slot_full[p][read_slot[p]];
+      receiver_idle[p] = slot_full[p] == 2'd0 && !write_beat[p][0] && !link_valid_q[p];
+    end
+    request[TOP] = queue_count != 3'd0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      leaf_credit <= 8'd0;
+      for (int p = 0; p < 8; p++) begin
+        write_beat[p]    <= 2'd0;
+        read_slot[p]     <= 1'b0;
+        slot_full[p]     <= 2'd0;
+        credit_return[p] <= 3'd0;
+      end
+    end else begin
+      for (int p = 0; p < 8; p++) begin
+        leaf_credit[p]   <= credit_return[p] != 3'd0;
+        credit_return[p] <= credit_return[p] - {2'd0, credit_return[p] != 3'd0} + {1'b0, grant[p] & load_out, 1'b0};
+        if (grant[p] & load_out) begin
+          slot_full[p][read_slot[p]] <= 1'b0;
+          read_slot[p]               <= !read_slot[p];
+        end
+        if (link_valid_q[p]) begin
+          write_beat[p] <= write_beat[p] + 2'd1;
+          if (write_beat[p][0]) begin
+            slot_full[p][write_beat[p][1]] <= 1'b1;
+          end
+        end
+      end
+    end
+  end
+
+  // Beat storage, one clock gate for each beat position
+  for (genvar p = 0; p < 8; p++) begin : g_receiver
+    for (genvar beat = 0; beat < 4; beat++) begin : g_beat
+      logic        beat_clock;
+      logic [31:0] beat_data;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (link_valid_q[p] && write_beat[p] == 2'(beat)),
+        .test_enable (scan_en),
+        .gated_clk   (beat_clock)
+      );
+
+      always_ff @(posedge beat_clock) begin
+        beat_data <= link_data_q[p];
+      end
+
+      if (beat % 2 == 0) begin : g_ray
+        assign slot_ray[p][beat / 2] = beat_data[27:0];
+      end else begin : g_pointer
+        assign slot_pointer[p][beat / 2] = beat_data;
+      end
+    end
+  end
+
+  // Own record queue
+  logic [63:0] queue_data [4];
+  logic [1:0]  queue_write;
+  logic [1:0]  queue_read;
+  logic        queue_push;
+  logic [63:0] queue_record;
+  logic        queue_pop;
+
+  assign queue_pop    = grant[TOP] & load_out;
+
+  // Batch-done condition
+  logic [2:0]  settle;
+  logic        empty_pending;
+  logic        links_idle;
+  logic        done_push;
+  logic [31:0] leaf_count;
+
+  assign links_idle = &link_empty_q && &receiver_idle;
+  // Four cycles let a late leaf_empty fall after the last completion report.
+  assign done_push  = traversal_done && settle == 3'd4 && links_idle;
+
+  always_comb begin
+    queue_push   = 1'b0;
+    queue_record = 64'd0;
+    error_taken  = 1'b0;
+    status_taken = 1'b0;
+    if (queue_count != 3'd4) begin
+      if (error_valid) begin
+        queue_push          = 1'b1;
+        queue_record[63:60] = TYPE_DEPTH;
+        queue_record[31:0]  = error_pointer;
+        error_taken         = 1'b1;
+      end else if (done_push) begin
+        queue_push          = 1'b1;
+        queue_record[63:60] = TYPE_DONE;
+        queue_record[43:32] = batch_rays;
+        queue_record[31:0]  = leaf_count;
+      end else if (empty_pending) begin
+        queue_push          = 1'b1;
+        queue_record[63:60] = TYPE_DONE;
+      end else if (status_valid) begin
+        queue_push   = 1'b1;
+        queue_record = status_record;
+        status_taken = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_write   <= 2'd0;
+      queue_read    <= 2'd0;
+      queue_count   <= 3'd0;
+      settle        <= 3'd0;
+      empty_pending <= 1'b0;
+      batch_closed  <= 1'b0;
+    end else begin
+      if (queue_push) begin
+        queue_write <= queue_write + 2'd1;
+      end
+      if (queue_pop) begin
+        queue_read <= queue_read + 2'd1;
+      end
+      queue_count  <= queue_count + {2'd0, queue_push} - {2'd0, queue_pop};
+      batch_closed <= 1'b0;
+      if (!traversal_done) begin
+        settle <= 3'd0;
+      end else if (settle != 3'd4) begin
+        settle <= settle + 3'd1;
+      end
+      if (queue_push && !error_valid && done_push) begin
+        settle       <= 3'd0;
+        batch_closed <= 1'b1;
+      end
+      if (empty_batch) begin
+        empty_pending <= 1'b1;
+      end else if (queue_push && !error_valid && !done_push) begin
+        empty_pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (queue_push) begin
+      queue_data[queue_write] <= queue_record;
+    end
+  end
+
+  // Round-robin grant
+  logic [3:0] last_grant;
+  logic [3:0] grant_index;
+  logic       grant_found;
+
+  always_comb begin
+    grant_index = 4'd0;
+    grant_found = 1'b0;
+    for (int r = 8; r >= 0; r--) begin
+      if (request[r]) begin
+        grant_index = r[3:0];
+        grant_found = 1'b1;
+      end
+    end
+    for (int r = 8; r >= 0; r--) begin
+      if (request[r] && r[3:0] > last_grant) begin
+        grant_index = r[3:0];
+      end
+    end
+    grant = 9'd0;
+    if (grant_found) begin
+      grant[grant_index] = 1'b1;
+    end
+  end
+
+  // Output register
+  logic        out_valid_q;
+  logic [63:0] selected;
+
+  assign leaf_out_valid = out_valid_q & reset_stage1;
+  assign load_out       = !out_valid_q || leaf_out_ready;
+
+  always_comb begin
+    selected = 64'd0;
+    for (int p = 0; p < 8; p++) begin
+      if (grant[p]) begin
+        selected = selected | {TYPE_LEAF, slot_ray[p][read_slot[p]], slot_pointer[p][read_slot[p]]};
+      end
+    end
+    if (grant[TOP]) begin
+      selected = selected | queue_data[queue_read];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid_q     <= 1'b0;
+      last_grant      <= 4'd0;
+      leaf_count      <= 32'd0;
+      batch_done_sent <= 1'b0;
+    end else begin
+      batch_done_sent <= leaf_out_valid && leaf_out_ready && leaf_out_data[63:60] == TYPE_DONE;
+      if (load_out) begin
+        out_valid_q <= grant_found;
+      end
+      if (load_out && grant_found) begin
+        last_grant <= grant_index;
+      end
+      if (load_out && grant_found && !grant[TOP]) begin
+        leaf_count <= leaf_count + 32'd1;
+      end
+      if (queue_push && !error_valid && done_push) begin
+        leaf_count <= 32'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_out && grant_found) begin
+      leaf_out_data <= selected;
+    end
+  end
+
+  // Link checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      for (int p = 0; p < 8; p++) begin
+        assert (!link_valid_q[p] || !slot_full[p][write_beat[p][1]]) else $error("leaf_arb: leaf link beat without a credit");
+      end
+      assert (!(queue_push && !error_valid && done_push) || (&link_empty_q && &receiver_idle)) else $error("leaf_arb: batch done with a leaf link busy");
+    end
+  end
+
+endmodule

@@ -1,0 +1,189 @@
+// =====================================================================
+// node_fetch.sv
+// Node requests, response register and child capture
+// =====================================================================
+
+module node_fetch (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reset_stage1,
+  input  logic         scan_en,
+  input  logic         commit_valid,
+  input  logic [31:0]  commit_pointer,
+  input  logic         complete,
+  input  logic [7:0]   done_valid,
+  output logic         node_req_valid,
+  input  logic         node_req_ready,
+  output logic [31:0]  node_req_addr,
+  input  logic         node_rsp_valid,
+  output logic         node_rsp_ready,
+  input  logic [511:0] node_rsp_data,
+  output logic [7:0]   node_valid,
+  output logic [447:0] node_data,
+  output logic [7:0]   head_child_types,
+  output logic [127:0] head_child_pointers
+);
+
+  // Visits in commit order
+  logic [31:0]  visit_pointer [4];
+  logic [7:0]   child_types [4];
+  logic [127:0] child_pointers [4];
+  logic [1:0]   commit_index;
+  logic [1:0]   request_index;
+  logic [1:0]   broadcast_index;
+  logic [1:0]   complete_index;
+  logic [2:0]   unrequested;
+  logic [1:0]   uncompleted;
+
+  always_ff @(posedge clk) begin
+    if (commit_valid) begin
+      visit_pointer[commit_index] <= commit_pointer;
+    end
+  end
+
+  // Request issue
+  logic request_valid_q;
+  logic request_issue;
+  logic request_taken;
+
+  assign node_req_valid = request_valid_q & reset_stage1;
+  assign request_taken  = node_req_valid & node_req_ready;
+  // Three nodes without completion cover the three responses that the port may hold.
+  assign request_issue  = !request_valid_q && unrequested != 3'd0 && uncompleted != 2'd3;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid_q <= 1'b0;
+      commit_index    <= 2'd0;
+      request_index   <= 2'd0;
+      complete_index  <= 2'd0;
+      unrequested     <= 3'd0;
+      uncompleted     <= 2'd0;
+    end else begin
+      if (request_issue) begin
+        request_valid_q <= 1'b1;
+        request_index   <= request_index + 2'd1;
+      end else if (request_taken) begin
+        request_valid_q <= 1'b0;
+      end
+      if (commit_valid) begin
+        commit_index <= commit_index + 2'd1;
+      end
+      if (complete) begin
+        complete_index <= complete_index + 2'd1;
+      end
+      unrequested <= unrequested + {2'd0, commit_valid} - {2'd0, request_issue};
+      uncompleted <= uncompleted + {1'b0, request_issue} - {1'b0, complete};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_issue) begin
+      node_req_addr <= visit_pointer[request_index];
+    end
+  end
+
+  // Response port register
+  logic       response_ready_q;
+  logic       response_taken;
+  logic [1:0] nodes_held [8];
+  logic [1:0] nodes_held_next [8];
+  logic [7:0] partition_open;
+
+  assign node_rsp_ready = response_ready_q & reset_stage1;
+  assign response_taken = node_rsp_valid & node_rsp_ready;
+
+  // Broadcast only while every partition holds fewer than two nodes of open visits.
+  always_comb begin
+    for (int p = 0; p < 8; p++) begin
+      nodes_held_next[p] = nodes_held[p] + {1'b0, response_taken} - {1'b0, done_valid[p]};
+      partition_open[p]  = nodes_held_next[p] < 2'd2;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      response_ready_q <= 1'b0;
+      node_valid       <= 8'd0;
+      broadcast_index  <= 2'd0;
+      for (int p = 0; p < 8; p++) begin
+        nodes_held[p] <= 2'd0;
+      end
+    end else begin
+      response_ready_q <= &partition_open;
+      node_valid       <= {8{response_taken}};
+      if (node_valid[0]) begin
+        broadcast_index <= broadcast_index + 2'd1;
+      end
+      for (int p = 0; p < 8; p++) begin
+        nodes_held[p] <= nodes_held_next[p];
+      end
+    end
+  end
+
+  logic response_clock;
+
+  clock_gate u_response_gate (
+    .clk         (clk),
+    .enable      (response_taken),
+    .test_enable (scan_en),
+    .gated_clk   (response_clock)
+  );
+
+  always_ff @(posedge response_clock) begin
+    node_data <= node_rsp_data[447:0];
+  end
+
+  // Child capture at broadcast
+  logic [3:0] capture_write;
+  logic [3:0] capture_clock;
+
+  always_comb begin
+    capture_write = 4'd0;
+    capture_write[broadcast_index] = node_valid[0];
+  end
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_capture
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (capture_write[slot]),
+      .test_enable (scan_en),
+      .gated_clk   (capture_clock[slot])
+    );
+
+    logic [135:0] capture;
+
+    always_ff @(posedge capture_clock[slot]) begin
+      capture <= node_data[447:312];
+    end
+
+    assign child_types[slot]    = capture[7:0];
+    assign child_pointers[slot] = capture[135:8];
+  end
+
+  assign head_child_types    = child_types[complete_index];
+  assign head_child_pointers = child_pointers[complete_index];
+
+  // Port checks
+  logic [2:0] port_outstanding;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_outstanding <= 3'd0;
+    end else begin
+      port_outstanding <= port_outstanding + {2'd0, request_taken} - {2'd0, response_taken};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (port_outstanding <= 3'd3) else $error("node_fetch: more than three node requests outstanding");
+      assert (!(response_taken && port_outstanding == 3'd0)) else $error("node_fetch: node response without a request");
+      assert (!(commit_valid && unrequested + {1'b0, uncompleted} == 3'd4)) else $error("node_fetch: fifth visit committed");
+      for (int p = 0; p < 8; p++) begin
+        assert (!(done_valid[p] && nodes_held[p] == 2'd0)) else $error("node_fetch: completion without a node");
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,218 @@
+// =====================================================================
+// ray_intake.sv
+// Ray port, record decode and ray distribution
+// =====================================================================
+
+module ray_intake (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         reset_stage1,
+  input  logic         scan_en,
+  input  logic         ray_in_valid,
+  output logic         ray_in_ready,
+  input  logic [255:0] ray_in_data,
+  input  logic [11:0]  batch_size,
+  input  logic         status_busy,
+  input  logic         batch_done_sent,
+  output logic [7:0]   load_valid,
+  output logic [7:0]   load_slot,
+  output logic [251:0] load_data,
+  output logic         batch_start,
+  output logic         write_valid,
+  output logic [7:0]   write_address,
+  output logic [31:0]  write_data,
+  output logic         status_request,
+  output logic         empty_batch,
+  output logic [11:0]  batch_rays
+);
+
+  localparam logic [3:0] TYPE_RAY    = 4'd1;
+  localparam logic [3:0] TYPE_WRITE  = 4'd2;
+  localparam logic [3:0] TYPE_END    = 4'd3;
+  localparam logic [3:0] TYPE_STATUS = 4'd4;
+
+  // Port handshake
+  logic        ready_q;
+  logic        accept;
+  logic [3:0]  record_type;
+  logic        is_ray;
+  logic        is_write;
+  logic        is_end;
+  logic        is_status;
+  logic        starts_batch;
+
+  assign ray_in_ready = ready_q & reset_stage1;
+  assign accept       = ray_in_valid & ray_in_ready;
+  assign record_type  = ray_in_data[255:252];
+  assign is_ray       = record_type == TYPE_RAY;
+  assign is_write     = record_type == TYPE_WRITE;
+  assign is_end       = record_type == TYPE_END;
+  assign is_status    = record_type == TYPE_STATUS;
+
+  // Accepted ray count and batch limit
+  logic [11:0] accept_count;
+  logic        last_ray_q;
+  logic [12:0] count_plus_one;
+  logic [12:0] count_plus_two;
+
+  assign starts_batch   = (is_ray & last_ray_q) | is_end;
+  assign count_plus_one = {1'b0, accept_count} + 13'd1;
+  assign count_plus_two = {1'b0, accept_count} + 13'd2;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_count <= 12'd0;
+      last_ray_q   <= 1'b0;
+    end else if (accept & starts_batch) begin
+      accept_count <= 12'd0;
+      last_ray_q   <= batch_size <= 12'd1;
+    end else if (accept & is_ray) begin
+      accept_count <= count_plus_one[11:0];
+      last_ray_q   <= count_plus_two >= {1'b0, batch_size};
+    end else begin
+      last_ray_q   <= count_plus_one >= {1'b0, batch_size};
+    end
+  end
+
+  // Ready control
+  logic       traversal_q;
+  logic       traversal_next;
+  logic [1:0] hold_q;
+  logic [1:0] hold_next;
+
+  always_comb begin
+    traversal_next = traversal_q;
+    if (accept & starts_batch) begin
+      traversal_next = 1'b1;
+    end
+    if (batch_done_sent) begin
+      traversal_next = 1'b0;
+    end
+    hold_next = hold_q;
+    if (hold_q != 2'd0) begin
+      hold_next = hold_q - 2'd1;
+    end
+    // Three cycles cover the register write and the new batch limit
+    if (accept & (is_write | is_status)) begin
+      hold_next = 2'd3;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ready_q     <= 1'b0;
+      traversal_q <= 1'b0;
+      hold_q      <= 2'd0;
+    end else begin
+      ready_q     <= !traversal_next && hold_next == 2'd0 && !status_busy;
+      traversal_q <= traversal_next;
+      hold_q      <= hold_next;
+    end
+  end
+
+  // Port register
+  logic         port_ray_q;
+  logic         port_write_q;
+  logic         port_end_q;
+  logic         port_status_q;
+  logic         port_start_q;
+  logic [251:0] port_data_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_ray_q    <= 1'b0;
+      port_write_q  <= 1'b0;
+      port_end_q    <= 1'b0;
+      port_status_q <= 1'b0;
+      port_start_q  <= 1'b0;
+    end else begin
+      port_ray_q    <= accept & is_ray;
+      port_write_q  <= accept & is_write;
+      port_end_q    <= accept & is_end;
+      port_status_q <= accept & is_status;
+      port_start_q  <= accept & starts_batch;
+    end
+  end
+
+  logic port_clock;
+
+  clock_gate u_port_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (port_clock)
+  );
+
+  always_ff @(posedge port_clock) begin
+    port_data_q <= ray_in_data[251:0];
+  end
+
+  // Ray placement
+  logic [11:0] ray_count;
+  logic [2:0]  partition;
+  logic [11:0] ray_count_next;
+  logic        rays_loaded;
+
+  assign partition      = ray_count[2:0] + ray_count[5:3] + ray_count[8:6];
+  assign ray_count_next = ray_count + 12'd1;
+  assign rays_loaded    = ray_count != 12'd0;
+
+  // Batch start and register write
+  logic start_delay_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      ray_count      <= 12'd0;
+      load_valid     <= 8'd0;
+      start_delay_q  <= 1'b0;
+      batch_start    <= 1'b0;
+      empty_batch    <= 1'b0;
+      write_valid    <= 1'b0;
+      status_request <= 1'b0;
+    end else begin
+      load_valid     <= 8'd0;
+      start_delay_q  <= 1'b0;
+      batch_start    <= start_delay_q;
+      empty_batch    <= 1'b0;
+      write_valid    <= port_write_q;
+      status_request <= port_status_q;
+      if (port_ray_q) begin
+        load_valid[partition] <= 1'b1;
+        ray_count             <= ray_count_next;
+      end
+      if (port_start_q) begin
+        ray_count     <= 12'd0;
+        start_delay_q <= port_ray_q | rays_loaded;
+        empty_batch   <= port_end_q & !rays_loaded;
+      end
+    end
+  end
+
+  logic load_clock;
+
+  clock_gate u_load_gate (
+    .clk         (clk),
+    .enable      (port_ray_q),
+    .test_enable (scan_en),
+    .gated_clk   (load_clock)
+  );
+
+  always_ff @(posedge load_clock) begin
+    load_slot <= ray_count[10:3];
+    load_data <= port_data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_write_q) begin
+      write_address <= port_data_q[39:32];
+      write_data    <= port_data_q[31:0];
+    end
+    if (port_start_q & port_ray_q) begin
+      batch_rays <= ray_count_next;
+    end
+    if (port_start_q & port_end_q) begin
+      batch_rays <= ray_count;
+    end
+  end
+
+endmodule

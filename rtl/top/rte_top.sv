@@ -1,0 +1,508 @@
+// =====================================================================
+// rte_top.sv
+// Ray traversal engine top level
+// =====================================================================
+
+module rte_top (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         ray_in_valid,
+  output logic         ray_in_ready,
+  input  logic [255:0] ray_in_data,
+  output logic         node_req_valid,
+  input  logic         node_req_ready,
+  output logic [31:0]  node_req_addr,
+  input  logic         node_rsp_valid,
+  output logic         node_rsp_ready,
+  input  logic [511:0] node_rsp_data,
+  output logic         leaf_out_valid,
+  input  logic         leaf_out_ready,
+  output logic [63:0]  leaf_out_data,
+  input  logic         scan_en,
+  input  logic         scan_mode,
+  input  logic [7:0]   scan_in,
+  output logic [7:0]   scan_out
+);
+
+  // Reset pipeline
+  logic reset_stage1;
+  logic reset_stage2;
+  logic reset_stage3;
+  logic top_reset_n;
+
+  // The top is in reset while stage 1 or stage 3 is low. Registering rst_n AND stage 2 gives
+  // exactly that product, and its wide fan-out then starts at a flop.
+  always_ff @(posedge clk) begin
+    reset_stage1 <= rst_n;
+    reset_stage2 <= reset_stage1;
+    reset_stage3 <= reset_stage2;
+    top_reset_n  <= rst_n & reset_stage2;
+  end
+
+  // Chains are stitched in the layout
+  assign scan_out = 8'd0;
+
+  // Configuration
+  logic        write_valid;
+  logic [7:0]  write_address;
+  logic [31:0] write_data;
+  logic [31:0] root_pointer;
+  logic [11:0] batch_size;
+  logic [2:0]  max_visits;
+  logic        sensor_enable;
+  logic [7:0]  sensor_trim;
+  logic [5:0]  sensor_threshold;
+
+  cfg_regs u_cfg_regs (
+    .clk              (clk),
+    .rst_n            (top_reset_n),
+    .write_valid      (write_valid),
+    .write_address    (write_address),
+    .write_data       (write_data),
+    .root_pointer     (root_pointer),
+    .batch_size       (batch_size),
+    .max_visits       (max_visits),
+    .sensor_enable    (sensor_enable),
+    .sensor_trim      (sensor_trim),
+    .sensor_threshold (sensor_threshold)
+  );
+
+  // Ray intake
+  logic [7:0]   load_valid;
+  logic [7:0]   load_slot;
+  logic [251:0] load_data;
+  logic         batch_start;
+  logic         status_request;
+  logic         status_busy;
+  logic         empty_batch;
+  logic [11:0]  batch_rays;
+  logic         batch_done_sent;
+
+  ray_intake u_ray_intake (
+    .clk             (clk),
+    .rst_n           (top_reset_n),
+    .reset_stage1    (reset_stage1),
+    .scan_en         (scan_en),
+    .ray_in_valid    (ray_in_valid),
+    .ray_in_ready    (ray_in_ready),
+    .ray_in_data     (ray_in_data),
+    .batch_size      (batch_size),
+    .status_busy     (status_busy),
+    .batch_done_sent (batch_done_sent),
+    .load_valid      (load_valid),
+    .load_slot       (load_slot),
+    .load_data       (load_data),
+    .batch_start     (batch_start),
+    .write_valid     (write_valid),
+    .write_address   (write_address),
+    .write_data      (write_data),
+    .status_request  (status_request),
+    .empty_batch     (empty_batch),
+    .batch_rays      (batch_rays)
+  );
+
+  // Sensor
+  logic        pin_enable;
+  logic [7:0]  pin_trim;
+  logic [5:0]  pin_threshold;
+  logic [9:0]  pin_temperature;
+  logic [5:0]  pin_droop;
+  logic        pin_alarm;
+  logic [7:0]  alarm;
+  logic        status_valid;
+  logic [63:0] status_record;
+  logic        status_taken;
+
+  rte_sensor u_sensor (
+    .clk         (clk),
+    .en          (pin_enable),
+    .trim        (pin_trim),
+    .threshold   (pin_threshold),
+    .temperature (pin_temperature),
+    .droop       (pin_droop),
+    .alarm       (pin_alarm)
+  );
+
+  sensor_if u_sensor_if (
+    .clk              (clk),
+    .rst_n            (top_reset_n),
+    .scan_mode        (scan_mode),
+    .sensor_enable    (sensor_enable),
+    .sensor_trim      (sensor_trim),
+    .sensor_threshold (sensor_threshold),
+    .pin_enable       (pin_enable),
+    .pin_trim         (pin_trim),
+    .pin_threshold    (pin_threshold),
+    .pin_temperature  (pin_temperature),
+    .pin_droop        (pin_droop),
+    .pin_alarm        (pin_alarm),
+    .alarm            (alarm),
+    .status_request   (status_request),
+    .status_taken     (status_taken),
+    .status_valid     (status_valid),
+    .status_record    (status_record),
+    .status_busy      (status_busy)
+  );
+
+  // Level scheduler
+  logic        traversal_done;
+  logic        batch_closed;
+  logic        offer_valid;
+  logic [5:0]  offer_entry;
+  logic [23:0] offer_children;
+  logic        offer_last;
+  logic        decide_valid;
+  logic        decide_commit;
+  logic [5:0]  decide_entry;
+  logic [7:0]  part_answer_valid;
+  logic [7:0]  part_answer_accept;
+  logic [7:0]  part_done_valid;
+  logic [3:0]  part_done_mask [8];
+  logic [7:0]  done_valid;
+  logic        commit_valid;
+  logic [31:0] commit_pointer;
+  logic        complete;
+  logic [7:0]  head_child_types;
+  logic [127:0] head_child_pointers;
+  logic        error_valid;
+  logic [31:0] error_pointer;
+  logic        error_taken;
+
+  level_sched u_level_sched (
+    .clk                 (clk),
+    .rst_n               (top_reset_n),
+    .scan_en             (scan_en),
+    .batch_start         (batch_start),
+    .batch_rays          (batch_rays),
+    .root_pointer        (root_pointer),
+    .max_visits          (max_visits),
+    .batch_closed        (batch_closed),
+    .traversal_done      (traversal_done),
+    .offer_valid         (offer_valid),
+    .offer_entry         (offer_entry),
+    .offer_children      (offer_children),
+    .offer_last          (offer_last),
+    .decide_valid        (decide_valid),
+    .decide_commit       (decide_commit),
+    .decide_entry        (decide_entry),
+    .part_answer_valid   (part_answer_valid),
+    .part_answer_accept  (part_answer_accept),
+    .part_done_valid     (part_done_valid),
+    .part_done_mask      (part_done_mask),
+    .done_valid          (done_valid),
+    .commit_valid        (commit_valid),
+    .commit_pointer      (commit_pointer),
+    .complete            (complete),
+    .head_child_types    (head_child_types),
+    .head_child_pointers (head_child_pointers),
+    .error_valid         (error_valid),
+    .error_pointer       (error_pointer),
+    .error_taken         (error_taken)
+  );
+
+  // Node fetch and broadcast
+  logic [7:0]       node_valid;
+  logic [447:0]     node_data;
+  logic [7:0][447:0] part_node_data;
+
+  node_fetch u_node_fetch (
+    .clk                 (clk),
+    .rst_n               (top_reset_n),
+    .reset_stage1        (reset_stage1),
+    .scan_en             (scan_en),
+    .commit_valid        (commit_valid),
+    .commit_pointer      (commit_pointer),
+    .complete            (complete),
+    .done_valid          (done_valid),
+    .node_req_valid      (node_req_valid),
+    .node_req_ready      (node_req_ready),
+    .node_req_addr       (node_req_addr),
+    .node_rsp_valid      (node_rsp_valid),
+    .node_rsp_ready      (node_rsp_ready),
+    .node_rsp_data       (node_rsp_data),
+    .node_valid          (node_valid),
+    .node_data           (node_data),
+    .head_child_types    (head_child_types),
+    .head_child_pointers (head_child_pointers)
+  );
+
+  node_bcast u_node_bcast (
+    .node_data      (node_data),
+    .part_node_data (part_node_data)
+  );
+
+  // Leaf arbiter
+  logic [7:0]  part_leaf_valid;
+  logic [31:0] part_leaf_data [8];
+  logic [7:0]  part_leaf_empty;
+  logic [7:0]  leaf_credit;
+
+  leaf_arb u_leaf_arb (
+    .clk             (clk),
+    .rst_n           (top_reset_n),
+    .reset_stage1    (reset_stage1),
+    .scan_en         (scan_en),
+    .part_leaf_valid (part_leaf_valid),
+    .part_leaf_data  (part_leaf_data),
+    .part_leaf_empty (part_leaf_empty),
+    .leaf_credit     (leaf_credit),
+    .leaf_out_valid  (leaf_out_valid),
+    .leaf_out_ready  (leaf_out_ready),
+    .leaf_out_data   (leaf_out_data),
+    .error_valid     (error_valid),
+    .error_pointer   (error_pointer),
+    .error_taken     (error_taken),
+    .status_valid    (status_valid),
+    .status_record   (status_record),
+    .status_taken    (status_taken),
+    .empty_batch     (empty_batch),
+    .traversal_done  (traversal_done),
+    .batch_rays      (batch_rays),
+    .batch_closed    (batch_closed),
+    .batch_done_sent (batch_done_sent)
+  );
+
+  // Partitions
+  logic [3:0] part_scan_out [8];
+
+  rte_part u_part0 (
+    .clk            (clk),
+    .rst_n          (reset_stage3),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       (part_scan_out[0]),
+    .alarm          (alarm[0]),
+    .load_valid     (load_valid[0]),
+    .load_slot      (load_slot),
+    .load_data      (load_data),
+    .batch_start    (batch_start),
+    .offer_valid    (offer_valid),
+    .offer_entry    (offer_entry),
+    .offer_children (offer_children),
+    .offer_last     (offer_last),
+    .answer_valid   (part_answer_valid[0]),
+    .answer_accept  (part_answer_accept[0]),
+    .decide_valid   (decide_valid),
+    .decide_commit  (decide_commit),
+    .decide_entry   (decide_entry),
+    .node_valid     (node_valid[0]),
+    .node_data      (part_node_data[0]),
+    .done_valid     (part_done_valid[0]),
+    .done_mask      (part_done_mask[0]),
+    .leaf_valid     (part_leaf_valid[0]),
+    .leaf_data      (part_leaf_data[0]),
+    .leaf_credit    (leaf_credit[0]),
+    .leaf_empty     (part_leaf_empty[0])
+  );
+
+  rte_part u_part1 (
+    .clk            (clk),
+    .rst_n          (reset_stage3),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       (part_scan_out[1]),
+    .alarm          (alarm[1]),
+    .load_valid     (load_valid[1]),
+    .load_slot      (load_slot),
+    .load_data      (load_data),
+    .batch_start    (batch_start),
+    .offer_valid    (offer_valid),
+    .offer_entry    (offer_entry),
+    .offer_children (offer_children),
+    .offer_last     (offer_last),
+    .answer_valid   (part_answer_valid[1]),
+    .answer_accept  (part_answer_accept[1]),
+    .decide_valid   (decide_valid),
+    .decide_commit  (decide_commit),
+    .decide_entry   (decide_entry),
+    .node_valid     (node_valid[1]),
+    .node_data      (part_node_data[1]),
+    .done_valid     (part_done_valid[1]),
+    .done_mask      (part_done_mask[1]),
+    .leaf_valid     (part_leaf_valid[1]),
+    .leaf_data      (part_leaf_data[1]),
+    .leaf_credit    (leaf_credit[1]),
+    .leaf_empty     (part_leaf_empty[1])
+  );
+
+  rte_part u_part2 (
+    .clk            (clk),
+    .rst_n          (reset_stage3),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       (part_scan_out[2]),
+    .alarm          (alarm[2]),
+    .load_valid     (load_valid[2]),
+    .load_slot      (load_slot),
+    .load_data      (load_data),
+    .batch_start    (batch_start),
+    .offer_valid    (offer_valid),
+    .offer_entry    (offer_entry),
+    .offer_children (offer_children),
+    .offer_last     (offer_last),
+    .answer_valid   (part_answer_valid[2]),
+    .answer_accept  (part_answer_accept[2]),
+    .decide_valid   (decide_valid),
+    .decide_commit  (decide_commit),
+    .decide_entry   (decide_entry),
+    .node_valid     (node_valid[2]),
+    .node_data      (part_node_data[2]),
+    .done_valid     (part_done_valid[2]),
+    .done_mask      (part_done_mask[2]),
+    .leaf_valid     (part_leaf_valid[2]),
+    .leaf_data      (part_leaf_data[2]),
+    .leaf_credit    (leaf_credit[2]),
+    .leaf_empty     (part_leaf_empty[2])
+  );
+
+  rte_part u_part3 (
+    .clk            (clk),
+    .rst_n          (reset_stage3),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       (part_scan_out[3]),
+    .alarm          (alarm[3]),
+    .load_valid     (load_valid[3]),
+    .load_slot      (load_slot),
+    .load_data      (load_data),
+    .batch_start    (batch_start),
+    .offer_valid    (offer_valid),
+    .offer_entry    (offer_entry),
+    .offer_children (offer_children),
+    .offer_last     (offer_last),
+    .answer_valid   (part_answer_valid[3]),
+    .answer_accept  (part_answer_accept[3]),
+    .decide_valid   (decide_valid),
+    .decide_commit  (decide_commit),
+    .decide_entry   (decide_entry),
+    .node_valid     (node_valid[3]),
+    .node_data      (part_node_data[3]),
+    .done_valid     (part_done_valid[3]),
+    .done_mask      (part_done_mask[3]),
+    .leaf_valid     (part_leaf_valid[3]),
+    .leaf_data      (part_leaf_data[3]),
+    .leaf_credit    (leaf_credit[3]),
+    .leaf_empty     (part_leaf_empty[3])
+  );
+
+  rte_part u_part4 (
+    .clk            (clk),
+    .rst_n          (reset_stage3),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       (part_scan_out[4]),
+    .alarm          (alarm[4]),
+    .load_valid     (load_valid[4]),
+    .load_slot      (load_slot),
+    .load_data      (load_data),
+    .batch_start    (batch_start),
+    .offer_valid    (offer_valid),
+    .offer_entry    (offer_entry),
+    .offer_children (offer_children),
+    .offer_last     (offer_last),
+    .answer_valid   (part_answer_valid[4]),
+    .answer_accept  (part_answer_accept[4]),
+    .decide_valid   (decide_valid),
+    .decide_commit  (decide_commit),
+    .decide_entry   (decide_entry),
+    .node_valid     (node_valid[4]),
+    .node_data      (part_node_data[4]),
+    .done_valid     (part_done_valid[4]),
+    .done_mask      (part_done_mask[4]),
+    .leaf_valid     (part_leaf_valid[4]),
+    .leaf_data      (part_leaf_data[4]),
+    .leaf_credit    (leaf_credit[4]),
+    .leaf_empty     (part_leaf_empty[4])
+  );
+
+  rte_part u_part5 (
+    .clk            (clk),
+    .rst_n          (reset_stage3),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       (part_scan_out[5]),
+    .alarm          (alarm[5]),
+    .load_valid     (load_valid[5]),
+    .load_slot      (load_slot),
+    .load_data      (load_data),
+    .batch_start    (batch_start),
+    .offer_valid    (offer_valid),
+    .offer_entry    (offer_entry),
+    .offer_children (offer_children),
+    .offer_last     (offer_last),
+    .answer_valid   (part_answer_valid[5]),
+    .answer_accept  (part_answer_accept[5]),
+    .decide_valid   (decide_valid),
+    .decide_commit  (decide_commit),
+    .decide_entry   (decide_entry),
+    .node_valid     (node_valid[5]),
+    .node_data      (part_node_data[5]),
+    .done_valid     (part_done_valid[5]),
+    .done_mask      (part_done_mask[5]),
+    .leaf_valid     (part_leaf_valid[5]),
+    .leaf_data      (part_leaf_data[5]),
+    .leaf_credit    (leaf_credit[5]),
+    .leaf_empty     (part_leaf_empty[5])
+  );
+
+  rte_part u_part6 (
+    .clk            (clk),
+    .rst_n          (reset_stage3),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       (part_scan_out[6]),
+    .alarm          (alarm[6]),
+    .load_valid     (load_valid[6]),
+    .load_slot      (load_slot),
+    .load_data      (load_data),
+    .batch_start    (batch_start),
+    .offer_valid    (offer_valid),
+    .offer_entry    (offer_entry),
+    .offer_children (offer_children),
+    .offer_last     (offer_last),
+    .answer_valid   (part_answer_valid[6]),
+    .answer_accept  (part_answer_accept[6]),
+    .decide_valid   (decide_valid),
+    .decide_commit  (decide_commit),
+    .decide_entry   (decide_entry),
+    .node_valid     (node_valid[6]),
+    .node_data      (part_node_data[6]),
+    .done_valid     (part_done_valid[6]),
+    .done_mask      (part_done_mask[6]),
+    .leaf_valid     (part_leaf_valid[6]),
+    .leaf_data      (part_leaf_data[6]),
+    .leaf_credit    (leaf_credit[6]),
+    .leaf_empty     (part_leaf_empty[6])
+  );
+
+  rte_part u_part7 (
+    .clk            (clk),
+    .rst_n          (reset_stage3),
+    .scan_en        (scan_en),
+    .scan_in        (4'd0),
+    .scan_out       (part_scan_out[7]),
+    .alarm          (alarm[7]),
+    .load_valid     (load_valid[7]),
+    .load_slot      (load_slot),
+    .load_data      (load_data),
+    .batch_start    (batch_start),
+    .offer_valid    (offer_valid),
+    .offer_entry    (offer_entry),
+    .offer_children (offer_children),
+    .offer_last     (offer_last),
+    .answer_valid   (part_answer_valid[7]),
+    .answer_accept  (part_answer_accept[7]),
+    .decide_valid   (decide_valid),
+    .decide_commit  (decide_commit),
+    .decide_entry   (decide_entry),
+    .node_valid     (node_valid[7]),
+    .node_data      (part_node_data[7]),
+    .done_valid     (part_done_valid[7]),
+    .done_mask      (part_done_mask[7]),
+    .leaf_valid     (part_leaf_valid[7]),
+    .leaf_data      (part_leaf_data[7]),
+    .leaf_credit    (leaf_credit[7]),
+    .leaf_empty     (part_leaf_empty[7])
+  );
+
+endmodule
