@@ -127,6 +127,7 @@ module box_setup #(
   // Stage 2: normalized differences and scaled directions
   // =====================================================================
 
+  logic [4:0]        difference_leading [3];
   logic signed [9:0] difference_exponent_normalized [3];
   logic [11:0]       difference_significand [3];
   logic              difference_inexact [3];
@@ -155,15 +156,22 @@ module box_setup #(
     ) u_normalize (
       .total       (difference_total1[axis]),
       .base        (10'(difference_exponent1[axis]) + 10'sd1),
+      .leading     (difference_leading[axis]),
       .exponent    (difference_exponent_normalized[axis]),
       .significand (difference_significand[axis]),
       .inexact     (difference_inexact[axis]),
       .zero        (difference_zero[axis])
     );
 
-    assign difference_tiny[axis] = ~difference_zero[axis] & (difference_exponent_normalized[axis] < 10'sd1);
-    assign difference_huge[axis] = (difference_exponent_normalized[axis] > 10'sd254)
-                                 | ((difference_exponent_normalized[axis] == 10'sd254) & (&difference_significand[axis]) & difference_inexact[axis]);
+    // Range checks from the leading zeros and the raw total, beside the
+    // normalizing shifter. Only a total at exponent 253 to 255 with at most
+    // two leading zeros can leave the range upward.
+    assign difference_tiny[axis] = ~difference_zero[axis] & (8'(difference_leading[axis]) > difference_exponent1[axis]);
+    assign difference_huge[axis] = ((difference_exponent1[axis] == 8'd254) & difference_total1[axis][25])
+                                 | ((difference_exponent1[axis] == 8'd255) & (|difference_total1[axis][25:24]))
+                                 | ((difference_exponent1[axis] == 8'd253) & difference_total1[axis][25] & (&difference_total1[axis][24:14]) & (|difference_total1[axis][13:0]))
+                                 | ((difference_exponent1[axis] == 8'd254) & (difference_total1[axis][25:24] == 2'b01) & (&difference_total1[axis][23:13]) & (|difference_total1[axis][12:0]))
+                                 | ((difference_exponent1[axis] == 8'd255) & (difference_total1[axis][25:23] == 3'b001) & (&difference_total1[axis][22:12]) & (|difference_total1[axis][11:0]));
 
     rp_round u_round_scaled_low (
       .sign        (direction_sign1[axis]),
@@ -209,6 +217,7 @@ module box_setup #(
   logic signed [9:0] direction_exponent2 [3];
   logic [23:0]       direction_significand2 [3];
   logic [4:0]        direction_trailing2 [3];
+  logic [25:0]       direction_triple2 [3];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,6 +258,7 @@ module box_setup #(
       direction_exponent2[axis] <= direction_exponent1[axis];
       direction_significand2[axis] <= direction_significand1[axis];
       direction_trailing2[axis] <= direction_trailing[axis];
+      direction_triple2[axis] <= {1'b0, direction_significand1[axis], 1'b0} + {2'b00, direction_significand1[axis]};
     end
   end
 
@@ -281,6 +291,7 @@ module box_setup #(
       .direction_exponent     (direction_exponent2[axis]),
       .direction_significand  (direction_significand2[axis]),
       .direction_trailing     (direction_trailing2[axis]),
+      .direction_triple       (direction_triple2[axis]),
       .offset_low             (offset_low[axis]),
       .offset_high            (offset_high[axis])
     );

@@ -308,6 +308,7 @@ module box_test #(
     ) u_normalize (
       .total       (sum_total4[index]),
       .base        (10'(sum_exponent4[index]) + 10'sd1),
+      .leading     (),
       .exponent    (normal_exponent[index]),
       .significand (normal_significand[index]),
       .inexact     (normal_inexact[index]),

@@ -54,8 +54,8 @@ module list_mgr #(
   output logic             read_data_valid,
   output logic [31:0]      read_data,
 
-  output logic [3:0][2:0]  queue_count,
-  output logic [3:0][2:0]  queue_count_next,
+  output logic [3:0][3:0]  queue_count,
+  output logic [3:0][3:0]  queue_count_next,
   output logic [3:0]       queue_pop
 );
 

@@ -16,8 +16,8 @@ module list_queue #(
   output logic [3:0][7:0]  bank_address,
   output logic [3:0][31:0] bank_data,
   output logic [3:0]       pop,
-  output logic [3:0][2:0]  count,
-  output logic [3:0][2:0]  count_next
+  output logic [3:0][3:0]  count,
+  output logic [3:0][3:0]  count_next
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
@@ -39,7 +39,7 @@ module list_queue #(
     assign head_valid[position] = entry_valid[position][read_pointer];
     assign head_address[position] = entry_address[position][read_pointer];
     assign head_data[position] = entry_data[position][read_pointer];
-    assign count_next[position] = count[position] + 3'(push[position]) - 3'(pop[position]);
+    assign count_next[position] = count[position] + 4'(push[position]) - 4'(pop[position]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -114,7 +114,7 @@ module list_queue #(
   always_ff @(posedge clk) begin
     if (rst_n) begin
       for (int position = 0; position < 4; position++) begin
-        assert (!push[position] || (count[position] != 3'(DEPTH)) || pop[position])
+        assert (!push[position] || (count[position] != 4'(DEPTH)) || pop[position])
           else $error("list write queue %0d overflow", position);
       end
     end

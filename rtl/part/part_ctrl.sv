@@ -43,7 +43,7 @@ module part_ctrl (
   output logic [3:0]       list_free_child,
   output logic [3:0][5:0]  list_free_child_entry,
   output logic [3:0][5:0]  list_free_child_chunk,
-  input  logic [3:0][2:0]  queue_count_next,
+  input  logic [3:0][3:0]  queue_count_next,
   input  logic [3:0]       queue_pop,
 
   input  logic             read_done_valid,
@@ -256,7 +256,7 @@ module part_ctrl (
   // Queue words ahead of each finished visit
   for (genvar visit = 0; visit < 4; visit++) begin : g_visit
     for (genvar position = 0; position < 4; position++) begin : g_position
-      logic [2:0] writes_left;
+      logic [3:0] writes_left;
 
       always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -265,12 +265,12 @@ module part_ctrl (
           writes_left <= queue_count_next[position];
         end else if (commit && (tail == 2'(visit))) begin
           writes_left <= '0;
-        end else if (queue_pop[position] && (writes_left != 3'd0)) begin
-          writes_left <= writes_left - 3'd1;
+        end else if (queue_pop[position] && (writes_left != 4'd0)) begin
+          writes_left <= writes_left - 4'd1;
         end
       end
 
-      assign visit_writes_clear[visit][position] = (writes_left == 3'd0);
+      assign visit_writes_clear[visit][position] = (writes_left == 4'd0);
     end
   end
 

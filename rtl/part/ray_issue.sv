@@ -7,7 +7,8 @@ module ray_issue #(
   parameter int BOX_UNITS   = 2,
   parameter int SIDE_W      = 42,
   parameter int QUEUE_DEPTH = 7,
-  parameter int LEAF_DEPTH  = 10
+  parameter int LEAF_DEPTH  = 10,
+  parameter int FLIGHT_MAX  = 4
 ) (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -43,7 +44,7 @@ module ray_issue #(
   input  logic                 read_data_valid,
   input  logic [31:0]          read_data,
 
-  input  logic [3:0][2:0]      queue_count,
+  input  logic [3:0][3:0]      queue_count,
   input  logic [BOX_UNITS-1:0][4:0] leaf_count,
   input  logic                 retire,
 
@@ -309,7 +310,7 @@ module ray_issue #(
   // Ray register and issue
   // =====================================================================
 
-  logic [2:0]   in_flight;
+  logic [3:0]   in_flight;
   logic         ray_node;
   logic [447:0] ray_entry;
 
@@ -324,7 +325,7 @@ module ray_issue #(
       end
     end
     for (int unit = 0; unit < BOX_UNITS; unit++) begin
-      if (6'(leaf_count[unit]) + 6'(PHASES * in_flight) > 6'(LEAF_DEPTH - PHASES)) begin
+      if (6'(leaf_count[unit]) + 6'(PHASES * 32'(in_flight)) > 6'(LEAF_DEPTH - PHASES)) begin
         credit_ok = 1'b0;
       end
     end
@@ -349,7 +350,7 @@ module ray_issue #(
         ray_valid <= 1'b1;
         ray_phase <= 2'd0;
       end
-      in_flight <= in_flight + 3'(issue) - 3'(retire);
+      in_flight <= in_flight + 4'(issue) - 4'(retire);
     end
   end
 
@@ -393,7 +394,7 @@ module ray_issue #(
         else $error("first ray of a visit missed box setup after its node loaded");
       assert (!(load_valid_q && ray_in_flight))
         else $error("ray load during traversal");
-      assert (in_flight <= 3'(2 + BOX_UNITS))
+      assert (in_flight <= 4'(FLIGHT_MAX))
         else $error("more rays in flight than the pipeline holds");
     end
   end

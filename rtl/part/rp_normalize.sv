@@ -8,13 +8,13 @@ module rp_normalize #(
 ) (
   input  logic [WIDTH-1:0]  total,
   input  logic signed [9:0] base,
+  output logic [4:0]        leading,
   output logic signed [9:0] exponent,
   output logic [11:0]       significand,
   output logic              inexact,
   output logic              zero
 );
 
-  logic [4:0]       leading;
   logic [WIDTH-1:0] normalized;
 
   // Leading zeros

@@ -15,6 +15,7 @@ module rp_offset (
   input  logic              direction_zero,
   input  logic signed [9:0] direction_exponent,
   input  logic [23:0]       direction_significand,
+  input  logic [25:0]       direction_triple,
   input  logic [4:0]        direction_trailing,
   output logic [19:0]       offset_low,
   output logic [19:0]       offset_high
@@ -30,31 +31,31 @@ module rp_offset (
     carry_save_carry = ((a & b) | (a & c) | (b & c)) << 1;
   endfunction
 
-  row_t rows [12];
+  row_t rows [6];
   row_t increment_row;
-  row_t sum1 [4];
-  row_t carry1 [4];
-  row_t low_sum2 [2];
-  row_t low_carry2 [2];
-  row_t low_sum3 [2];
-  row_t low_carry3 [2];
-  row_t low_sum4;
-  row_t low_carry4;
-  row_t low_sum5;
-  row_t low_carry5;
-  row_t high_sum2 [3];
-  row_t high_carry2 [3];
-  row_t high_sum3 [2];
-  row_t high_carry3 [2];
+  row_t sum1 [2];
+  row_t carry1 [2];
+  row_t low_sum2;
+  row_t low_carry2;
+  row_t low_sum3;
+  row_t low_carry3;
+  row_t high_sum2;
+  row_t high_carry2;
+  row_t high_sum3;
+  row_t high_carry3;
   row_t high_sum4;
   row_t high_carry4;
-  row_t high_sum5;
-  row_t high_carry5;
 
-  // Partial products
+  // Partial products, two bits of the difference a row, with three times
+  // the direction formed a stage earlier
   always_comb begin
-    for (int bit_index = 0; bit_index < 12; bit_index++) begin
-      rows[bit_index] = difference_significand[bit_index] ? (row_t'(direction_significand) << bit_index) : '0;
+    for (int digit = 0; digit < 6; digit++) begin
+      case (difference_significand[2 * digit +: 2])
+        2'd0: rows[digit] = '0;
+        2'd1: rows[digit] = row_t'(direction_significand) << (2 * digit);
+        2'd2: rows[digit] = row_t'(direction_significand) << (2 * digit + 1);
+        default: rows[digit] = row_t'(direction_triple) << (2 * digit);
+      endcase
     end
   end
 
@@ -62,40 +63,24 @@ module rp_offset (
   // product adds one more copy of the direction significand.
   assign increment_row = difference_inexact ? row_t'(direction_significand) : '0;
 
-  // Carry-save trees, 12 rows to 2 and 13 rows to 2
+  // Carry-save trees, 6 rows to 2 and 7 rows to 2
   always_comb begin
-    for (int group = 0; group < 4; group++) begin
+    for (int group = 0; group < 2; group++) begin
       sum1[group] = carry_save_sum(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
       carry1[group] = carry_save_carry(rows[3 * group], rows[3 * group + 1], rows[3 * group + 2]);
     end
 
-    low_sum2[0] = carry_save_sum(sum1[0], carry1[0], sum1[1]);
-    low_carry2[0] = carry_save_carry(sum1[0], carry1[0], sum1[1]);
-    low_sum2[1] = carry_save_sum(carry1[1], sum1[2], carry1[2]);
-    low_carry2[1] = carry_save_carry(carry1[1], sum1[2], carry1[2]);
-    low_sum3[0] = carry_save_sum(low_sum2[0], low_carry2[0], low_sum2[1]);
-    low_carry3[0] = carry_save_carry(low_sum2[0], low_carry2[0], low_sum2[1]);
-    low_sum3[1] = carry_save_sum(low_carry2[1], sum1[3], carry1[3]);
-    low_carry3[1] = carry_save_carry(low_carry2[1], sum1[3], carry1[3]);
-    low_sum4 = carry_save_sum(low_sum3[0], low_carry3[0], low_sum3[1]);
-    low_carry4 = carry_save_carry(low_sum3[0], low_carry3[0], low_sum3[1]);
-    low_sum5 = carry_save_sum(low_sum4, low_carry4, low_carry3[1]);
-    low_carry5 = carry_save_carry(low_sum4, low_carry4, low_carry3[1]);
+    low_sum2 = carry_save_sum(sum1[0], carry1[0], sum1[1]);
+    low_carry2 = carry_save_carry(sum1[0], carry1[0], sum1[1]);
+    low_sum3 = carry_save_sum(low_sum2, low_carry2, carry1[1]);
+    low_carry3 = carry_save_carry(low_sum2, low_carry2, carry1[1]);
 
-    high_sum2[0] = carry_save_sum(sum1[0], carry1[0], sum1[1]);
-    high_carry2[0] = carry_save_carry(sum1[0], carry1[0], sum1[1]);
-    high_sum2[1] = carry_save_sum(carry1[1], sum1[2], carry1[2]);
-    high_carry2[1] = carry_save_carry(carry1[1], sum1[2], carry1[2]);
-    high_sum2[2] = carry_save_sum(sum1[3], carry1[3], increment_row);
-    high_carry2[2] = carry_save_carry(sum1[3], carry1[3], increment_row);
-    high_sum3[0] = carry_save_sum(high_sum2[0], high_carry2[0], high_sum2[1]);
-    high_carry3[0] = carry_save_carry(high_sum2[0], high_carry2[0], high_sum2[1]);
-    high_sum3[1] = carry_save_sum(high_carry2[1], high_sum2[2], high_carry2[2]);
-    high_carry3[1] = carry_save_carry(high_carry2[1], high_sum2[2], high_carry2[2]);
-    high_sum4 = carry_save_sum(high_sum3[0], high_carry3[0], high_sum3[1]);
-    high_carry4 = carry_save_carry(high_sum3[0], high_carry3[0], high_sum3[1]);
-    high_sum5 = carry_save_sum(high_sum4, high_carry4, high_carry3[1]);
-    high_carry5 = carry_save_carry(high_sum4, high_carry4, high_carry3[1]);
+    high_sum2 = carry_save_sum(sum1[1], carry1[1], increment_row);
+    high_carry2 = carry_save_carry(sum1[1], carry1[1], increment_row);
+    high_sum3 = carry_save_sum(sum1[0], carry1[0], high_sum2);
+    high_carry3 = carry_save_carry(sum1[0], carry1[0], high_sum2);
+    high_sum4 = carry_save_sum(high_sum3, high_carry3, high_carry2);
+    high_carry4 = carry_save_carry(high_sum3, high_carry3, high_carry2);
   end
 
   // =====================================================================
@@ -113,17 +98,29 @@ module rp_offset (
   logic [13:0] low_upper [2];
   logic [13:0] high_upper [4];
 
-  assign low_lower = {1'b0, low_sum5[22:0]} + {1'b0, low_carry5[22:0]};
-  assign high_lower = {1'b0, high_sum5[22:0]} + {1'b0, high_carry5[22:0]};
+  assign low_lower = {1'b0, low_sum3[22:0]} + {1'b0, low_carry3[22:0]};
+  assign high_lower = {1'b0, high_sum4[22:0]} + {1'b0, high_carry4[22:0]};
   assign low_carry = low_lower[23];
   assign high_carry = high_lower[23];
 
+  // Each small increment joins the two rows in one more carry-save step, so
+  // that every upper sum is a single adder
   for (genvar increment = 0; increment < 2; increment++) begin : g_low_upper
-    assign low_upper[increment] = {1'b0, low_sum5[35:23]} + {1'b0, low_carry5[35:23]} + 14'(increment);
+    logic [13:0] sum;
+    logic [13:0] carry;
+
+    assign sum = {1'b0, low_sum3[35:23]} ^ {1'b0, low_carry3[35:23]} ^ 14'(increment);
+    assign carry = (({1'b0, low_sum3[35:23]} & {1'b0, low_carry3[35:23]}) | (({1'b0, low_sum3[35:23]} | {1'b0, low_carry3[35:23]}) & 14'(increment))) << 1;
+    assign low_upper[increment] = sum + carry;
   end
 
   for (genvar increment = 0; increment < 4; increment++) begin : g_high_upper
-    assign high_upper[increment] = {1'b0, high_sum5[35:23]} + {1'b0, high_carry5[35:23]} + 14'(increment);
+    logic [13:0] sum;
+    logic [13:0] carry;
+
+    assign sum = {1'b0, high_sum4[35:23]} ^ {1'b0, high_carry4[35:23]} ^ 14'(increment);
+    assign carry = (({1'b0, high_sum4[35:23]} & {1'b0, high_carry4[35:23]}) | (({1'b0, high_sum4[35:23]} | {1'b0, high_carry4[35:23]}) & 14'(increment))) << 1;
+    assign high_upper[increment] = sum + carry;
   end
 
   // =====================================================================
@@ -172,78 +169,83 @@ module rp_offset (
   // Lower product, magnitude truncated
   // =====================================================================
 
-  logic [12:0] low_top;
-  logic        low_shifted;
-  logic [10:0] low_fraction;
-  logic [7:0]  low_exponent;
-  logic        low_tiny;
-  logic        low_over;
+  // Both outcomes of the carry from the lower bits are formed, and the carry
+  // selects one last because it settles last
+  logic [18:0] truncated_case [2];
+  logic        truncated_zero_case [2];
   logic [18:0] truncated;
+  logic        truncated_zero;
 
-  assign low_top = low_carry ? low_upper[1][12:0] : low_upper[0][12:0];
-  assign low_shifted = low_top[12];
-  assign low_fraction = low_shifted ? low_top[11:1] : low_top[10:0];
-  assign low_exponent = low_shifted ? exponent_next[7:0] : exponent_base[7:0];
-  assign low_tiny = low_shifted ? tiny_next : tiny_base;
-  assign low_over = low_shifted ? over_next : over_base;
+  for (genvar carry = 0; carry < 2; carry++) begin : g_low_case
+    logic [12:0] top;
+    logic        shifted;
+    logic [10:0] fraction;
+    logic [7:0]  exponent;
+    logic        tiny;
+    logic        over;
 
-  always_comb begin
-    if (low_zero | direction_zero | low_tiny) begin
-      truncated = 19'd0;
-    end else if (low_over) begin
-      truncated = {8'hfe, 11'h7ff};
-    end else begin
-      truncated = {low_exponent, low_fraction};
+    assign top = low_upper[carry][12:0];
+    assign shifted = top[12];
+    assign fraction = shifted ? top[11:1] : top[10:0];
+    assign exponent = shifted ? exponent_next[7:0] : exponent_base[7:0];
+    assign tiny = shifted ? tiny_next : tiny_base;
+    assign over = shifted ? over_next : over_base;
+    assign truncated_zero_case[carry] = low_zero | direction_zero | tiny;
+
+    always_comb begin
+      if (truncated_zero_case[carry]) begin
+        truncated_case[carry] = 19'd0;
+      end else if (over) begin
+        truncated_case[carry] = {8'hfe, 11'h7ff};
+      end else begin
+        truncated_case[carry] = {exponent, fraction};
+      end
     end
   end
+
+  assign truncated = low_carry ? truncated_case[1] : truncated_case[0];
+  assign truncated_zero = low_carry ? truncated_zero_case[1] : truncated_zero_case[0];
 
   // =====================================================================
   // Upper product, magnitude rounded up
   // =====================================================================
 
   // Each window is the upper part plus its carry and, when sticky, one unit
-  // of the window. Bit 12 of a rounded window is its carry out.
-  logic [13:0] high_top;
-  logic        high_shifted;
-  logic [13:0] window35 [2];
-  logic [13:0] window34 [2];
-  logic [12:0] rounded35;
-  logic [12:0] rounded34;
-  logic [12:0] high_window;
-  logic [7:0]  high_exponent;
-  logic        high_tiny;
-  logic        high_over;
+  // of the window. Bit 12 of a rounded window is its carry out. A window that
+  // rounds to 2^12 moves to the next exponent, which turns MAXF into infinity.
+  logic [18:0] rounded_case [2];
   logic [18:0] rounded;
 
-  assign window35[0] = sticky_below_24 ? high_upper[2] : high_upper[0];
-  assign window35[1] = sticky_below_24 ? high_upper[3] : high_upper[1];
-  assign window34[0] = sticky_below_23 ? high_upper[1] : high_upper[0];
-  assign window34[1] = sticky_below_23 ? high_upper[2] : high_upper[1];
-
-  assign high_top = high_carry ? high_upper[1] : high_upper[0];
-  assign high_shifted = high_top[12];
-  assign rounded35 = high_carry ? window35[1][13:1] : window35[0][13:1];
-  assign rounded34 = high_carry ? window34[1][12:0] : window34[0][12:0];
-  assign high_window = high_shifted ? rounded35 : rounded34;
-  assign high_exponent = high_shifted ? exponent_next[7:0] : exponent_base[7:0];
-  assign high_tiny = high_shifted ? tiny_next : tiny_base;
-  assign high_over = high_shifted ? over_next : over_base;
-
-  // A window that rounds to 2^12 moves to the next exponent, which turns MAXF
-  // into infinity
-  always_comb begin
-    if (high_zero | direction_zero) begin
-      rounded = 19'd0;
-    end else if (high_infinite | high_over) begin
-      rounded = {8'hff, 11'd0};
-    end else if (high_tiny) begin
-      rounded = {8'd1, 11'd0};
-    end else if (high_window[12]) begin
-      rounded = {high_exponent + 8'd1, 11'd0};
+  // Both windows are rounded before the top bit of the sum picks one
+  function automatic logic [18:0] rounded_window(logic [12:0] window, logic [7:0] exponent, logic tiny, logic over,
+                                                 logic zero, logic infinite);
+    if (zero) begin
+      rounded_window = 19'd0;
+    end else if (infinite | over) begin
+      rounded_window = {8'hff, 11'd0};
+    end else if (tiny) begin
+      rounded_window = {8'd1, 11'd0};
+    end else if (window[12]) begin
+      rounded_window = {exponent + 8'd1, 11'd0};
     end else begin
-      rounded = {high_exponent, high_window[10:0]};
+      rounded_window = {exponent, window[10:0]};
     end
+  endfunction
+
+  for (genvar carry = 0; carry < 2; carry++) begin : g_high_case
+    logic [13:0] window35;
+    logic [13:0] window34;
+    logic [18:0] rounded35;
+    logic [18:0] rounded34;
+
+    assign window35 = sticky_below_24 ? high_upper[carry + 2] : high_upper[carry];
+    assign window34 = sticky_below_23 ? high_upper[carry + 1] : high_upper[carry];
+    assign rounded35 = rounded_window(window35[13:1], exponent_next[7:0], tiny_next, over_next, high_zero | direction_zero, high_infinite);
+    assign rounded34 = rounded_window(window34[12:0], exponent_base[7:0], tiny_base, over_base, high_zero | direction_zero, high_infinite);
+    assign rounded_case[carry] = high_upper[carry][12] ? rounded35 : rounded34;
   end
+
+  assign rounded = high_carry ? rounded_case[1] : rounded_case[0];
 
   // =====================================================================
   // Signed bounds
@@ -256,7 +258,7 @@ module rp_offset (
   logic [19:0] rounded_signed;
 
   assign product_sign = difference_sign ^ direction_sign;
-  assign truncated_signed = {product_sign & ~(low_zero | direction_zero | low_tiny), truncated};
+  assign truncated_signed = {product_sign & ~truncated_zero, truncated};
   assign rounded_signed = {product_sign & ~(high_zero | direction_zero), rounded};
   assign offset_low = product_sign ? rounded_signed : truncated_signed;
   assign offset_high = product_sign ? truncated_signed : rounded_signed;

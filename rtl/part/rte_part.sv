@@ -43,7 +43,9 @@ module rte_part #(
   // Each leaf lane holds one record a child for the same rays, plus one
   // ray of slack.
   localparam int PHASES      = 4 / BOX_UNITS;
-  localparam int IN_FLIGHT   = 1 + BOX_UNITS;
+  localparam int PIPE_CYCLES = box_pkg::BOX_SETUP_STAGES + box_pkg::BOX_TEST_STAGES + 1;
+  localparam int FLIGHT_MAX  = (PIPE_CYCLES + PHASES - 1) / PHASES + 1;
+  localparam int IN_FLIGHT   = FLIGHT_MAX - 1;
   localparam int QUEUE_DEPTH = IN_FLIGHT + 4;
   localparam int LEAF_DEPTH  = PHASES * (IN_FLIGHT + 2);
   localparam int SIDE_W      = 42;
@@ -94,8 +96,8 @@ module rte_part #(
   logic [3:0][5:0]       list_free_child_entry;
   logic [3:0][5:0]       list_free_child_chunk;
   logic                  list_offer_lookup;
-  logic [3:0][2:0]       queue_count;
-  logic [3:0][2:0]       queue_count_next;
+  logic [3:0][3:0]       queue_count;
+  logic [3:0][3:0]       queue_count_next;
   logic [3:0]            queue_pop;
 
   logic [3:0]            visit_valid;
@@ -254,7 +256,8 @@ module rte_part #(
     .BOX_UNITS   (BOX_UNITS),
     .SIDE_W      (SIDE_W),
     .QUEUE_DEPTH (QUEUE_DEPTH),
-    .LEAF_DEPTH  (LEAF_DEPTH)
+    .LEAF_DEPTH  (LEAF_DEPTH),
+    .FLIGHT_MAX  (FLIGHT_MAX)
   ) u_ray_issue (
     .clk              (clk),
     .rst_n            (rst_n),

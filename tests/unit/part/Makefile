@@ -28,7 +28,7 @@ PART_RTL := \
   $(ROOT)/rtl/part/rte_part.sv
 
 # Box test units: behavioural stand-ins with the fixed ports and latencies
-BOX_MODELS := $(STANDIN)/box_setup.sv $(STANDIN)/box_test.sv
+BOX_MODELS := $(ROOT)/rtl/part/box_pkg.sv $(STANDIN)/box_setup.sv $(STANDIN)/box_test.sv
 
 # SRAM models
 # The kit models OR a write into the old word. The default run uses a
