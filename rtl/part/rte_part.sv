@@ -4,7 +4,7 @@
 // =====================================================================
 
 module rte_part #(
-  parameter int BOX_UNITS = 2
+  parameter int BOX_UNITS = 1
 ) (
   input  logic         clk,
   input  logic         rst_n,

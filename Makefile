@@ -1,0 +1,128 @@
+# =====================================================================
+# Makefile
+# Bigeye-RTE build from the committed sources
+# =====================================================================
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DEFAULT_GOAL := all
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+include flow/common/stamp.mk
+include flow/part/rtl.mk
+-include flow/top/top.mk
+
+# =====================================================================
+# Partition
+# =====================================================================
+
+PART_CONFIG  := flow/part/config.mk
+PART_WORK    := build/part
+PART_RESULTS := $(PART_WORK)/results/asap7/rte_part/base
+PART_LOGS    := $(PART_WORK)/logs/asap7/rte_part/base
+PART_STAMPS  := $(PART_WORK)/stamps
+
+# The platform sets DONT_USE_CELLS itself, so only the command line
+# overrides it. DFFHQx4 has no scan twin and is kept out of synthesis.
+PART_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7_75t_*
+
+# Left free, ABC maps 38% of the cells to SLVT against a cap of 32%, so
+# synthesis maps to LVT and RVT only, and the repairs after it take SLVT
+# where a path needs it.
+PART_SYNTH_DONT_USE := $(PART_DONT_USE) *_ASAP7_75t_SL
+
+PART_ORFS_ARGS = --no-print-directory -C $(FLOW_HOME) \
+    DESIGN_CONFIG=$(CURDIR)/$(PART_CONFIG) \
+    WORK_HOME=$(CURDIR)/$(PART_WORK) \
+    NUM_CORES=$(NUM_CORES)
+PART_ORFS_SYNTH = $(MAKE) $(PART_ORFS_ARGS) DONT_USE_CELLS='$(PART_SYNTH_DONT_USE)'
+PART_ORFS = $(MAKE) $(PART_ORFS_ARGS) DONT_USE_CELLS='$(PART_DONT_USE)'
+
+TOOL_VERSIONS = $(shell yosys -V) $(shell openroad -version) $(FLOW_HOME)
+
+# ---------------------------------------------------------------------
+# Stage signatures
+# ---------------------------------------------------------------------
+
+$(PART_STAMPS)/yosys.sig: STAMP_FILES = $(patsubst $(CURDIR)/%,%,$(PART_RTL)) \
+    $(PART_CONFIG) flow/part/rtl.mk
+$(PART_STAMPS)/yosys.sig: STAMP_TEXT = $(PART_SYNTH_DONT_USE) $(TOOL_VERSIONS)
+
+$(PART_STAMPS)/synth.sig: $(PART_STAMPS)/yosys.sig
+$(PART_STAMPS)/synth.sig: STAMP_FILES = $(PART_STAMPS)/yosys.sig flow/part/rte_part.sdc
+
+$(PART_STAMPS)/floorplan.sig: $(PART_STAMPS)/synth.sig
+$(PART_STAMPS)/floorplan.sig: STAMP_FILES = $(PART_STAMPS)/synth.sig flow/part/floorplan.mk \
+    flow/part/macro_place.tcl flow/part/scan_replace.tcl flow/part/pdn.tcl
+$(PART_STAMPS)/floorplan.sig: STAMP_TEXT = $(PART_DONT_USE)
+
+$(PART_STAMPS)/global_place.sig: $(PART_STAMPS)/floorplan.sig
+$(PART_STAMPS)/global_place.sig: STAMP_FILES = $(PART_STAMPS)/floorplan.sig flow/part/place.mk \
+    flow/part/pins.tcl flow/part/supply_connect.tcl
+
+$(PART_STAMPS)/place.sig: $(PART_STAMPS)/global_place.sig
+$(PART_STAMPS)/place.sig: STAMP_FILES = $(PART_STAMPS)/global_place.sig
+
+# ---------------------------------------------------------------------
+# Stages
+# ---------------------------------------------------------------------
+
+$(PART_RESULTS)/1_2_yosys.v: $(PART_STAMPS)/yosys.sig
+	$(PART_ORFS_SYNTH) do-yosys-canonicalize do-yosys
+
+# The netlist does not read the SDC, so a change of constraints redoes
+# only the database that carries them
+$(PART_RESULTS)/1_synth.odb: $(PART_STAMPS)/synth.sig $(PART_RESULTS)/1_2_yosys.v
+	cp flow/part/rte_part.sdc $(PART_RESULTS)/1_2_yosys.sdc
+	$(PART_ORFS_SYNTH) do-1_synth
+
+$(PART_RESULTS)/2_floorplan.odb: $(PART_STAMPS)/floorplan.sig $(PART_RESULTS)/1_synth.odb
+	$(PART_ORFS) do-floorplan
+
+$(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/global_place.sig $(PART_RESULTS)/2_floorplan.odb
+	$(PART_ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(PART_RESULTS)/3_place.odb: $(PART_STAMPS)/place.sig $(PART_RESULTS)/3_3_place_gp.odb
+	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+
+.PHONY: part-synth part-floorplan part-global-place part-place part part-report
+part-synth: $(PART_RESULTS)/1_synth.odb
+part-floorplan: $(PART_RESULTS)/2_floorplan.odb
+part-global-place: $(PART_RESULTS)/3_3_place_gp.odb
+part-place: $(PART_RESULTS)/3_place.odb
+part: part-place
+
+# Slack, utilization, congestion and a picture of the placed partition
+part-report: $(PART_RESULTS)/3_place.odb
+	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/report_place.tcl RUN_LOG_NAME_STEM=report_place
+
+# ---------------------------------------------------------------------
+# Partition checks
+# ---------------------------------------------------------------------
+
+CI_PART := build/ci/part
+
+.PHONY: check-floorplan-part ci-part
+check-floorplan-part: $(PART_RESULTS)/3_place.odb
+	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_part.tcl \
+	    RUN_LOG_NAME_STEM=check_floorplan CHECK_ODB=$(CURDIR)/$<
+
+# CI: the flow through global placement, its constraint and supply
+# checks, the floorplan and scan targets, and the early sign-off
+ci-part: $(PART_RESULTS)/3_3_place_gp.odb
+	@mkdir -p $(CI_PART)
+	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/ci_check.tcl \
+	    RUN_LOG_NAME_STEM=ci_check CI_ODB=$(CURDIR)/$(CI_PART)/legal.odb \
+	    PART_SDC=$(CURDIR)/flow/part/rte_part.sdc
+	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_part.tcl \
+	    RUN_LOG_NAME_STEM=ci_check_floorplan CHECK_ODB=$(CURDIR)/$(CI_PART)/legal.odb
+	signoff run signoff/rte_part.toml --early $(CI_PART)/legal.odb
+
+# =====================================================================
+# Everything
+# =====================================================================
+
+.PHONY: all
+all: part $(TOP_TARGETS)

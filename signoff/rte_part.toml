@@ -1,0 +1,76 @@
+# =====================================================================
+# rte_part.toml
+# Sign-off configuration of the rte_part partition
+# =====================================================================
+
+include = "signoff/rte_part.limits.toml"
+design  = "designs/rte_part.json"
+
+# ---------------------------------------------------------------------
+# Views
+# ---------------------------------------------------------------------
+
+[files]
+synth = "build/part/results/asap7/rte_part/base/1_2_yosys.v"
+odb   = "build/part/results/asap7/rte_part/base/6_final.odb"
+gds   = "build/part/results/asap7/rte_part/base/6_final.gds"
+
+# ---------------------------------------------------------------------
+# Modes
+# ---------------------------------------------------------------------
+
+# The SDC sets scan_en and the clock period from SIGNOFF_MODE
+[[mode]]
+name = "func"
+sdc  = ["flow/part/rte_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/part/rte_part.sdc"]
+
+# ---------------------------------------------------------------------
+# Port budgets
+# ---------------------------------------------------------------------
+
+# The partition's own budgets, as derived in its SDC: outside delays from
+# the mean clock arrival at the registers, first match binding
+[[timing.port]]
+name     = ["node_data*", "node_valid"]
+input_ns = [0.0, 0.7]
+
+[[timing.port]]
+name       = ["scan_en", "scan_in*", "scan_out*"]
+input_pct  = [0.0, 40.0]
+output_pct = [0.0, 40.0]
+
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.55]
+output_ns = [0.0, 0.6]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 5
+
+# ---------------------------------------------------------------------
+# SRAMs
+# ---------------------------------------------------------------------
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# The sensor sits beside the partition in the top's bench, as its model
+[[macro]]
+name  = "rte_sensor"
+model = ["tb/sensor_stim_pkg.sv", "tb/rte_sensor_model.sv"]
+
+# ---------------------------------------------------------------------
+# Scan
+# ---------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops replace the plain flops at the floorplan and the chains are stitched in the layout"
