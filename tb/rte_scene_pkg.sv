@@ -1,0 +1,484 @@
+// =====================================================================
+// rte_scene_pkg.sv
+// Trees and ray records for the testbench
+// =====================================================================
+
+package rte_scene_pkg;
+
+  import rte_model_pkg::*;
+
+  localparam logic [31:0] FP_POS_INF = 32'h7F80_0000;
+  localparam logic [31:0] FP_NEG_INF = 32'hFF80_0000;
+  localparam logic [31:0] FP_POS_NAN = 32'h7FC0_0000;
+  localparam logic [31:0] FP_NEG_NAN = 32'hFFA0_0001;
+  localparam logic [31:0] FP_ONE     = 32'h3F80_0000;
+
+  // Child types
+  localparam logic [1:0] EMPTY    = 2'd0;
+  localparam logic [1:0] INTERNAL = 2'd1;
+  localparam logic [1:0] LEAF     = 2'd2;
+  localparam logic [1:0] RESERVED = 2'd3;
+
+  typedef logic [2:0][7:0] plane_set_t;
+
+  // Node under construction
+  typedef struct packed {
+    logic [3:0][31:0] pointers;
+    logic [3:0][1:0]  types;
+    logic [3:0][47:0] planes;
+    logic [2:0][7:0]  scale;
+    logic [2:0][31:0] origin;
+  } node_t;
+
+  logic [31:0] next_node  = 32'h0001_0000;
+  logic [31:0] next_leaf  = 32'h8000_0000;
+
+  function automatic real power_of_two(int exponent);
+    /* verilator no_inline_task */
+    real value;
+    value = 1.0;
+    for (int i = 0; i < exponent; i++) begin
+      value = value * 2.0;
+    end
+    for (int i = 0; i > exponent; i--) begin
+      value = value / 2.0;
+    end
+    return value;
+  endfunction
+
+  // Nearest fp32 of a real, for normal values and zero
+  function automatic logic [31:0] fp(real value);
+    /* verilator no_inline_task */
+    logic [63:0] bits;
+    logic [24:0] significand;
+    int exponent;
+    logic round_bit;
+    logic sticky;
+    bits = $realtobits(value);
+    if (bits[62:0] == 63'd0) begin
+      return {bits[63], 31'd0};
+    end
+    exponent = int'(bits[62:52]) - 1023 + 127;
+    significand = {2'b01, bits[51:29]};
+    round_bit = bits[28];
+    sticky = bits[27:0] != 28'd0;
+    if (round_bit && (sticky || significand[0])) begin
+      significand = significand + 25'd1;
+      if (significand[24]) begin
+        significand = significand >> 1;
+        exponent = exponent + 1;
+      end
+    end
+    if (exponent >= 255) begin
+      return {bits[63], 8'hFF, 23'd0};
+    end
+    if (exponent <= 0) begin
+      return {bits[63], 31'd0};
+    end
+    return {bits[63], 8'(exponent), significand[22:0]};
+  endfunction
+
+  // Exact real of a finite fp32
+  function automatic real real_of(logic [31:0] bits);
+    /* verilator no_inline_task */
+    real magnitude;
+    if (bits[30:23] == 8'd0) begin
+      magnitude = real'(bits[22:0]) * power_of_two(-149);
+    end else begin
+      magnitude = real'({1'b1, bits[22:0]}) * power_of_two(int'(bits[30:23]) - 150);
+    end
+    return bits[31] ? -magnitude : magnitude;
+  endfunction
+
+  function automatic logic [31:0] new_pointer();
+    logic [31:0] pointer;
+    pointer = next_node;
+    next_node = next_node + 32'd64;
+    return pointer;
+  endfunction
+
+  function automatic logic [31:0] new_leaf();
+    logic [31:0] pointer;
+    pointer = next_leaf;
+    next_leaf = next_leaf + 32'd1;
+    return pointer;
+  endfunction
+
+  function automatic logic [47:0] planes_of(plane_set_t low, plane_set_t high);
+    /* verilator no_inline_task */
+    return {high[2], high[1], high[0], low[2], low[1], low[0]};
+  endfunction
+
+  function automatic logic [511:0] node_word(node_t node);
+    /* verilator no_inline_task */
+    return {64'd0, node};
+  endfunction
+
+  function automatic node_t empty_node(logic [31:0] x, logic [31:0] y, logic [31:0] z, logic [7:0] scale);
+    /* verilator no_inline_task */
+    node_t node;
+    node = '0;
+    node.origin[0] = x;
+    node.origin[1] = y;
+    node.origin[2] = z;
+    node.scale[0] = scale;
+    node.scale[1] = scale;
+    node.scale[2] = scale;
+    return node;
+  endfunction
+
+  function automatic void set_child(ref node_t node, input int c, input logic [1:0] child_type, input logic [31:0] pointer,
+                                    input plane_set_t low, input plane_set_t high);
+    /* verilator no_inline_task */
+    node.types[c] = child_type;
+    node.pointers[c] = pointer;
+    node.planes[c] = planes_of(low, high);
+  endfunction
+
+  function automatic logic [255:0] ray_word(logic [31:0] ox, logic [31:0] oy, logic [31:0] oz, logic [31:0] ix,
+                                            logic [31:0] iy, logic [31:0] iz, logic [31:0] tmax, logic [27:0] id);
+    /* verilator no_inline_task */
+    return {4'h1, id, tmax, iz, iy, ix, oz, oy, ox};
+  endfunction
+
+  function automatic logic [255:0] ray_towards(real ox, real oy, real oz, real dx, real dy, real dz, logic [31:0] tmax,
+                                               logic [27:0] id);
+    /* verilator no_inline_task */
+    logic [31:0] inverse [3];
+    real direction [3];
+    direction[0] = dx;
+    direction[1] = dy;
+    direction[2] = dz;
+    for (int a = 0; a < 3; a++) begin
+      if (direction[a] == 0.0) begin
+        inverse[a] = FP_POS_INF;
+      end else begin
+        inverse[a] = fp(1.0 / direction[a]);
+      end
+    end
+    return ray_word(fp(ox), fp(oy), fp(oz), inverse[0], inverse[1], inverse[2], tmax, id);
+  endfunction
+
+  function automatic logic [255:0] register_write(logic [7:0] address, logic [31:0] data);
+    /* verilator no_inline_task */
+    return {4'h2, 212'd0, address, data};
+  endfunction
+
+  function automatic logic [255:0] batch_end();
+    /* verilator no_inline_task */
+    return {4'h3, 252'd0};
+  endfunction
+
+  function automatic logic [255:0] status_request();
+    /* verilator no_inline_task */
+    return {4'h4, 252'd0};
+  endfunction
+
+  function automatic real uniform(real low, real high);
+    /* verilator no_inline_task */
+    return low + (high - low) * real'($urandom_range(1000000)) / 1000000.0;
+  endfunction
+
+  // Smallest scale exponent e with 255 * 2^(e - 127) >= extent
+  function automatic logic [7:0] scale_for(real extent);
+    /* verilator no_inline_task */
+    int e;
+    e = 100;
+    while (255.0 * (power_of_two(e - 127)) < extent) begin
+      e = e + 1;
+    end
+    return 8'(e);
+  endfunction
+
+  function automatic logic [7:0] plane_down(real offset, real scale);
+    /* verilator no_inline_task */
+    real q;
+    q = offset / scale;
+    if (q <= 0.0) begin
+      return 8'd0;
+    end
+    if (q >= 255.0) begin
+      return 8'd255;
+    end
+    return 8'($floor(q));
+  endfunction
+
+  function automatic logic [7:0] plane_up(real offset, real scale);
+    /* verilator no_inline_task */
+    real q;
+    q = offset / scale;
+    if (q <= 0.0) begin
+      return 8'd0;
+    end
+    if (q >= 255.0) begin
+      return 8'd255;
+    end
+    return 8'($ceil(q));
+  endfunction
+
+  // ===================================================================
+  // Quadtree scene over x, y in [0, 128), z in [64, 96]
+  // ===================================================================
+
+  // Children of a level-(depth - 1) node are leaves; empty_percent of deeper children are empty
+  function automatic logic [31:0] build_quadtree(int depth, int empty_percent, real extent);
+    logic [31:0] root;
+    logic [31:0] work_pointer [$];
+    real work_x [$];
+    real work_y [$];
+    real work_size [$];
+    int work_level [$];
+    logic [31:0] pointer;
+    real x0;
+    real y0;
+    real size;
+    int level;
+    node_t node;
+    real scale_xy;
+    real scale_z;
+    plane_set_t low;
+    plane_set_t high;
+    logic [1:0] child_type;
+    logic [31:0] child_pointer;
+    real cx;
+    real cy;
+    real half;
+
+    root = new_pointer();
+    work_pointer.push_back(root);
+    work_x.push_back(0.0);
+    work_y.push_back(0.0);
+    work_size.push_back(extent);
+    work_level.push_back(0);
+
+    while (work_pointer.size() > 0) begin
+      pointer = work_pointer.pop_front();
+      x0 = work_x.pop_front();
+      y0 = work_y.pop_front();
+      size = work_size.pop_front();
+      level = work_level.pop_front();
+      node = empty_node(fp(x0), fp(y0), fp(64.0), scale_for(size));
+      node.scale[2] = scale_for(32.0);
+      scale_xy = power_of_two(int'(node.scale[0]) - 127);
+      scale_z = power_of_two(int'(node.scale[2]) - 127);
+      half = size / 2.0;
+      for (int c = 0; c < 4; c++) begin
+        cx = x0 + half * real'(c % 2);
+        cy = y0 + half * real'(c / 2);
+        low[0] = plane_down(cx - x0, scale_xy);
+        low[1] = plane_down(cy - y0, scale_xy);
+        low[2] = plane_down(uniform(0.0, 4.0), scale_z);
+        high[0] = plane_up(cx + half - x0, scale_xy);
+        high[1] = plane_up(cy + half - y0, scale_xy);
+        high[2] = plane_up(uniform(28.0, 32.0), scale_z);
+        if (level > 1 && int'($urandom_range(99)) < empty_percent) begin
+          child_type = EMPTY;
+          child_pointer = 32'd0;
+        end else if (level == depth - 1) begin
+          child_type = LEAF;
+          child_pointer = new_leaf();
+        end else begin
+          child_type = INTERNAL;
+          child_pointer = new_pointer();
+          work_pointer.push_back(child_pointer);
+          work_x.push_back(cx);
+          work_y.push_back(cy);
+          work_size.push_back(half);
+          work_level.push_back(level + 1);
+        end
+        set_child(node, c, child_type, child_pointer, low, high);
+      end
+      node_memory[pointer] = node_word(node);
+    end
+    return root;
+  endfunction
+
+  // Camera rays through a tile of the quadtree scene, rows of 64 pixels
+  function automatic void camera_rays(ref logic [255:0] rays [$], input int count, input real tile_x, input real tile_y,
+                                      input real pixel, input logic [27:0] first_id);
+    /* verilator no_inline_task */
+    real ox;
+    real oy;
+    real oz;
+    real tx;
+    real ty;
+    logic [31:0] tmax;
+    for (int k = 0; k < count; k++) begin
+      ox = tile_x + 2.0 + uniform(-0.01, 0.01);
+      oy = tile_y + 1.0 + uniform(-0.01, 0.01);
+      oz = -400.0;
+      tx = tile_x + pixel * (real'(k % 64) + 0.5);
+      ty = tile_y + pixel * (real'(k / 64) + 0.5);
+      tmax = (k % 5 == 0) ? FP_POS_INF : fp(1.0e6);
+      rays.push_back(ray_towards(ox, oy, oz, tx - ox, ty - oy, 80.0 - oz, tmax, first_id + 28'(k)));
+    end
+  endfunction
+
+  // Eight rays a pixel in a cone around +z, short t-max, pixel after pixel
+  function automatic void stride8_rays(ref logic [255:0] rays [$], input int count, input real tile_x, input real tile_y,
+                                       input logic [27:0] first_id);
+    /* verilator no_inline_task */
+    real ox;
+    real oy;
+    real angle;
+    real spread;
+    int pixel;
+    for (int k = 0; k < count; k++) begin
+      pixel = k / 8;
+      ox = tile_x + 0.25 * (real'(pixel % 16) + 0.5);
+      oy = tile_y + 0.25 * (real'(pixel / 16) + 0.5);
+      angle = 0.785398 * real'(k % 8);
+      spread = uniform(0.2, 0.9);
+      rays.push_back(ray_towards(ox, oy, 60.0, spread * $cos(angle), spread * $sin(angle), 1.0, fp(16.0),
+                                 first_id + 28'(k)));
+    end
+  endfunction
+
+  // ===================================================================
+  // Spine tree: every ray passes 2 or 4 internal children at each level
+  // ===================================================================
+
+  // Nodes span [0, 1) on every axis with scale 2^-8, rays start at z = -1
+  localparam logic [7:0] UNIT_SCALE = 8'd119;
+
+  function automatic logic [31:0] build_spine(int width, int levels);
+    logic [31:0] spine [$];
+    logic [31:0] side;
+    node_t node;
+    node_t side_node;
+    plane_set_t full_low;
+    plane_set_t full_high;
+    plane_set_t leaf_high;
+
+    full_low = '0;
+    full_high = {8'd255, 8'd255, 8'd255};
+    leaf_high = {8'd255, 8'd255, 8'd31};
+    for (int level = 0; level < levels; level++) begin
+      spine.push_back(new_pointer());
+    end
+
+    for (int level = 0; level < levels; level++) begin
+      node = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
+      if (level == levels - 1) begin
+        for (int c = 0; c < width; c++) begin
+          set_child(node, c, LEAF, new_leaf(), full_low, leaf_high);
+        end
+      end else begin
+        set_child(node, 0, INTERNAL, spine[level + 1], full_low, full_high);
+        for (int c = 1; c < width; c++) begin
+          side = new_pointer();
+          set_child(node, c, INTERNAL, side, full_low, full_high);
+          side_node = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
+          set_child(side_node, 0, LEAF, new_leaf(), full_low, leaf_high);
+          set_child(side_node, 1, RESERVED, new_leaf(), full_low, full_high);
+          node_memory[side] = node_word(side_node);
+        end
+      end
+      node_memory[spine[level]] = node_word(node);
+    end
+    return spine[0];
+  endfunction
+
+  // Rays parallel to z through the unit square, with every infinite encoding
+  function automatic void unit_rays(ref logic [255:0] rays [$], input int count, input logic [27:0] first_id);
+    /* verilator no_inline_task */
+    logic [31:0] encodings [4];
+    encodings[0] = FP_POS_INF;
+    encodings[1] = FP_NEG_INF;
+    encodings[2] = FP_POS_NAN;
+    encodings[3] = FP_NEG_NAN;
+    for (int k = 0; k < count; k++) begin
+      rays.push_back(ray_word(fp(uniform(0.002, 0.99)), fp(uniform(0.002, 0.99)), fp(-1.0),
+                              encodings[$urandom_range(3)], encodings[$urandom_range(3)], FP_ONE,
+                              FP_POS_INF, first_id + 28'(k)));
+    end
+  endfunction
+
+  // ===================================================================
+  // Random tree with random child types and boxes
+  // ===================================================================
+
+  function automatic logic [31:0] build_random_tree(int depth, int internal_percent);
+    logic [31:0] root;
+    logic [31:0] work_pointer [$];
+    int work_level [$];
+    logic [31:0] pointer;
+    int level;
+    node_t node;
+    plane_set_t low;
+    plane_set_t high;
+    logic [7:0] a;
+    logic [7:0] b;
+    int draw;
+    logic [31:0] child_pointer;
+    logic [1:0] child_type;
+
+    root = new_pointer();
+    work_pointer.push_back(root);
+    work_level.push_back(0);
+    while (work_pointer.size() > 0) begin
+      pointer = work_pointer.pop_front();
+      level = work_level.pop_front();
+      node = empty_node(fp(uniform(-4.0, 0.0)), fp(uniform(-4.0, 0.0)), fp(uniform(-4.0, 0.0)), 8'd0);
+      for (int axis = 0; axis < 3; axis++) begin
+        node.scale[axis] = 8'(119 + $urandom_range(3));
+      end
+      for (int c = 0; c < 4; c++) begin
+        for (int axis = 0; axis < 3; axis++) begin
+          a = 8'($urandom_range(255));
+          b = 8'($urandom_range(255));
+          low[axis] = a < b ? a : b;
+          high[axis] = a < b ? b : a;
+        end
+        draw = $urandom_range(99);
+        if (draw < 10) begin
+          child_type = EMPTY;
+          child_pointer = 32'd0;
+        end else if (draw < 15) begin
+          child_type = RESERVED;
+          child_pointer = new_leaf();
+        end else if (draw < 15 + internal_percent && level < depth - 1) begin
+          child_type = INTERNAL;
+          child_pointer = new_pointer();
+          work_pointer.push_back(child_pointer);
+          work_level.push_back(level + 1);
+        end else begin
+          child_type = LEAF;
+          child_pointer = new_leaf();
+        end
+        set_child(node, c, child_type, child_pointer, low, high);
+      end
+      node_memory[pointer] = node_word(node);
+    end
+    return root;
+  endfunction
+
+  // Rays from around the random tree's boxes towards them
+  function automatic void random_rays(ref logic [255:0] rays [$], input int count, input logic [27:0] first_id);
+    /* verilator no_inline_task */
+    real origin [3];
+    real direction [3];
+    logic [31:0] inverse [3];
+    logic [31:0] tmax;
+    for (int k = 0; k < count; k++) begin
+      for (int a = 0; a < 3; a++) begin
+        origin[a] = uniform(-8.0, 6.0);
+        direction[a] = uniform(-3.0, 5.0) - origin[a];
+        case ($urandom_range(15))
+          0: inverse[a] = FP_POS_INF;
+          1: inverse[a] = FP_NEG_INF;
+          2: inverse[a] = fp(0.0);
+          default: inverse[a] = direction[a] == 0.0 ? FP_NEG_INF : fp(1.0 / direction[a]);
+        endcase
+      end
+      case ($urandom_range(3))
+        0: tmax = fp(uniform(0.5, 20.0));
+        1: tmax = fp(uniform(-1.0, 3.0));
+        default: tmax = FP_POS_INF;
+      endcase
+      rays.push_back(ray_word(fp(origin[0]), fp(origin[1]), fp(origin[2]), inverse[0], inverse[1], inverse[2], tmax,
+                              first_id + 28'(k)));
+    end
+  endfunction
+
+endpackage

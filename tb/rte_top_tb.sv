@@ -1,0 +1,1153 @@
+// =====================================================================
+// rte_top_tb.sv
+// Self-checking testbench of rte_top
+// =====================================================================
+
+`timescale 1ns/1ps
+
+module rte_top_tb;
+
+  import rte_model_pkg::*;
+  import rte_scene_pkg::*;
+  import rte_check_pkg::*;
+
+  // ===================================================================
+  // Run settings
+  // ===================================================================
+
+  string test_name  = "workload";
+  int    seed       = 1;
+  real   period_ns  = 1.0;
+  int    box_units  = 2;
+  int    children   = 2;
+  longint watchdog_cycles = 400000;
+
+  // ===================================================================
+  // Clock and ports
+  // ===================================================================
+
+  logic clk = 1'b0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = !clk;
+    end
+  end
+
+  logic         rst_n          = 1'b0;
+  logic         ray_in_valid   = 1'b0;
+  logic         ray_in_ready;
+  logic [255:0] ray_in_data    = '0;
+  logic         node_req_valid;
+  logic         node_req_ready;
+  logic [31:0]  node_req_addr;
+  logic         node_rsp_valid;
+  logic         node_rsp_ready;
+  logic [511:0] node_rsp_data;
+  logic         leaf_out_valid;
+  logic         leaf_out_ready = 1'b1;
+  logic [63:0]  leaf_out_data;
+  logic         scan_en        = 1'b0;
+  logic         scan_mode      = 1'b0;
+  logic [7:0]   scan_in        = 8'd0;
+  logic [7:0]   scan_out;
+
+  rte_top dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .ray_in_valid   (ray_in_valid),
+    .ray_in_ready   (ray_in_ready),
+    .ray_in_data    (ray_in_data),
+    .node_req_valid (node_req_valid),
+    .node_req_ready (node_req_ready),
+    .node_req_addr  (node_req_addr),
+    .node_rsp_valid (node_rsp_valid),
+    .node_rsp_ready (node_rsp_ready),
+    .node_rsp_data  (node_rsp_data),
+    .leaf_out_valid (leaf_out_valid),
+    .leaf_out_ready (leaf_out_ready),
+    .leaf_out_data  (leaf_out_data),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  rte_node_cache u_cache (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .req_valid (node_req_valid),
+    .req_ready (node_req_ready),
+    .req_addr  (node_req_addr),
+    .rsp_valid (node_rsp_valid),
+    .rsp_ready (node_rsp_ready),
+    .rsp_data  (node_rsp_data)
+  );
+
+  // ===================================================================
+  // Port monitor
+  // ===================================================================
+
+  rte_scoreboard sb          = new();
+  logic          trace       = 1'b0;
+  longint        cycle       = 0;
+  int            reset_count = 0;
+
+  logic   reset_acted      = 1'b0;
+  logic   sampled_low      = 1'b0;
+  int     release_edges    = 0;
+  int     low_run          = 0;
+  logic   leaf_pending     = 1'b0;
+  logic [63:0] leaf_held   = '0;
+  logic   request_pending  = 1'b0;
+  logic [31:0] request_held = '0;
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+    sb.cycle = cycle;
+
+    // Outputs held low through reset and the three cycles after it
+    if (reset_acted && (sampled_low || (release_edges >= 1 && release_edges <= 3))) begin
+      sb.check(!ray_in_ready && !node_rsp_ready && !node_req_valid && !leaf_out_valid,
+            $sformatf("output active %0d cycles after reset release (ray_in_ready %b node_rsp_ready %b node_req_valid %b leaf_out_valid %b)",
+                      release_edges, ray_in_ready, node_rsp_ready, node_req_valid, leaf_out_valid));
+    end
+    if (reset_acted && !sampled_low && release_edges == 4) begin
+      sb.check(ray_in_ready, "ray_in_ready low in the fourth cycle after reset release");
+    end
+
+    // Valid and data held until the transfer
+    if (reset_acted && !sampled_low) begin
+      if (leaf_pending) begin
+        sb.check(leaf_out_valid && leaf_out_data == leaf_held,
+              $sformatf("leaf_out changed before its transfer: valid %b data %h, held %h", leaf_out_valid,
+                        leaf_out_data, leaf_held));
+      end
+      if (request_pending) begin
+        sb.check(node_req_valid && node_req_addr == request_held,
+              $sformatf("node request changed before its transfer: valid %b addr %h, held %h", node_req_valid,
+                        node_req_addr, request_held));
+      end
+    end
+
+    // Transfers at this edge
+    if (trace && ray_in_valid && ray_in_ready) begin
+      $display("trace %0d: ray input %h, rst_n %b", cycle, ray_in_data, rst_n);
+    end
+    if (trace && leaf_out_valid && leaf_out_ready) begin
+      $display("trace %0d: output %h", cycle, leaf_out_data);
+    end
+    if (trace && node_req_valid && node_req_ready) begin
+      $display("trace %0d: node request %h", cycle, node_req_addr);
+    end
+    if (reset_acted) begin
+      if (leaf_out_valid && leaf_out_ready) begin
+        sb.output_record(leaf_out_data);
+      end
+      if (node_req_valid && node_req_ready) begin
+        sb.node_request(node_req_addr);
+      end
+      if (node_rsp_valid && node_rsp_ready) begin
+        sb.node_response(node_rsp_data);
+      end
+    end
+    leaf_pending = leaf_out_valid && !leaf_out_ready;
+    leaf_held = leaf_out_data;
+    request_pending = node_req_valid && !node_req_ready;
+    request_held = node_req_addr;
+
+    // Reset acts at the first edge that samples rst_n low
+    if (!rst_n) begin
+      if (!sampled_low) begin
+        reset_count = reset_count + 1;
+      end
+      reset_acted = 1'b1;
+      sampled_low = 1'b1;
+      low_run = low_run + 1;
+      release_edges = 0;
+      sb.batches.delete();
+      sb.batches_started = sb.batches_done;
+      sb.statuses.delete();
+      sb.credits.delete();
+      sb.outstanding = 0;
+      sb.first_request = -1;
+      leaf_pending = 1'b0;
+      request_pending = 1'b0;
+      sb.reset_shadows();
+    end else begin
+      if (sampled_low) begin
+        if (low_run < 8) begin
+          sb.fail($sformatf("bench held reset for %0d edges", low_run));
+        end
+        low_run = 0;
+      end
+      sampled_low = 1'b0;
+      if (reset_acted && release_edges < 5) begin
+        release_edges = release_edges + 1;
+      end
+    end
+  end
+
+  // ===================================================================
+  // Ray input driver
+  // ===================================================================
+
+  int      ray_gap_percent = 0;
+  realtime driven_at       = -1.0;
+  realtime taken_at        = 0.0;
+
+  // Inputs change at the falling edge, so every rising edge samples settled values
+  task automatic to_falling_edge();
+    if ($realtime != driven_at) begin
+      @(negedge clk);
+      driven_at = $realtime;
+    end
+  endtask
+
+  task automatic next_falling_edge();
+    @(negedge clk);
+    driven_at = $realtime;
+  endtask
+
+  // Drive one record until it is taken; taken is 0 when reset discarded it
+  task automatic send_record(logic [255:0] record, output logic taken);
+    int generation;
+    logic ready;
+    generation = reset_count;
+    to_falling_edge();
+    while (ray_gap_percent > 0 && int'($urandom_range(99)) < ray_gap_percent) begin
+      next_falling_edge();
+    end
+    ray_in_valid = 1'b1;
+    ray_in_data = record;
+    taken = 1'b0;
+    forever begin
+      ready = ray_in_ready;
+      if (generation != reset_count) begin
+        break;
+      end
+      if (ready) begin
+        @(posedge clk);
+        taken = rst_n;
+        taken_at = $realtime;
+        break;
+      end
+      next_falling_edge();
+    end
+    if (taken) begin
+      sb.accept_record(record);
+    end
+    next_falling_edge();
+    ray_in_valid = 1'b0;
+    ray_in_data = '0;
+  endtask
+
+  task automatic send_records(const ref logic [255:0] records [$], output logic complete);
+    logic taken;
+    complete = 1'b1;
+    foreach (records[i]) begin
+      send_record(records[i], taken);
+      if (!taken) begin
+        complete = 1'b0;
+        return;
+      end
+    end
+  endtask
+
+  task automatic send_rays(const ref logic [255:0] rays [$]);
+    logic complete;
+    send_records(rays, complete);
+    sb.check(complete, "ray records not taken");
+  endtask
+
+  task automatic send_one(logic [255:0] record);
+    logic taken;
+    send_record(record, taken);
+    sb.check(taken, $sformatf("record of type %0d not taken", record[255:252]));
+  endtask
+
+  // Wait until every started batch and status request has its record
+  task automatic drain(string what);
+    while (sb.batches.size() > 0 || sb.statuses.size() > 0) begin
+      @(posedge clk);
+      if (cycle - sb.last_activity > 20000) begin
+        sb.fail($sformatf("%s: no progress for 20000 cycles, %0d batches and %0d status records open", what,
+                       sb.batches.size(), sb.statuses.size()));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic idle(int cycles);
+    repeat (cycles) @(posedge clk);
+  endtask
+
+  // Reset sampled low by exactly the given number of rising edges
+  task automatic apply_reset(int edges);
+    to_falling_edge();
+    rst_n = 1'b0;
+    repeat (edges) @(posedge clk);
+    next_falling_edge();
+    rst_n = 1'b1;
+  endtask
+
+  // ===================================================================
+  // End of run
+  // ===================================================================
+
+  task automatic finish_run();
+    sb.check(u_cache.bound_errors == 0, "node cache saw more than three requests outstanding");
+    $display("node requests %0d, outstanding peak %0d, resets %0d, checks %0d, errors %0d", sb.requests_seen,
+             sb.outstanding_peak, reset_count, sb.checks, sb.errors);
+    if (sb.errors == 0 && sb.checks > 0) begin
+      $display("BENCH PASS");
+    end else begin
+      if (sb.checks == 0) begin
+        $display("ERROR: the run checked nothing");
+      end
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("box_units=%d", box_units));
+    void'($value$plusargs("children=%d", children));
+    void'($value$plusargs("watchdog=%d", watchdog_cycles));
+    trace = $test$plusargs("trace");
+    wait (cycle >= watchdog_cycles);
+    sb.fail($sformatf("watchdog: %0d cycles, %0d batches done, %0d open", cycle, sb.batches_done, sb.batches.size()));
+    finish_run();
+  end
+
+  // ===================================================================
+  // Runs
+  // ===================================================================
+
+  // Leaf output ready: 0 high, 1 random, 2 held low
+  int leaf_ready_mode    = 0;
+  int leaf_ready_percent = 50;
+
+  // leaf_out_valid must not follow a change of leaf_out_ready within the cycle
+  logic valid_before_ready = 1'b0;
+
+  always @(negedge clk) begin
+    valid_before_ready = leaf_out_valid;
+    case (leaf_ready_mode)
+      0: leaf_out_ready = 1'b1;
+      1: leaf_out_ready = int'($urandom_range(99)) < leaf_ready_percent;
+      default: leaf_out_ready = 1'b0;
+    endcase
+    #(period_ns / 4.0);
+    if (reset_acted && leaf_out_valid != valid_before_ready) begin
+      sb.fail("leaf_out_valid changed with leaf_out_ready in the same cycle");
+    end
+  end
+
+  // rst_n is low from time zero
+  task automatic start_up(int reset_edges);
+    repeat (reset_edges) @(posedge clk);
+    next_falling_edge();
+    rst_n = 1'b1;
+    idle(6);
+  endtask
+
+  task automatic set_cache(int latency_min, int latency_max, int req_gap, int rsp_gap);
+    u_cache.latency_min = latency_min;
+    u_cache.latency_max = latency_max;
+    u_cache.req_gap_percent = req_gap;
+    u_cache.rsp_gap_percent = rsp_gap;
+  endtask
+
+  task automatic wait_statuses();
+    while (sb.statuses.size() > 0) begin
+      @(posedge clk);
+    end
+  endtask
+
+  function automatic logic [255:0] axis_ray(real x, real y, logic [27:0] id);
+    return ray_word(fp(x), fp(y), fp(0.0), FP_POS_INF, FP_NEG_INF, FP_ONE, FP_POS_INF, id);
+  endfunction
+
+  function automatic logic [255:0] reserved_record(int code);
+    return {4'(code), 28'($urandom), 32'($urandom), 64'({$urandom, $urandom}), 128'({$urandom, $urandom, $urandom, $urandom})};
+  endfunction
+
+  function automatic logic [31:0] sensor_word(logic enable, logic [7:0] trim, logic [5:0] threshold);
+    return {10'h3FF, threshold, trim, 7'h7F, enable};
+  endfunction
+
+  logic [27:0] next_id = 28'd0;
+
+  function automatic logic [27:0] take_ids(int count);
+    logic [27:0] first;
+    first = next_id;
+    next_id = next_id + 28'(count);
+    return first;
+  endfunction
+
+  // ===================================================================
+  // Model arithmetic against hand-worked values
+  // ===================================================================
+
+  function automatic rp_t rp(logic sign, int exponent, int fraction);
+    return {sign, 8'(exponent), 11'(fraction)};
+  endfunction
+
+  function automatic void expect_rp(string what, rp_t got, rp_t expected);
+    sb.check(got == expected, $sformatf("model %s: %h, worked value %h", what, got, expected));
+  endfunction
+
+  function automatic void expect_hits(string what, logic [3:0] got, logic [3:0] expected);
+    sb.check(got == expected, $sformatf("model %s: hits %b, worked value %b", what, got, expected));
+  endfunction
+
+  function automatic rp_t difference(logic [31:0] n, logic [31:0] o, logic up);
+    return round_fixed(fp32_fixed(n) - fp32_fixed(o), up);
+  endfunction
+
+  task automatic model_self_test(bit wrong);
+    logic [511:0] node;
+    logic [511:0] far_node;
+    node_t parts;
+    axis_setup_t setup;
+    int errors_before;
+    errors_before = sb.errors;
+
+    // rounding of one value
+    expect_rp("RD(1 + 2^-12)", round_rp(1'b0, 320'd4097, -12, 1'b0), rp(0, 127, 0));
+    expect_rp("RU(1 + 2^-12)", round_rp(1'b0, 320'd4097, -12, 1'b1), rp(0, 127, 1));
+    expect_rp("RD(-1 - 2^-12)", round_rp(1'b1, 320'd4097, -12, 1'b0), rp(1, 127, 1));
+    expect_rp("RU(-1 - 2^-12)", round_rp(1'b1, 320'd4097, -12, 1'b1), rp(1, 127, 0));
+    expect_rp("RD(2^128)", round_rp(1'b0, 320'd1, 128, 1'b0), RP_MAXF);
+    expect_rp("RU(2^128)", round_rp(1'b0, 320'd1, 128, 1'b1), RP_POS_INF);
+    expect_rp("RD(-2^128)", round_rp(1'b1, 320'd1, 128, 1'b0), RP_NEG_INF);
+    expect_rp("RU(-2^128)", round_rp(1'b1, 320'd1, 128, 1'b1), rp(1, 254, 2047));
+    expect_rp("RU(MAXF)", round_rp(1'b0, 320'd4095, 116, 1'b1), RP_MAXF);
+    expect_rp("RU(MAXF + 2^115)", round_rp(1'b0, 320'd8191, 115, 1'b1), RP_POS_INF);
+    expect_rp("RD(MAXF + 2^115)", round_rp(1'b0, 320'd8191, 115, 1'b0), RP_MAXF);
+    expect_rp("RD(2^-127)", round_rp(1'b0, 320'd1, -127, 1'b0), RP_ZERO);
+    expect_rp("RU(2^-127)", round_rp(1'b0, 320'd1, -127, 1'b1), rp(0, 1, 0));
+    expect_rp("RD(-2^-127)", round_rp(1'b1, 320'd1, -127, 1'b0), rp(1, 1, 0));
+    expect_rp("RU(-2^-127)", round_rp(1'b1, 320'd1, -127, 1'b1), RP_ZERO);
+
+    // differences of fp32 values
+    expect_rp("RD(1 - 2^-24)", difference(32'h3F80_0000, 32'h3380_0000, 1'b0), rp(0, 126, 2047));
+    expect_rp("RU(1 - 2^-24)", difference(32'h3F80_0000, 32'h3380_0000, 1'b1), rp(0, 127, 0));
+    expect_rp("RD(2^100 + 2^-100)", difference(32'h7180_0000, 32'h8D80_0000, 1'b0), rp(0, 227, 0));
+    expect_rp("RU(2^100 + 2^-100)", difference(32'h7180_0000, 32'h8D80_0000, 1'b1), rp(0, 227, wrong ? 0 : 1));
+    expect_rp("RD(subnormal 2^-149)", difference(32'h0000_0001, 32'h0000_0000, 1'b0), RP_ZERO);
+    expect_rp("RU(subnormal 2^-149)", difference(32'h0000_0001, 32'h0000_0000, 1'b1), rp(0, 1, 0));
+    expect_rp("RD(-2^-149)", difference(32'h0000_0000, 32'h0000_0001, 1'b0), rp(1, 1, 0));
+    expect_rp("RU(-2^-149)", difference(32'h0000_0000, 32'h0000_0001, 1'b1), RP_ZERO);
+    expect_rp("RD(-MAXfp32 - MAXfp32)", difference(32'hFF7F_FFFF, 32'h7F7F_FFFF, 1'b0), RP_NEG_INF);
+    expect_rp("RU(-MAXfp32 - MAXfp32)", difference(32'hFF7F_FFFF, 32'h7F7F_FFFF, 1'b1), rp(1, 254, 2047));
+
+    // products and sums with infinities and zeros
+    setup = setup_axis(32'h0000_0000, 32'h7F00_0000, 32'h0000_0000, 8'd255);
+    expect_rp("sc_hi of 2^128 * 2^127", setup.sc_hi, RP_POS_INF);
+    expect_rp("sc_lo of 2^128 * 2^127", setup.sc_lo, RP_MAXF);
+    expect_rp("0 * +inf", rp_mul(RP_POS_INF, 1'b0, 64'd0, 0, 1'b1), RP_ZERO);
+    expect_rp("5 * -inf", rp_mul(RP_NEG_INF, 1'b0, 64'd5, 0, 1'b0), RP_NEG_INF);
+    expect_rp("+inf + finite", rp_add(RP_POS_INF, rp(1, 200, 5), 1'b0), RP_POS_INF);
+    expect_rp("-inf + MAXF", rp_add(RP_NEG_INF, RP_MAXF, 1'b1), RP_NEG_INF);
+    setup = setup_axis(32'h4120_0000, FP_NEG_INF, 32'h0000_0000, 8'd127);
+    expect_rp("off_lo of origin 10, inverse -inf", setup.off_lo, rp(0, 130, 512));
+    expect_rp("sc_lo of inverse -inf", setup.sc_lo, rp(1, 127, 0));
+
+    // node with unit scale: leaf [10, 20], internal [0, 9], leaf [21, 30], empty
+    parts = empty_node(fp(0.0), fp(0.0), fp(0.0), 8'd127);
+    set_child(parts, 0, LEAF, 32'hA0, {8'd0, 8'd0, 8'd10}, {8'd255, 8'd255, 8'd20});
+    set_child(parts, 1, INTERNAL, 32'hA1, {8'd0, 8'd0, 8'd0}, {8'd255, 8'd255, 8'd9});
+    set_child(parts, 2, LEAF, 32'hA2, {8'd0, 8'd0, 8'd21}, {8'd255, 8'd255, 8'd30});
+    set_child(parts, 3, EMPTY, 32'hA3, {8'd0, 8'd0, 8'd0}, {8'd255, 8'd255, 8'd255});
+    node = node_word(parts);
+    expect_hits("origin on low plane, +inf",
+                node_hits(ray_word(fp(10.0), fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, FP_ONE, FP_POS_INF, 0), node), 4'b0001);
+    expect_hits("origin on high plane, -inf",
+                node_hits(ray_word(fp(20.0), fp(5.0), fp(-1.0), FP_NEG_INF, FP_POS_INF, FP_ONE, FP_POS_INF, 0), node), 4'b0001);
+    expect_hits("origin on plane 9, +NaN",
+                node_hits(ray_word(fp(9.0), fp(5.0), fp(-1.0), FP_POS_NAN, FP_NEG_INF, FP_ONE, FP_POS_INF, 0), node), 4'b0010);
+    expect_hits("origin on plane 9, -NaN",
+                node_hits(ray_word(fp(9.0), fp(5.0), fp(-1.0), FP_NEG_NAN, FP_POS_NAN, FP_ONE, FP_POS_INF, 0), node), 4'b0010);
+    expect_hits("origin one ulp below plane 10",
+                node_hits(ray_word(32'h411F_FFFF, fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, FP_ONE, FP_POS_INF, 0), node), 4'b0001);
+    expect_hits("origin at 9.5, between boxes",
+                node_hits(ray_word(fp(9.5), fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, FP_ONE, FP_POS_INF, 0), node), 4'b0000);
+    expect_hits("t-max exactly at the entry",
+                node_hits(ray_word(fp(15.0), fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, FP_ONE, FP_ONE, 0), node), 4'b0001);
+    expect_hits("t-max one ulp below the entry",
+                node_hits(ray_word(fp(15.0), fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, FP_ONE, 32'h3F7F_FFFF, 0), node), 4'b0001);
+    expect_hits("t-max 0.999",
+                node_hits(ray_word(fp(15.0), fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, FP_ONE, 32'h3F7F_BE77, 0), node), 4'b0000);
+    expect_hits("subnormal inverse direction",
+                node_hits(ray_word(fp(15.0), fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, 32'h0000_0001, FP_POS_INF, 0), node), 4'b0001);
+
+    // scale 2^128 on z: s * v overflows
+    parts = empty_node(fp(0.0), fp(0.0), fp(0.0), 8'd127);
+    parts.scale[2] = 8'd255;
+    set_child(parts, 0, LEAF, 32'hB0, {8'd0, 8'd0, 8'd0}, {8'd1, 8'd255, 8'd255});
+    far_node = node_word(parts);
+    expect_hits("overflowing s * v, t-max +inf",
+                node_hits(ray_word(fp(5.0), fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, 32'h7F00_0000, FP_POS_INF, 0), far_node), 4'b0001);
+    expect_hits("overflowing s * v, t-max 1e30",
+                node_hits(ray_word(fp(5.0), fp(5.0), fp(-1.0), FP_POS_INF, FP_POS_INF, 32'h7F00_0000, fp(1.0e30), 0), far_node), 4'b0000);
+
+    $display("model self-test: %0d errors", sb.errors - errors_before);
+  endtask
+
+  // ===================================================================
+  // Sustained coherent workload
+  // ===================================================================
+
+  task automatic run_workload();
+    logic [31:0] root;
+    logic [255:0] rays [$];
+    real ratio;
+    longint rate;
+    start_up(10);
+    set_cache(4, 8, 0, 0);
+    root = build_quadtree(7, 0, 128.0);
+    send_one(register_write(8'h00, root));
+    sb.measuring = 1'b1;
+    for (int b = 0; b < 4; b++) begin
+      rays.delete();
+      camera_rays(rays, 2048, 16.0 + 27.0 * real'(b), 40.0 + 13.0 * real'(b), 0.125, take_ids(2048));
+      send_rays(rays);
+    end
+    drain("workload");
+    rate = sb.measured_cycles > 0 ? sb.measured_tests * 1000 / sb.measured_cycles : 0;
+    ratio = sb.measured_tests > 0 ? real'(sb.measured_leaves) / real'(sb.measured_tests) : 1.0;
+    $display("FIGURE node_tests_per_kcycle %0d", rate);
+    $display("FIGURE box_units %0d", box_units);
+    $display("FIGURE leaf_records_per_test %0.4f", ratio);
+    sb.check(sb.measured_tests > 0, "workload measured no ray-node tests");
+    sb.check(rate <= 2000 * box_units, $sformatf("%0d tests per 1,000 cycles is above the peak of %0d box-test units", rate,
+                                                box_units));
+    sb.check(ratio <= 1.0 / 3.6, "workload has more than one leaf record for every 3.6 ray-node tests");
+  endtask
+
+  // ===================================================================
+  // Two or four internal children passed at every level to depth 16
+  // ===================================================================
+
+  task automatic run_fanout();
+    logic [31:0] root;
+    logic [255:0] rays [$];
+    start_up(10);
+    set_cache(3, 9, 0, 0);
+    root = build_spine(children, 16);
+    send_one(register_write(8'h00, root));
+    for (int b = 0; b < 3; b++) begin
+      rays.delete();
+      unit_rays(rays, b == 1 ? 2048 : 700, take_ids(2048));
+      send_rays(rays);
+      if (b != 1) begin
+        send_one(batch_end());
+      end
+    end
+    drain("fanout");
+    sb.check(sb.batches_done == 3, "fanout batches not all done");
+  endtask
+
+  // ===================================================================
+  // Stride-8 ray order, and batch end right after a full batch
+  // ===================================================================
+
+  task automatic run_stride8();
+    logic [31:0] root;
+    logic [255:0] rays [$];
+    longint requests_before;
+    start_up(10);
+    set_cache(4, 8, 0, 0);
+    root = build_quadtree(6, 10, 128.0);
+    send_one(register_write(8'h00, root));
+    sb.measuring = 1'b1;
+    stride8_rays(rays, 2048, 40.0, 30.0, take_ids(2048));
+    send_rays(rays);
+    send_one(batch_end());
+    requests_before = sb.requests_seen;
+    sb.check(sb.batches_done == 1, "full batch not done before the batch end packet was taken");
+    drain("stride8");
+    sb.check(sb.requests_seen == requests_before, "node requests for a batch end after a full batch");
+    sb.check(sb.batches_done == 2, "no zero-count batch-done after the batch end packet");
+    $display("stride8 node_tests_per_kcycle %0d", sb.measured_cycles > 0 ? sb.measured_tests * 1000 / sb.measured_cycles : 0);
+  endtask
+
+  // ===================================================================
+  // 64 nodes at one level, and a tree of 17 levels
+  // ===================================================================
+
+  task automatic run_levels();
+    logic [31:0] wide;
+    logic [31:0] deep;
+    logic [255:0] rays [$];
+    logic [27:0] first;
+    start_up(10);
+    set_cache(2, 10, 10, 10);
+    wide = build_quadtree(4, 0, 128.0);
+    deep = build_spine(2, 17);
+    send_one(register_write(8'h00, wide));
+    first = take_ids(2048);
+    for (int k = 0; k < 2048; k++) begin
+      rays.push_back(axis_ray(uniform(0.01, 127.99), uniform(0.01, 127.99), first + 28'(k)));
+    end
+    send_rays(rays);
+    send_one(register_write(8'h00, deep));
+    rays.delete();
+    unit_rays(rays, 1100, take_ids(1100));
+    send_rays(rays);
+    send_one(batch_end());
+    drain("levels");
+    sb.check(sb.batches_done == 2, "levels batches not all done");
+  endtask
+
+  // ===================================================================
+  // Reset in mid-traffic and at its minimum length
+  // ===================================================================
+
+  task automatic run_reset();
+    logic [31:0] tree;
+    logic [31:0] zero_tree;
+    logic [255:0] rays [$];
+    logic taken;
+    realtime release_time;
+    int after_release;
+    longint dropped_before;
+    int wait_cycles;
+
+    // minimum length from the start state
+    start_up(8);
+    tree = build_quadtree(6, 10, 128.0);
+    zero_tree = build_spine(4, 5);
+    node_memory[32'd0] = node_memory[zero_tree];
+    set_cache(20, 40, 0, 0);
+
+    // reset with requests held by the cache
+    send_one(register_write(8'h00, tree));
+    send_one(register_write(8'h01, 32'd600));
+    send_one(register_write(8'h02, 32'd3));
+    camera_rays(rays, 600, 30.0, 30.0, 0.125, take_ids(600));
+    send_rays(rays);
+    wait_cycles = 0;
+    while (!(u_cache.outstanding >= 2 && sb.leaf_hits_seen > 0) && wait_cycles < 20000) begin
+      @(posedge clk);
+      wait_cycles = wait_cycles + 1;
+    end
+    idle($urandom_range(7));
+    sb.check(u_cache.outstanding >= 1, "no request outstanding when reset was applied");
+    dropped_before = u_cache.dropped;
+    apply_reset(8);
+    sb.check(u_cache.dropped > dropped_before, "cache model held no request at reset");
+
+    // ray transfer from the first cycle after reset ends
+    @(posedge clk);
+    release_time = $realtime;
+    rays.delete();
+    unit_rays(rays, 700, take_ids(700));
+    send_record(rays[0], taken);
+    after_release = int'((taken_at - release_time) / period_ns);
+    sb.check(taken && after_release == 4, $sformatf("first ray after reset taken %0d cycles after release", after_release));
+    rays = rays[1:$];
+    send_rays(rays);
+    send_one(batch_end());
+    drain("reset with requests outstanding");
+
+    // reset edge with a ray transfer, during loading
+    send_one(register_write(8'h00, tree));
+    rays.delete();
+    camera_rays(rays, 300, 60.0, 60.0, 0.125, take_ids(300));
+    send_rays(rays);
+    sb.check(ray_in_ready, "ray_in_ready low before the reset edge during loading");
+    ray_in_valid = 1'b1;
+    ray_in_data = rays[0];
+    rst_n = 1'b0;
+    @(posedge clk);
+    next_falling_edge();
+    ray_in_valid = 1'b0;
+    ray_in_data = '0;
+    repeat (7) @(posedge clk);
+    next_falling_edge();
+    rst_n = 1'b1;
+    idle(5);
+    rays.delete();
+    unit_rays(rays, 100, take_ids(100));
+    send_rays(rays);
+    send_one(batch_end());
+    drain("reset during loading");
+
+    // reset with leaf records waiting and a status request open
+    send_one(register_write(8'h00, tree));
+    rays.delete();
+    camera_rays(rays, 900, 20.0, 80.0, 0.125, take_ids(900));
+    send_rays(rays);
+    send_one(status_request());
+    send_one(batch_end());
+    wait (leaf_out_valid);
+    leaf_ready_mode = 2;
+    idle(40);
+    apply_reset(8);
+    leaf_ready_mode = 0;
+    idle(8);
+    send_one(status_request());
+    rays.delete();
+    unit_rays(rays, 200, take_ids(200));
+    send_rays(rays);
+    send_one(batch_end());
+    drain("reset with leaf records waiting");
+
+    // longer reset during traversal with random response gaps
+    set_cache(1, 6, 30, 40);
+    rays.delete();
+    unit_rays(rays, 2048, take_ids(2048));
+    send_rays(rays);
+    idle(300 + $urandom_range(200));
+    apply_reset(19);
+    idle(4);
+    rays.delete();
+    unit_rays(rays, 512, take_ids(512));
+    send_rays(rays);
+    send_one(batch_end());
+    drain("reset during traversal");
+    sb.check(reset_count == 5, $sformatf("%0d resets seen, 5 applied", reset_count));
+  endtask
+
+  // ===================================================================
+  // Backpressure on every stream
+  // ===================================================================
+
+  task automatic run_backpressure();
+    logic [31:0] tree;
+    logic [31:0] quad;
+    logic [255:0] rays [$];
+    longint wait_cycles;
+    start_up(10);
+    set_cache(1, 12, 35, 40);
+    leaf_ready_mode = 1;
+    ray_gap_percent = 20;
+    tree = build_random_tree(5, 40);
+    quad = build_quadtree(5, 20, 128.0);
+
+    send_one(register_write(8'h00, tree));
+    random_rays(rays, 1500, take_ids(1500));
+    send_rays(rays);
+    send_one(batch_end());
+
+    send_one(register_write(8'h00, quad));
+    rays.delete();
+    camera_rays(rays, 2048, 50.0, 50.0, 0.25, take_ids(2048));
+    send_rays(rays);
+    drain("backpressure");
+
+    // leaf_out_ready held low at batch end
+    rays.delete();
+    camera_rays(rays, 700, 20.0, 90.0, 0.125, take_ids(700));
+    send_rays(rays);
+    send_one(batch_end());
+    wait_cycles = 0;
+    while (sb.requests_left > 0 && wait_cycles < 50000) begin
+      @(posedge clk);
+      wait_cycles = wait_cycles + 1;
+    end
+    leaf_ready_mode = 2;
+    idle(400);
+    sb.check(sb.leaves_left > 0 && leaf_out_valid, "no leaf record waiting at batch end");
+    sb.check(sb.batches.size() == 1, "batch done while leaf_out_ready was low");
+    leaf_ready_mode = 1;
+    drain("leaf output held at batch end");
+  endtask
+
+  // ===================================================================
+  // Droop alarm during loading, traversal and completion
+  // ===================================================================
+
+  task automatic set_alarm(logic raised);
+    if (raised) begin
+      sensor_stim_pkg::droop_code = 6'h38;
+      sb.alarm_held = 1'b1;
+      sb.alarm_since = cycle;
+    end else begin
+      sensor_stim_pkg::droop_code = 6'h10;
+      sb.alarm_held = 1'b0;
+    end
+  endtask
+
+  task automatic run_alarm();
+    logic [31:0] quad;
+    logic [255:0] rays [$];
+    logic [255:0] rest [$];
+    longint taken_before;
+    longint leaves_before;
+    longint wait_cycles;
+    start_up(10);
+    set_cache(4, 10, 0, 0);
+    quad = build_quadtree(6, 10, 128.0);
+    sensor_stim_pkg::temperature_code = 10'h1C7;
+    sensor_stim_pkg::droop_code = 6'h10;
+    send_one(register_write(8'h00, quad));
+    send_one(register_write(8'h03, sensor_word(1'b1, 8'h5A, 6'h30)));
+
+    // during loading
+    camera_rays(rays, 1000, 10.0, 10.0, 0.125, take_ids(1000));
+    rest = rays[500:$];
+    rays = rays[0:499];
+    send_rays(rays);
+    set_alarm(1'b1);
+    taken_before = sb.loaded_rays.size();
+    rays = rest[0:249];
+    send_rays(rays);
+    sb.check(sb.loaded_rays.size() == taken_before + 250, "ray loading stopped under the alarm");
+    set_alarm(1'b0);
+    rays = rest[250:$];
+    send_rays(rays);
+    send_one(batch_end());
+    drain("alarm during loading");
+
+    // during traversal, slow cache
+    set_cache(30, 60, 20, 30);
+    rays.delete();
+    camera_rays(rays, 2048, 60.0, 20.0, 0.125, take_ids(2048));
+    send_rays(rays);
+    wait (sb.first_request >= 0);
+    idle(300);
+    set_alarm(1'b1);
+    idle(ALARM_DRAIN_CYCLES + 2000);
+    leaves_before = sb.leaf_hits_seen;
+    sb.check(sb.batches.size() == 1 && sb.leaves_left > 0, "batch ended under the alarm");
+    set_alarm(1'b0);
+    drain("alarm during traversal");
+    sb.check(sb.leaf_hits_seen > leaves_before, "no leaf record after the alarm fell");
+    sb.check(sb.leaves_in_quiet == 0, "leaf records while the alarm was held");
+
+    // during completion
+    set_cache(4, 10, 0, 0);
+    rays.delete();
+    camera_rays(rays, 1500, 90.0, 70.0, 0.125, take_ids(1500));
+    send_rays(rays);
+    send_one(batch_end());
+    wait_cycles = 0;
+    while (sb.requests_left > 0 && wait_cycles < 50000) begin
+      @(posedge clk);
+      wait_cycles = wait_cycles + 1;
+    end
+    set_alarm(1'b1);
+    idle(600);
+    set_alarm(1'b0);
+    drain("alarm during completion");
+  endtask
+
+  // ===================================================================
+  // Configuration packets, reserved codes and status requests
+  // ===================================================================
+
+  task automatic status_now(string what);
+    send_one(status_request());
+    wait_statuses();
+    sb.checks = sb.checks + 1;
+  endtask
+
+  task automatic run_config();
+    logic [31:0] quad;
+    logic [31:0] tree;
+    logic [31:0] spine;
+    logic [255:0] rays [$];
+    logic [255:0] records [$];
+    logic [27:0] first;
+    logic complete;
+    start_up(10);
+    set_cache(8, 16, 0, 0);
+    quad = build_quadtree(5, 10, 128.0);
+    tree = build_random_tree(4, 45);
+    spine = build_spine(4, 6);
+    sensor_stim_pkg::temperature_code = 10'h2A5;
+    sensor_stim_pkg::droop_code = 6'h11;
+
+    // status with the sensor off, then on
+    status_now("disabled");
+    send_one(register_write(8'h03, sensor_word(1'b1, 8'h3C, 6'h15)));
+    idle(16);
+    sb.check(sensor_stim_pkg::seen_enable && sensor_stim_pkg::seen_trim == 8'h3C &&
+          sensor_stim_pkg::seen_threshold == 6'h15,
+          $sformatf("sensor pins enable %b trim %h threshold %h", sensor_stim_pkg::seen_enable,
+                    sensor_stim_pkg::seen_trim, sensor_stim_pkg::seen_threshold));
+    status_now("enabled");
+    sensor_stim_pkg::droop_code = 6'h15;
+    idle(8);
+    status_now("alarm");
+    sensor_stim_pkg::droop_code = 6'h14;
+    sensor_stim_pkg::temperature_code = 10'h0F3;
+    idle(8);
+
+    // batch of 300 with writes, reserved codes and status requests between rays
+    first = take_ids(300);
+    records.push_back(register_write(8'h01, 32'd300));
+    records.push_back(register_write(8'h02, 32'd1));
+    records.push_back(register_write(8'h00, tree));
+    for (int k = 0; k < 300; k++) begin
+      rays.delete();
+      camera_rays(rays, 1, 30.0 + 0.01 * real'(k % 64), 90.0 + 0.01 * real'(k / 64), 0.125, first + 28'(k));
+      records.push_back(rays[0]);
+      case (k)
+        10: records.push_back(reserved_record(0));
+        20: records.push_back(register_write(8'h41, 32'd5));
+        30: records.push_back(status_request());
+        40: records.push_back(register_write(8'h82, 32'd4));
+        50: records.push_back(register_write(8'h04, 32'hFFFF_FFFF));
+        60: records.push_back(reserved_record(5 + k % 11));
+        70: records.push_back(register_write(8'hFF, 32'd1));
+        150: records.push_back(register_write(8'h00, quad));
+        200: records.push_back(status_request());
+        default: ;
+      endcase
+      if (k > 60 && k < 72) begin
+        records.push_back(reserved_record(k - 56));
+      end
+    end
+    send_records(records, complete);
+    sb.check(complete, "configuration records not taken");
+    drain("batch of 300");
+
+    // MAX_VISITS 2, BATCH_SIZE 0 counts as 2048
+    records.delete();
+    records.push_back(register_write(8'h02, 32'hFFFF_FFFA));
+    records.push_back(register_write(8'h01, 32'h0000_F000));
+    records.push_back(register_write(8'h00, spine));
+    send_records(records, complete);
+    rays.delete();
+    unit_rays(rays, 700, take_ids(700));
+    send_rays(rays);
+    send_one(batch_end());
+    drain("batch of 700");
+
+    // MAX_VISITS 3, upper bits of BATCH_SIZE ignored
+    send_one(register_write(8'h02, 32'hFFFF_FFFB));
+    send_one(register_write(8'h01, 32'hFFFF_F200));
+    send_one(register_write(8'h00, quad));
+    rays.delete();
+    camera_rays(rays, 512, 70.0, 30.0, 0.125, take_ids(512));
+    send_rays(rays);
+    drain("batch of 512");
+
+    // MAX_VISITS 7 and BATCH_SIZE above 2048 count as 4 and 2048
+    send_one(register_write(8'h02, 32'd7));
+    send_one(register_write(8'h01, 32'd4095));
+    send_one(register_write(8'h00, tree));
+    rays.delete();
+    random_rays(rays, 400, take_ids(400));
+    send_rays(rays);
+    send_one(batch_end());
+    send_one(status_request());
+    drain("batch of 400");
+
+    // MAX_VISITS 0 counts as 4, a batch end with no rays, sensor off again
+    send_one(register_write(8'h02, 32'd0));
+    send_one(batch_end());
+    send_one(register_write(8'h03, sensor_word(1'b0, 8'hC3, 6'h2A)));
+    idle(16);
+    status_now("disabled again");
+    rays.delete();
+    unit_rays(rays, 64, take_ids(64));
+    send_rays(rays);
+    send_one(batch_end());
+    drain("last batches");
+    sb.check(sb.batches_done == 6, $sformatf("%0d batches done, 6 expected", sb.batches_done));
+  endtask
+
+  // ===================================================================
+  // Slab planes touched by axis-parallel rays
+  // ===================================================================
+
+  function automatic logic [31:0] fp32_step(logic [31:0] value, int steps);
+    // Moves along the fp32 line, through zero, by whole ulps
+    logic signed [32:0] ordered;
+    ordered = value[31] ? -$signed({2'b00, value[30:0]}) : $signed({2'b00, value[30:0]});
+    ordered = ordered + 33'(steps);
+    return ordered < 0 ? {1'b1, 31'(-ordered)} : {1'b0, 31'(ordered)};
+  endfunction
+
+  // Root of four test nodes whose leaf boxes have planes at exact fp32 values
+  function automatic logic [31:0] build_plane_tree(ref logic [31:0] tests [4]);
+    logic [31:0] root;
+    node_t node;
+    node_t test;
+    plane_set_t low;
+    plane_set_t high;
+    root = new_pointer();
+    node = empty_node(fp(-1048576.0), fp(-1048576.0), fp(-1048576.0), 8'd141);
+    for (int t = 0; t < 4; t++) begin
+      tests[t] = new_pointer();
+      set_child(node, t, INTERNAL, tests[t], '0, {8'd255, 8'd255, 8'd255});
+      test = empty_node(fp(real'($urandom_range(64)) * 1.5 - 40.0), fp(real'($urandom_range(64)) * 0.75 - 20.0),
+                        fp(real'($urandom_range(16)) * 0.5), 8'd0);
+      for (int a = 0; a < 3; a++) begin
+        test.scale[a] = 8'(118 + $urandom_range(8));
+      end
+      for (int c = 0; c < 4; c++) begin
+        for (int a = 0; a < 3; a++) begin
+          low[a] = 8'($urandom_range(120));
+          high[a] = low[a] + 8'($urandom_range(1, 120));
+        end
+        set_child(test, c, c == 3 ? RESERVED : LEAF, new_leaf(), low, high);
+      end
+      node_memory[tests[t]] = node_word(test);
+    end
+    node_memory[root] = node_word(node);
+    return root;
+  endfunction
+
+  function automatic real plane_position(logic [511:0] node, int c, int a, logic high_side);
+    real origin;
+    real scale;
+    int q;
+    origin = real_of(node[32*a +: 32]);
+    scale = power_of_two(int'(node[96 + 8*a +: 8]) - 127);
+    q = int'(node[120 + 48*c + 8*a + (high_side ? 24 : 0) +: 8]);
+    return origin + real'(q) * scale;
+  endfunction
+
+  task automatic run_planes();
+    logic [31:0] root;
+    logic [31:0] tests [4];
+    logic [31:0] random_root;
+    logic [255:0] rays [$];
+    logic [255:0] ray;
+    logic [511:0] node;
+    logic [27:0] first;
+    logic [31:0] coordinate [3];
+    logic [31:0] inverse [3];
+    logic [31:0] encodings [4];
+    logic [31:0] tmax;
+    int c;
+    int a;
+    int other;
+    int offset;
+    real position;
+    real distance;
+    int on_plane;
+    bit wrong;
+
+    wrong = $test$plusargs("arith_wrong");
+    model_self_test(wrong);
+
+    start_up(10);
+    set_cache(2, 7, 0, 0);
+    encodings[0] = FP_POS_INF;
+    encodings[1] = FP_NEG_INF;
+    encodings[2] = FP_POS_NAN;
+    encodings[3] = FP_NEG_NAN;
+    root = build_plane_tree(tests);
+    first = take_ids(2048);
+    on_plane = 0;
+    for (int k = 0; k < 2048; k++) begin
+      node = node_memory[tests[k % 4]];
+      c = $urandom_range(3);
+      a = $urandom_range(1);
+      other = 1 - a;
+      position = plane_position(node, c, a, $urandom_range(1));
+      offset = $urandom_range(9) < 6 ? 0 : int'($urandom_range(4)) - 2;
+      coordinate[a] = fp32_step(fp(position), offset);
+      coordinate[other] = fp((plane_position(node, c, other, 1'b0) + plane_position(node, c, other, 1'b1)) / 2.0);
+      inverse[a] = encodings[$urandom_range(3)];
+      inverse[other] = encodings[$urandom_range(3)];
+      if ($urandom_range(1) == 0) begin
+        coordinate[2] = fp(real_of(node[95:64]) - 2.0);
+        inverse[2] = FP_ONE;
+        distance = plane_position(node, c, 2, 1'b0) - real_of(coordinate[2]);
+      end else begin
+        coordinate[2] = fp(real_of(node[95:64]) + 300.0);
+        inverse[2] = 32'hBF80_0000;
+        distance = real_of(coordinate[2]) - plane_position(node, c, 2, 1'b1);
+      end
+      case ($urandom_range(3))
+        0: tmax = fp(distance);
+        1: tmax = fp32_step(fp(distance), -1);
+        default: tmax = FP_POS_INF;
+      endcase
+      ray = ray_word(coordinate[0], coordinate[1], coordinate[2], inverse[0], inverse[1], inverse[2], tmax,
+                     first + 28'(k));
+      if (offset == 0 && c != 3 && real_of(coordinate[a]) == position && tmax == FP_POS_INF) begin
+        on_plane = on_plane + 1;
+        sb.check(node_hits(ray, node)[c], $sformatf("model misses ray %h on a plane of child %0d", ray, c));
+      end
+      rays.push_back(ray);
+    end
+    $display("planes: %0d rays exactly on a plane of their child", on_plane);
+    sb.check(on_plane > 200, "too few rays exactly on a plane");
+    send_one(register_write(8'h00, root));
+    send_rays(rays);
+
+    random_root = build_random_tree(4, 40);
+    send_one(register_write(8'h00, random_root));
+    rays.delete();
+    random_rays(rays, 1200, take_ids(1200));
+    send_rays(rays);
+    send_one(batch_end());
+    drain("planes");
+  endtask
+
+  // ===================================================================
+  // Random trees, rays, registers and stalls
+  // ===================================================================
+
+  task automatic run_random();
+    logic [31:0] tree;
+    logic [255:0] rays [$];
+    int count;
+    logic [31:0] size_word;
+    start_up(8 + seed % 6);
+    for (int b = 0; b < 3; b++) begin
+      set_cache($urandom_range(1, 5), $urandom_range(6, 30), $urandom_range(30), $urandom_range(40));
+      leaf_ready_mode = $urandom_range(1);
+      leaf_ready_percent = $urandom_range(30, 90);
+      ray_gap_percent = $urandom_range(15);
+      tree = build_random_tree($urandom_range(3, 6), $urandom_range(25, 45));
+      count = $urandom_range(1, 2048);
+      size_word = $urandom_range(1) ? 32'(count) : 32'($urandom);
+      send_one(register_write(8'h00, tree));
+      send_one(register_write(8'h02, $urandom));
+      send_one(register_write(8'h01, size_word));
+      rays.delete();
+      random_rays(rays, count, take_ids(count));
+      if (count > int'(sb.shadow_batch_size)) begin
+        rays = rays[0:sb.shadow_batch_size - 1];
+      end
+      send_rays(rays);
+      if (rays.size() < int'(sb.shadow_batch_size)) begin
+        send_one(batch_end());
+      end
+      drain("random");
+    end
+    sb.check(sb.batches_done == 3, "random batches not all done");
+  endtask
+
+  task automatic run_selected();
+    case (test_name)
+      "workload":     run_workload();
+      "fanout":       run_fanout();
+      "stride8":      run_stride8();
+      "levels":       run_levels();
+      "reset":        run_reset();
+      "backpressure": run_backpressure();
+      "alarm":        run_alarm();
+      "config":       run_config();
+      "planes":       run_planes();
+      "random":       run_random();
+      default:        sb.fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($value$plusargs("box_units=%d", box_units));
+    void'($value$plusargs("children=%d", children));
+    void'($urandom(seed));
+    run_selected();
+    finish_run();
+  end
+
+endmodule
