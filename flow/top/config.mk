@@ -1,0 +1,108 @@
+# =====================================================================
+# config.mk
+# ORFS settings for the rte_top level
+# =====================================================================
+
+export TOP_FLOW := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+TOP_ROOT := $(abspath $(TOP_FLOW)/../..)
+
+export DESIGN_NAME     = rte_top
+export DESIGN_NICKNAME = rte_top
+export PLATFORM        = asap7
+
+# ---------------------------------------------------------------------
+# Sources and constraints
+# ---------------------------------------------------------------------
+
+# The sensor's stub stays out: its Liberty stands for it
+export VERILOG_FILES ?= $(filter-out %/rte_sensor.sv,$(sort $(wildcard $(TOP_ROOT)/rtl/top/*.sv))) \
+                        $(sort $(wildcard $(TOP_ROOT)/rtl/common/*.sv))
+export SDC_FILE       = $(TOP_FLOW)/rte_top.sdc
+
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# ---------------------------------------------------------------------
+# Macros
+# ---------------------------------------------------------------------
+
+# Abstract views of the hardened partition
+PART_VIEWS ?= $(TOP_ROOT)/build/part/results/asap7/rte_part/base
+SENSOR_VIEWS = $(TOP_ROOT)/views/sensor
+
+export SYNTH_BLACKBOXES = rte_part rte_sensor
+
+export ADDITIONAL_LEFS = $(PART_VIEWS)/rte_part.lef \
+                         $(SENSOR_VIEWS)/rte_sensor.lef
+export ADDITIONAL_LIBS = $(PART_VIEWS)/rte_part_slow.lib \
+                         $(SENSOR_VIEWS)/rte_sensor_ss.lib
+
+# ---------------------------------------------------------------------
+# Corners
+# ---------------------------------------------------------------------
+
+# Synthesis maps at SS; the later stages load both corners
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
+                        $(PART_VIEWS)/rte_part_slow.lib \
+                        $(SENSOR_VIEWS)/rte_sensor_ss.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
+                        $(PART_VIEWS)/rte_part_fast.lib \
+                        $(SENSOR_VIEWS)/rte_sensor_ff.lib
+
+# LVT first gives the flops and clock buffers
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# ---------------------------------------------------------------------
+# Synthesis, as for the partition
+# ---------------------------------------------------------------------
+
+# slang reads the unpacked port arrays and assertions of the RTL
+export SYNTH_HDL_FRONTEND      = slang
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_ARGS              = -noabc
+
+# The stock adder map (FAx1, HAxp5) is slower than ABC's own adders at this clock
+export ADDER_MAP_FILE =
+
+# ---------------------------------------------------------------------
+# Floorplan
+# ---------------------------------------------------------------------
+
+# The L-shaped die follows from the partition's size
+export DIE_AREA  := $(shell tclsh $(TOP_FLOW)/outline.tcl $(PART_VIEWS)/rte_part.lef die)
+export CORE_AREA := $(shell tclsh $(TOP_FLOW)/outline.tcl $(PART_VIEWS)/rte_part.lef core)
+
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/floorplan.tcl
+export MACRO_PLACE_HALO    = 2 2
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+
+export POST_FLOORPLAN_TCL = $(TOP_ROOT)/flow/part/scan_replace.tcl
+export PDN_TCL            = $(TOP_FLOW)/pdn.tcl
+
+# ---------------------------------------------------------------------
+# Placement
+# ---------------------------------------------------------------------
+
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW)/pins.tcl
+export IO_PLACER_H          = M4 M6
+export IO_PLACER_V          = M5
+
+export PLACE_DENSITY = 0.60
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+
+# M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------------
+# Run
+# ---------------------------------------------------------------------
+
+export HOLD_SLACK_MARGIN   = 20
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,125 @@
+# =====================================================================
+# pdn.tcl
+# Top power grid, M1 rails to the M9 bump mesh
+# =====================================================================
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set part_size [expr {[[[ord::get_db] findMaster rte_part] getWidth] / double($dbu)}]
+source $::env(TOP_FLOW)/outline.tcl
+
+# ---------------------------------------------------------------------
+# Supply nets
+# ---------------------------------------------------------------------
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# ---------------------------------------------------------------------
+# Bump mesh on M9 and M8
+# ---------------------------------------------------------------------
+
+# Bumps stand on a 40 um lattice with a VDD site over the sensor, VDD
+# and VSS alternating like a chessboard. The M9 pairs repeat every 8 um
+# with VDD 2 um west and VSS 2 um east of each bump column, so that two
+# straps of the bump's own net run under every 16 um pad.
+set core [$block getCoreArea]
+set core_lx [expr {[$core xMin] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set mesh_pitch 8.0
+set mesh_width 1.6
+set m9_offset [expr {fmod($bump_x0 - 2.0 - $core_lx, $mesh_pitch)}]
+set m8_offset [expr {fmod($bump_y0 - 2.0 - $core_ly, $mesh_pitch)}]
+
+define_pdn_grid -name top -voltage_domains CORE -starts_with POWER
+
+add_pdn_stripe -grid top -layer M9 -width $mesh_width -spacing [expr {4.0 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $m9_offset
+add_pdn_stripe -grid top -layer M8 -width $mesh_width -spacing [expr {4.0 - $mesh_width}] \
+    -pitch $mesh_pitch -offset $m8_offset
+
+# M8 and M9 cuts 114 nm apart, as the deck's spacing rule needs
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# ---------------------------------------------------------------------
+# Top's own rows
+# ---------------------------------------------------------------------
+
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 10.8 -offset 1.5
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 21.6 -offset 3.0
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6} -cut_pitch 0.078
+
+# M5 rises to M8 where the straps cross. Single cuts on M6 and M7 leave
+# the signal tracks between them open in the channels.
+add_pdn_connect -grid top -layers {M5 M8} -split_cuts {M6 0.256 M7 0.256} -ongrid {M6 M7}
+
+# ---------------------------------------------------------------------
+# Partitions
+# ---------------------------------------------------------------------
+
+# Each partition's supply pins are M6 straps. M8 straps of 1.6 um run
+# over every other VDD strap and the VSS strap of the pair between, so
+# that the M6-M7-M8 stacks land along their whole length. The stacks are
+# split into single cuts 0.64 um apart, which keeps the M7 tracks over
+# the partition open for the top's vertical wires.
+proc strap_centres {inst net} {
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set base [[$inst getBBox] yMin]
+    set centres {}
+    foreach geometry [[$inst findITerm $net] getGeometries] {
+        lassign $geometry layer box
+        if {[$layer getName] ne "M6"} {
+            continue
+        }
+        lappend centres [expr {(([$box yMin] + [$box yMax]) / 2.0 - $base) / $dbu}]
+    }
+    return [lsort -real -unique $centres]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "rte_part"} {
+        continue
+    }
+    set name [$inst getName]
+    set power [strap_centres $inst VDD]
+    set ground [strap_centres $inst VSS]
+    set strap_pitch [expr {[lindex $power 1] - [lindex $power 0]}]
+    set power_offset [lindex $power 0]
+    set ground_offset [lindex $ground 0]
+    foreach centre $ground {
+        if {$centre > $power_offset + $strap_pitch / 2} {
+            set ground_offset $centre
+            break
+        }
+    }
+
+    define_pdn_grid -name $name -macro -instances $name -voltage_domains CORE -halo {0 0 0 0}
+    add_pdn_stripe -grid $name -layer M8 -width $mesh_width -nets VDD \
+        -pitch [expr {2 * $strap_pitch}] -offset $power_offset
+    add_pdn_stripe -grid $name -layer M8 -width $mesh_width -nets VSS \
+        -pitch [expr {2 * $strap_pitch}] -offset $ground_offset
+    add_pdn_connect -grid $name -layers {M6 M8} -split_cuts {M7 0.64} -ongrid {M7}
+    add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
+}
+
+# ---------------------------------------------------------------------
+# Sensor
+# ---------------------------------------------------------------------
+
+# Two M8 straps of each net cross the sensor's sixteen M5 stripes of
+# that net, giving 32 parallel M5-M8 stacks per rail against the 20 that
+# hold 1% at its pins. The 4 um halo keeps the rows' grid off it.
+define_pdn_grid -name sensor -macro -cells rte_sensor -voltage_domains CORE \
+    -halo [list $sensor_halo $sensor_halo $sensor_halo $sensor_halo]
+add_pdn_stripe -grid sensor -layer M8 -width $mesh_width -spacing [expr {3.0 - $mesh_width}] \
+    -pitch 6.0 -offset 1.5 -starts_with POWER
+add_pdn_connect -grid sensor -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
