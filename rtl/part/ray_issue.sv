@@ -30,6 +30,7 @@ module ray_issue #(
   input  logic [3:0]           visit_node_index,
   input  logic [3:0]           visit_read_done,
   input  logic                 node_valid,
+  input  logic                 node_index,
   input  logic [1:0]           node_visit,
   output logic                 read_done_valid,
   output logic [1:0]           read_done_visit,
@@ -364,7 +365,17 @@ module ray_issue #(
     end
   end
 
-  assign ray_node = visit_node_index[ray_visit];
+  // Node entry of the ray's visit, kept in a register
+  // The entry select fans out to every node field of box setup's first
+  // stage, so it comes straight from a flop rather than from the visit
+  // table. The node can arrive before, with or after the ray.
+  always_ff @(posedge clk) begin
+    if (ray_capture) begin
+      ray_node <= (node_valid && (node_visit == flight_visit)) ? node_index : visit_node_index[flight_visit];
+    end else if (node_valid && (node_visit == ray_visit)) begin
+      ray_node <= node_index;
+    end
+  end
   assign ray_origin = ray_data[95:0];
   assign ray_tmax = ray_data[127:96];
   assign ray_inv = ray_data[223:128];

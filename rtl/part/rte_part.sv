@@ -276,6 +276,7 @@ module rte_part #(
     .visit_node_index (visit_node_index),
     .visit_read_done  (visit_read_done),
     .node_valid       (node_valid),
+    .node_index       (node_index),
     .node_visit       (node_visit),
     .read_done_valid  (read_done_valid),
     .read_done_visit  (read_done_visit),
