@@ -39,22 +39,14 @@ module level_sched (
   localparam logic [4:0] LEVEL_NONE = 5'd16;
   localparam logic [6:0] POOL_SIZE  = 7'd64;
 
-  typedef enum logic [3:0] {
-    STATE_IDLE,
-    STATE_INIT,
-    STATE_PICK,
-    STATE_LOOK,
-    STATE_RESERVE,
-    STATE_ADMIT,
-    STATE_ALLOCATE,
-    STATE_OFFER,
-    STATE_WAIT,
-    STATE_DECIDE,
-    STATE_COMPLETE,
-    STATE_FINISH
-  } state_t;
+  typedef enum logic [1:0] {
+    ADMIT_IDLE,
+    ADMIT_INIT,
+    ADMIT_WAIT,
+    ADMIT_DECIDE
+  } admit_state_t;
 
-  state_t state;
+  admit_state_t admit_state;
 
   // Partition input registers
   logic [7:0] answer_valid_q;
@@ -86,13 +78,12 @@ module level_sched (
   logic [15:0] queue_valid;
   logic [63:0] free_map;
   logic [6:0]  free_count;
-  logic [5:0]  first_free_q;
-  logic [5:0]  last_free_q;
 
   // Visits in flight, in commit order
   logic [5:0]  flight_entry [4];
   logic [3:0]  flight_level [4];
   logic [23:0] flight_children [4];
+  logic [3:0]  flight_valid;
   logic [1:0]  flight_head;
   logic [1:0]  flight_tail;
   logic [2:0]  flight_count;
@@ -102,25 +93,116 @@ module level_sched (
   logic [7:0]  done_got [4];
   logic [3:0]  done_hits [4];
 
-  // Scheduling registers
+  // Batch registers
   logic        batch_active;
   logic        wait_completion;
   logic [2:0]  root_index;
   logic [2:0]  root_last;
-  logic [3:0]  deepest_q;
-  logic [3:0]  shallowest_q;
-  logic [5:0]  candidate_q;
-  logic [4:0]  other_min_q;
-  logic [4:0]  flight_min_q;
-  logic [4:0]  own_child_q;
-  logic [6:0]  reserve_q;
-  logic        last_level_q;
-  logic [5:0]  children_q [4];
-  logic        allocate_second;
-  logic        allocate_wait;
-  logic [7:0]  answered_q;
-  logic        accepted_q;
-  logic [1:0]  child_index;
+
+  // =====================================================================
+  // Free entries
+  // =====================================================================
+
+  // Four free entries are found over two cycles, so an admission takes
+  // them at once. Releases only add entries, so a found entry stays free
+  // until the admission takes it, and every take restarts the search.
+  logic        take;
+  logic        take_quad;
+  logic [5:0]  take_entry;
+  logic [63:0] release_mask;
+  logic [3:0]  release_count;
+  logic [63:0] release_mask_q;
+  logic [3:0]  release_count_q;
+
+  logic [5:0]  first_free;
+  logic [5:0]  last_free;
+  logic [5:0]  first_free_q;
+  logic [5:0]  last_free_q;
+  logic        pair_ready_q;
+  logic [63:0] second_map;
+  logic [5:0]  second_first;
+  logic [5:0]  second_last;
+  logic [5:0]  quad_entry [4];
+  logic        quad_ready_q;
+
+  // Lowest set bit of the free map, of the map without the first pair,
+  // and of both reversed, each in groups of eight and then the lowest
+  // group, so the search is two short encoders and a multiplexer
+  logic [3:0][63:0]     search_bits;
+  logic [3:0][7:0]      search_any;
+  logic [3:0][7:0][2:0] search_low;
+  logic [3:0][2:0]      search_group;
+  logic [3:0][5:0]      search_index;
+
+  always_comb begin
+    second_map = free_map;
+    second_map[first_free_q] = 1'b0;
+    second_map[last_free_q]  = 1'b0;
+    search_bits[0] = free_map;
+    search_bits[2] = second_map;
+    for (int entry = 0; entry < 64; entry++) begin
+      search_bits[1][entry] = free_map[63 - entry];
+      search_bits[3][entry] = second_map[63 - entry];
+    end
+  end
+
+  always_comb begin
+    for (int search = 0; search < 4; search++) begin
+      for (int g = 0; g < 8; g++) begin
+        search_any[search][g] = search_bits[search][8*g +: 8] != 8'd0;
+        search_low[search][g] = 3'd0;
+        for (int b = 7; b >= 0; b--) begin
+          if (search_bits[search][8*g + b]) begin
+            search_low[search][g] = b[2:0];
+          end
+        end
+      end
+      search_group[search] = 3'd0;
+      for (int g = 7; g >= 0; g--) begin
+        if (search_any[search][g]) begin
+          search_group[search] = g[2:0];
+        end
+      end
+      search_index[search] = {search_group[search], search_low[search][search_group[search]]};
+    end
+  end
+
+  assign first_free   = search_index[0];
+  assign last_free    = ~search_index[1];
+  assign second_first = search_index[2];
+  assign second_last  = ~search_index[3];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pair_ready_q <= 1'b0;
+      quad_ready_q <= 1'b0;
+    end else begin
+      pair_ready_q <= !take && free_count >= 7'd2;
+      quad_ready_q <= !take && pair_ready_q && free_count >= 7'd4;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    first_free_q  <= first_free;
+    last_free_q   <= last_free;
+    quad_entry[0] <= first_free_q;
+    quad_entry[1] <= last_free_q;
+    quad_entry[2] <= second_first;
+    quad_entry[3] <= second_last;
+  end
+
+  // =====================================================================
+  // Admission test pipeline
+  // =====================================================================
+
+  // The test runs every cycle on a snapshot of the queues and the visits in
+  // flight, and its result is used three cycles later. A completion in
+  // between only frees entries and raises the shallowest level, so the
+  // older result is never less strict. An offer, a take or a dequeue
+  // changes the state in the other direction, so it voids the results in
+  // the pipeline.
+  logic        snapshot_allowed;
+  logic        admit_fire;
 
   // Level search
   logic [3:0] deepest;
@@ -141,179 +223,346 @@ module level_sched (
     end
   end
 
-  // Free entry search from both ends, so that two entries are taken at once
-  logic [5:0] first_free;
-  logic [5:0] last_free;
+  // Child levels in flight
+  // The levels of the four slots are merged into one vector first, so the
+  // search is a priority encoder rather than a chain of comparisons.
+  logic [14:0] flight_levels;
+  logic [4:0]  flight_min;
 
   always_comb begin
-    first_free = 6'd0;
-    last_free  = 6'd0;
-    for (int entry = 63; entry >= 0; entry--) begin
-      if (free_map[entry]) begin
-        first_free = entry[5:0];
+    flight_levels = 15'd0;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (flight_valid[slot] && flight_level[slot] != LEVEL_LAST) begin
+        flight_levels[flight_level[slot]] = 1'b1;
       end
     end
-    for (int entry = 0; entry < 64; entry++) begin
-      if (free_map[entry]) begin
-        last_free = entry[5:0];
+    flight_min = LEVEL_NONE;
+    for (int level = 14; level >= 0; level--) begin
+      if (flight_levels[level]) begin
+        flight_min = 5'(level) + 5'd1;
+      end
+    end
+  end
+
+  // Stage 1: levels
+  logic       pick_valid_q;
+  logic [3:0] deepest_q;
+  logic [3:0] shallowest_q;
+  logic [4:0] flight_min_q;
+  logic       flight_empty_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pick_valid_q <= 1'b0;
+    end else begin
+      pick_valid_q <= snapshot_allowed && queue_valid != 16'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    deepest_q      <= deepest;
+    shallowest_q   <= shallowest;
+    flight_min_q   <= flight_min;
+    flight_empty_q <= flight_count == 3'd0;
+  end
+
+  // Stage 2: candidate and the other levels
+  logic       look_valid_q;
+  logic [5:0] candidate_q;
+  logic [3:0] candidate_level_q;
+  logic       look_last_q;
+  logic [4:0] other_min_q;
+  logic [4:0] own_child;
+  logic [4:0] child_min_q;
+  logic       look_flight_empty_q;
+
+  assign own_child = deepest_q == LEVEL_LAST ? LEVEL_NONE : {1'b0, deepest_q} + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_valid_q <= 1'b0;
+    end else begin
+      look_valid_q <= pick_valid_q && snapshot_allowed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    candidate_q         <= queue_head[deepest_q];
+    candidate_level_q   <= deepest_q;
+    look_last_q         <= deepest_q == LEVEL_LAST;
+    child_min_q         <= own_child < flight_min_q ? own_child : flight_min_q;
+    look_flight_empty_q <= flight_empty_q;
+    if (shallowest_q != deepest_q) begin
+      other_min_q <= {1'b0, shallowest_q};
+    end else if (queue_head[deepest_q] != queue_tail[deepest_q]) begin
+      other_min_q <= {1'b0, deepest_q};
+    end else begin
+      other_min_q <= LEVEL_NONE;
+    end
+  end
+
+  // Stage 3: reserve of the depth-first descent
+  logic [4:0] level_min;
+  logic [6:0] reserve;
+  logic [6:0] need;
+
+  always_comb begin
+    level_min = other_min_q < child_min_q ? other_min_q : child_min_q;
+    reserve = 7'd0;
+    if (level_min < 5'd15) begin
+      reserve = 7'd46 - {1'b0, level_min, 1'b0} - {2'd0, level_min};
+    end
+    need = look_last_q ? 7'd0 : 7'd4;
+  end
+
+  logic       test_valid_q;
+  logic [5:0] test_entry_q;
+  logic [3:0] test_level_q;
+  logic       test_last_q;
+  logic       test_free_q;
+  logic [6:0] test_need_q;
+  logic [7:0] test_need_reserved_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      test_valid_q <= 1'b0;
+    end else begin
+      test_valid_q <= look_valid_q && snapshot_allowed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    test_entry_q         <= candidate_q;
+    test_level_q         <= candidate_level_q;
+    test_last_q          <= look_last_q;
+    test_free_q          <= look_flight_empty_q;
+    test_need_q          <= need;
+    test_need_reserved_q <= {1'b0, need} + {1'b0, reserve};
+  end
+
+  // Stage 4: test against the free entries of this cycle
+  // With nothing in flight at the snapshot the candidate is the deepest
+  // pending visit, which is admitted without the reserve.
+  logic admit;
+  logic admit_room;
+
+  assign admit      = free_count >= test_need_q && (test_free_q || {1'b0, free_count} >= test_need_reserved_q);
+  assign admit_room = test_last_q || quad_ready_q;
+  assign admit_fire = admit_state == ADMIT_IDLE && batch_active && test_valid_q && flight_count < max_visits
+                   && !wait_completion && admit && admit_room;
+
+  assign snapshot_allowed = admit_state == ADMIT_IDLE && batch_active && !admit_fire;
+
+  // =====================================================================
+  // Offer and decision
+  // =====================================================================
+
+  logic [5:0] offered_entry_q;
+  logic [3:0] offered_level_q;
+  logic       offered_last_q;
+  logic [5:0] children_q [4];
+  logic [7:0] answered_q;
+  logic       accepted_q;
+  logic       dequeue;
+  logic       cancel;
+
+  assign dequeue = admit_state == ADMIT_DECIDE && accepted_q;
+  assign cancel  = admit_state == ADMIT_DECIDE && !accepted_q;
+
+  always_ff @(posedge clk) begin
+    if (admit_fire) begin
+      offered_entry_q <= test_entry_q;
+      offered_level_q <= test_level_q;
+      offered_last_q  <= test_last_q;
+      for (int c = 0; c < 4; c++) begin
+        children_q[c] <= quad_entry[c];
+      end
+    end
+  end
+
+  // =====================================================================
+  // Completion of the oldest visit
+  // =====================================================================
+
+  // The first cycle releases the visit's own entry and its children that
+  // no ray hit, and each later cycle queues one hit child, so the visit
+  // leaves flight with its last child queued.
+  logic        head_ready;
+  logic        finish_busy;
+  logic [3:0]  finish_level;
+  logic [3:0]  finish_hits;
+  logic [3:0]  finish_level_next;
+  logic [3:0]  head_level;
+  logic [1:0]  finish_child;
+  logic [3:0]  finish_rest;
+  logic        finish_start;
+  logic        finish_step;
+  logic        finish_end;
+  logic [3:0]  head_internal;
+  logic [3:0]  head_hits;
+  logic [5:0]  child_entry;
+  logic [31:0] child_pointer;
+
+  assign head_ready = flight_valid[flight_head] && done_got[flight_head] == 8'hff;
+  assign head_level = flight_level[flight_head];
+
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      head_internal[c] = head_child_types[2*c +: 2] == 2'd1;
+    end
+    head_hits = done_hits[flight_head] & head_internal;
+  end
+
+  // The child fields of node_fetch move to the next visit only at the end
+  // of the cycle of the completion pulse, so no completion starts in it.
+  assign finish_start = !finish_busy && !complete && head_ready && admit_state != ADMIT_INIT;
+
+  // Lowest child still to queue
+  always_comb begin
+    finish_child = 2'd0;
+    for (int c = 3; c >= 0; c--) begin
+      if (finish_hits[c]) begin
+        finish_child = c[1:0];
+      end
+    end
+    finish_rest = finish_hits;
+    finish_rest[finish_child] = 1'b0;
+  end
+
+  assign child_entry       = flight_children[flight_head][6*finish_child +: 6];
+  assign child_pointer     = head_child_pointers[32*finish_child +: 32];
+
+  // A depth error waits for the record queue before the next child.
+  assign finish_step = finish_busy && !(finish_level == LEVEL_LAST && error_valid && !error_taken);
+  assign finish_end  = (finish_start && head_hits == 4'd0) || (finish_step && finish_rest == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      finish_busy <= 1'b0;
+    end else begin
+      if (finish_start && head_hits != 4'd0) begin
+        finish_busy <= 1'b1;
+      end
+      if (finish_step && finish_rest == 4'd0) begin
+        finish_busy <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    first_free_q <= first_free;
-    last_free_q  <= last_free;
-  end
-
-  // Child levels in flight
-  logic [4:0] flight_min;
-  logic [1:0] flight_offset [4];
-
-  always_comb begin
-    flight_min = LEVEL_NONE;
-    for (int slot = 0; slot < 4; slot++) begin
-      flight_offset[slot] = slot[1:0] - flight_head;
-      if ({1'b0, flight_offset[slot]} < flight_count && flight_level[slot] != LEVEL_LAST) begin
-        if ({1'b0, flight_level[slot]} + 5'd1 < flight_min) begin
-          flight_min = {1'b0, flight_level[slot]} + 5'd1;
-        end
-      end
+    if (finish_start) begin
+      finish_level      <= head_level;
+      finish_level_next <= head_level + 4'd1;
+      finish_hits       <= head_hits;
+    end else if (finish_step) begin
+      finish_hits <= finish_rest;
     end
   end
 
-  // Reserve of the depth-first descent
-  logic [4:0] level_min;
-  logic [6:0] reserve;
-
-  always_comb begin
-    level_min = other_min_q;
-    if (flight_min_q < level_min) begin
-      level_min = flight_min_q;
-    end
-    if (own_child_q < level_min) begin
-      level_min = own_child_q;
-    end
-    reserve = 7'd0;
-    if (level_min < 5'd15) begin
-      reserve = 7'd46 - {1'b0, level_min, 1'b0} - {2'd0, level_min};
-    end
-  end
-
-  // Admission test
-  logic [6:0] need;
-  logic [7:0] need_reserved;
-  logic       admit;
-
-  assign need          = last_level_q ? 7'd0 : 7'd4;
-  assign need_reserved = {1'b0, need} + {1'b0, reserve_q};
-  assign admit         = free_count >= need && (flight_count == 3'd0 || {1'b0, free_count} >= need_reserved);
-
-  // Completion of the oldest visit
-  logic        head_ready;
-  logic [3:0]  head_level;
-  logic [5:0]  head_child;
-  logic        head_hit;
-  logic [31:0] head_pointer;
-  logic        child_step;
-
-  assign head_ready   = flight_count != 3'd0 && done_got[flight_head] == 8'hff;
-  assign head_level   = flight_level[flight_head];
-  assign head_child   = flight_children[flight_head][6*child_index +: 6];
-  assign head_hit     = done_hits[flight_head][child_index] && head_child_types[2*child_index +: 2] == 2'd1;
-  assign head_pointer = head_child_pointers[32*child_index +: 32];
-  // A depth error waits for the record queue before the next child.
-  assign child_step   = !(head_level == LEVEL_LAST && head_hit && error_valid && !error_taken);
-
+  // =====================================================================
   // Queue and free map requests
+  // =====================================================================
+
   logic        enqueue;
   logic [5:0]  enqueue_entry;
   logic [3:0]  enqueue_level;
   logic [31:0] enqueue_pointer;
-  logic        dequeue;
-  logic        take;
-  logic [5:0]  take_entry;
-  logic        take_pair;
-  logic [63:0] release_mask;
-  logic [2:0]  release_count;
+  logic [63:0] finish_release;
+  logic [2:0]  finish_release_count;
+  logic [63:0] cancel_release;
+
+  always_comb begin
+    finish_release       = 64'd0;
+    finish_release_count = 3'd0;
+    if (finish_start) begin
+      finish_release[flight_entry[flight_head]] = 1'b1;
+      finish_release_count                      = 3'd1;
+      if (flight_level[flight_head] != LEVEL_LAST) begin
+        for (int c = 0; c < 4; c++) begin
+          if (!head_hits[c]) begin
+            finish_release[flight_children[flight_head][6*c +: 6]] = 1'b1;
+          end
+        end
+        finish_release_count = 3'd1 + 3'(!head_hits[0]) + 3'(!head_hits[1]) + 3'(!head_hits[2]) + 3'(!head_hits[3]);
+      end
+    end
+  end
+
+  always_comb begin
+    cancel_release = 64'd0;
+    for (int c = 0; c < 4; c++) begin
+      cancel_release[children_q[c]] = 1'b1;
+    end
+  end
 
   always_comb begin
     enqueue         = 1'b0;
     enqueue_entry   = {3'd0, root_index};
     enqueue_level   = 4'd0;
     enqueue_pointer = root_pointer;
-    dequeue         = 1'b0;
-    take            = 1'b0;
-    take_entry      = first_free_q;
-    take_pair       = 1'b0;
-    release_mask    = 64'd0;
-    release_count   = 3'd0;
-    case (state)
-      STATE_INIT: begin
-        enqueue    = 1'b1;
-        take       = 1'b1;
-        take_entry = {3'd0, root_index};
-      end
-      STATE_ALLOCATE: begin
-        take      = !allocate_wait;
-        take_pair = !allocate_wait;
-      end
-      STATE_DECIDE: begin
-        if (accepted_q) begin
-          dequeue = 1'b1;
-        end else if (!last_level_q) begin
-          for (int c = 0; c < 4; c++) begin
-            release_mask[children_q[c]] = 1'b1;
-          end
-          release_count = 3'd4;
-        end
-      end
-      STATE_COMPLETE: begin
-        if (head_level != LEVEL_LAST) begin
-          if (head_hit) begin
-            enqueue         = 1'b1;
-            enqueue_entry   = head_child;
-            enqueue_level   = head_level + 4'd1;
-            enqueue_pointer = head_pointer;
-          end else begin
-            release_mask[head_child] = 1'b1;
-            release_count            = 3'd1;
-          end
-        end
-      end
-      STATE_FINISH: begin
-        release_mask[flight_entry[flight_head]] = 1'b1;
-        release_count                           = 3'd1;
-      end
-      default: begin
-      end
-    endcase
+    if (admit_state == ADMIT_INIT) begin
+      enqueue = 1'b1;
+    end else if (finish_step && finish_level != LEVEL_LAST) begin
+      enqueue         = 1'b1;
+      enqueue_entry   = child_entry;
+      enqueue_level   = finish_level_next;
+      enqueue_pointer = child_pointer;
+    end
+  end
+
+  always_comb begin
+    take          = 1'b0;
+    take_quad     = 1'b0;
+    take_entry    = {3'd0, root_index};
+    release_mask  = finish_release;
+    release_count = {1'b0, finish_release_count};
+    if (admit_state == ADMIT_INIT) begin
+      take = 1'b1;
+    end
+    if (admit_fire && !test_last_q) begin
+      take      = 1'b1;
+      take_quad = 1'b1;
+    end
+    if (cancel && !offered_last_q) begin
+      release_mask  = release_mask | cancel_release;
+      release_count = release_count + 4'd4;
+    end
   end
 
   // Level queues
+  // A queue can take a child and give up its head in one cycle. When that
+  // head is also its tail, the child becomes the new head.
+  logic dequeue_single;
+  logic dequeue_refill;
+
+  assign dequeue_single = queue_head[offered_level_q] == queue_tail[offered_level_q];
+  assign dequeue_refill = enqueue && enqueue_level == offered_level_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       queue_valid <= 16'd0;
     end else begin
+      if (dequeue && dequeue_single) begin
+        queue_valid[offered_level_q] <= 1'b0;
+      end
       if (enqueue) begin
         queue_valid[enqueue_level] <= 1'b1;
-      end
-      if (dequeue && queue_head[deepest_q] == queue_tail[deepest_q]) begin
-        queue_valid[deepest_q] <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
+    if (dequeue) begin
+      queue_head[offered_level_q] <= next_table[offered_entry_q];
+    end
     if (enqueue) begin
       queue_tail[enqueue_level] <= enqueue_entry;
       if (queue_valid[enqueue_level]) begin
         next_table[queue_tail[enqueue_level]] <= enqueue_entry;
-      end else begin
+      end
+      if (!queue_valid[enqueue_level] || (dequeue && dequeue_single && dequeue_refill)) begin
         queue_head[enqueue_level] <= enqueue_entry;
       end
-    end
-    if (dequeue) begin
-      queue_head[deepest_q] <= next_table[candidate_q];
     end
   end
 
@@ -344,23 +593,50 @@ module level_sched (
   end
 
   // Free map
+  // Released entries join the map one cycle late, which only delays their
+  // use. The count is formed for both outcomes of the admission test, so
+  // the test selects it at the end of the cycle.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      release_mask_q  <= 64'd0;
+      release_count_q <= 4'd0;
+    end else begin
+      release_mask_q  <= release_mask;
+      release_count_q <= release_count;
+    end
+  end
+
+  logic [6:0] free_count_kept;
+  logic [6:0] free_count_taken;
+  logic [63:0] quad_mask;
+
+  always_comb begin
+    quad_mask = 64'd0;
+    for (int c = 0; c < 4; c++) begin
+      quad_mask[quad_entry[c]] = 1'b1;
+    end
+  end
+
+  assign free_count_kept  = free_count + {3'd0, release_count_q} - {6'd0, admit_state == ADMIT_INIT};
+  assign free_count_taken = free_count + {3'd0, release_count_q} - 7'd4;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       free_map   <= {64{1'b1}};
       free_count <= POOL_SIZE;
     end else begin
-      free_map   <= free_map | release_mask;
-      free_count <= free_count + {4'd0, release_count} - {6'd0, take} - {6'd0, take_pair};
-      if (take) begin
+      free_map   <= (free_map | release_mask_q) & ~(take_quad ? quad_mask : 64'd0);
+      free_count <= take_quad ? free_count_taken : free_count_kept;
+      if (admit_state == ADMIT_INIT) begin
         free_map[take_entry] <= 1'b0;
-      end
-      if (take_pair) begin
-        free_map[last_free_q] <= 1'b0;
       end
     end
   end
 
+  // =====================================================================
   // Completion collection
+  // =====================================================================
+
   logic [7:0] done_got_next [4];
   logic [3:0] done_hits_next [4];
 
@@ -368,7 +644,7 @@ module level_sched (
     for (int slot = 0; slot < 4; slot++) begin
       done_got_next[slot]  = done_got[slot];
       done_hits_next[slot] = done_hits[slot];
-      if (state == STATE_FINISH && flight_head == slot[1:0]) begin
+      if (finish_start && flight_head == slot[1:0]) begin
         done_got_next[slot]  = 8'd0;
         done_hits_next[slot] = 4'd0;
       end
@@ -403,169 +679,135 @@ module level_sched (
     end
   end
 
+  // =====================================================================
   // Visits in flight
+  // =====================================================================
+
   always_ff @(posedge clk) begin
-    if (state == STATE_DECIDE && accepted_q) begin
-      flight_entry[flight_tail]    <= candidate_q;
-      flight_level[flight_tail]    <= deepest_q;
+    if (dequeue) begin
+      flight_entry[flight_tail]    <= offered_entry_q;
+      flight_level[flight_tail]    <= offered_level_q;
       flight_children[flight_tail] <= {children_q[3], children_q[2], children_q[1], children_q[0]};
     end
   end
 
-  // Sequencer
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      state           <= STATE_IDLE;
+      flight_valid <= 4'd0;
+      flight_head  <= 2'd0;
+      flight_tail  <= 2'd0;
+      flight_count <= 3'd0;
+      complete     <= 1'b0;
+      error_valid  <= 1'b0;
+    end else begin
+      complete     <= finish_end;
+      flight_count <= flight_count + {2'd0, dequeue} - {2'd0, finish_end};
+      if (dequeue) begin
+        flight_valid[flight_tail] <= 1'b1;
+        flight_tail               <= flight_tail + 2'd1;
+      end
+      if (finish_end) begin
+        flight_valid[flight_head] <= 1'b0;
+        flight_head               <= flight_head + 2'd1;
+      end
+      if (error_taken) begin
+        error_valid <= 1'b0;
+      end
+      if (finish_step && finish_level == LEVEL_LAST) begin
+        error_valid <= 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (finish_step && finish_level == LEVEL_LAST) begin
+      error_pointer <= child_pointer;
+    end
+  end
+
+  // =====================================================================
+  // Admission sequencer
+  // =====================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      admit_state     <= ADMIT_IDLE;
       batch_active    <= 1'b0;
       wait_completion <= 1'b0;
       root_index      <= 3'd0;
-      flight_head     <= 2'd0;
-      flight_tail     <= 2'd0;
-      flight_count    <= 3'd0;
-      allocate_second <= 1'b0;
-      allocate_wait   <= 1'b0;
-      child_index     <= 2'd0;
       answered_q      <= 8'd0;
       accepted_q      <= 1'b0;
       offer_valid     <= 1'b0;
       decide_valid    <= 1'b0;
       commit_valid    <= 1'b0;
-      complete        <= 1'b0;
-      error_valid     <= 1'b0;
       traversal_done  <= 1'b0;
     end else begin
       offer_valid    <= 1'b0;
       decide_valid   <= 1'b0;
       commit_valid   <= 1'b0;
-      complete       <= 1'b0;
-      traversal_done <= batch_active && !batch_closed && state == STATE_IDLE && queue_valid == 16'd0 && flight_count == 3'd0 && !error_valid;
-      if (error_taken) begin
-        error_valid <= 1'b0;
-      end
+      traversal_done <= batch_active && !batch_closed && admit_state == ADMIT_IDLE && queue_valid == 16'd0
+                     && flight_count == 3'd0 && !finish_busy && !error_valid && release_count_q == 4'd0;
       if (batch_closed) begin
         batch_active <= 1'b0;
       end
-      case (state)
-        STATE_IDLE: begin
+      if (finish_end) begin
+        wait_completion <= 1'b0;
+      end
+      case (admit_state)
+        ADMIT_IDLE: begin
           if (batch_start) begin
             batch_active    <= 1'b1;
             wait_completion <= 1'b0;
             root_index      <= 3'd0;
-            state           <= STATE_INIT;
-          end else if (head_ready) begin
-            child_index <= 2'd0;
-            state       <= STATE_COMPLETE;
-          end else if (batch_active && queue_valid != 16'd0 && flight_count < max_visits && !wait_completion) begin
-            state <= STATE_PICK;
+            admit_state     <= ADMIT_INIT;
+          end else if (admit_fire) begin
+            offer_valid <= 1'b1;
+            answered_q  <= 8'd0;
+            accepted_q  <= 1'b1;
+            admit_state <= ADMIT_WAIT;
           end
         end
-        STATE_INIT: begin
+        ADMIT_INIT: begin
           root_index <= root_index + 3'd1;
           if (root_index == root_last) begin
-            state <= STATE_IDLE;
+            admit_state <= ADMIT_IDLE;
           end
         end
-        STATE_PICK: begin
-          deepest_q    <= deepest;
-          shallowest_q <= shallowest;
-          state        <= STATE_LOOK;
-        end
-        STATE_LOOK: begin
-          candidate_q  <= queue_head[deepest_q];
-          last_level_q <= deepest_q == LEVEL_LAST;
-          flight_min_q <= flight_min;
-          own_child_q  <= deepest_q == LEVEL_LAST ? LEVEL_NONE : {1'b0, deepest_q} + 5'd1;
-          if (shallowest_q != deepest_q) begin
-            other_min_q <= {1'b0, shallowest_q};
-          end else if (queue_head[deepest_q] != queue_tail[deepest_q]) begin
-            other_min_q <= {1'b0, deepest_q};
-          end else begin
-            other_min_q <= LEVEL_NONE;
-          end
-          state <= STATE_RESERVE;
-        end
-        STATE_RESERVE: begin
-          reserve_q <= reserve;
-          state     <= STATE_ADMIT;
-        end
-        STATE_ADMIT: begin
-          allocate_second <= 1'b0;
-          allocate_wait   <= 1'b0;
-          if (!admit) begin
-            wait_completion <= 1'b1;
-            state           <= STATE_IDLE;
-          end else if (last_level_q) begin
-            state <= STATE_OFFER;
-          end else begin
-            state <= STATE_ALLOCATE;
-          end
-        end
-        STATE_ALLOCATE: begin
-          allocate_wait <= !allocate_wait;
-          if (!allocate_wait) begin
-            children_q[{allocate_second, 1'b0}] <= first_free_q;
-            children_q[{allocate_second, 1'b1}] <= last_free_q;
-            allocate_second                     <= 1'b1;
-            if (allocate_second) begin
-              state <= STATE_OFFER;
-            end
-          end
-        end
-        STATE_OFFER: begin
-          offer_valid    <= 1'b1;
-          offer_entry    <= candidate_q;
-          offer_children <= last_level_q ? 24'd0 : {children_q[3], children_q[2], children_q[1], children_q[0]};
-          offer_last     <= last_level_q;
-          answered_q     <= 8'd0;
-          accepted_q     <= 1'b1;
-          state          <= STATE_WAIT;
-        end
-        STATE_WAIT: begin
+        ADMIT_WAIT: begin
           answered_q <= answered_q | answer_valid_q;
           if ((answer_valid_q & ~answer_accept_q) != 8'd0) begin
             accepted_q <= 1'b0;
           end
           if ((answered_q | answer_valid_q) == 8'hff) begin
-            state <= STATE_DECIDE;
+            admit_state <= ADMIT_DECIDE;
           end
         end
-        STATE_DECIDE: begin
+        ADMIT_DECIDE: begin
           decide_valid   <= 1'b1;
           decide_commit  <= accepted_q;
-          decide_entry   <= candidate_q;
           commit_valid   <= accepted_q;
-          commit_pointer <= pointer_table[candidate_q];
-          if (accepted_q) begin
-            flight_tail  <= flight_tail + 2'd1;
-            flight_count <= flight_count + 3'd1;
-          end else if (flight_count != 3'd0) begin
+          commit_pointer <= pointer_table[offered_entry_q];
+          if (!accepted_q && flight_count != 3'd0 && !finish_end) begin
             wait_completion <= 1'b1;
           end
-          state <= STATE_IDLE;
-        end
-        STATE_COMPLETE: begin
-          if (child_step) begin
-            child_index <= child_index + 2'd1;
-            if (head_level == LEVEL_LAST && head_hit) begin
-              error_valid   <= 1'b1;
-              error_pointer <= head_pointer;
-            end
-            if (child_index == 2'd3) begin
-              state <= STATE_FINISH;
-            end
-          end
-        end
-        STATE_FINISH: begin
-          complete        <= 1'b1;
-          flight_head     <= flight_head + 2'd1;
-          flight_count    <= flight_count - 3'd1;
-          wait_completion <= 1'b0;
-          state           <= STATE_IDLE;
+          admit_state <= ADMIT_IDLE;
         end
         default: begin
-          state <= STATE_IDLE;
+          admit_state <= ADMIT_IDLE;
         end
       endcase
+    end
+  end
+
+  // Offer fields
+  always_ff @(posedge clk) begin
+    if (admit_fire) begin
+      offer_entry    <= test_entry_q;
+      offer_children <= test_last_q ? 24'd0 : {quad_entry[3], quad_entry[2], quad_entry[1], quad_entry[0]};
+      offer_last     <= test_last_q;
+    end
+    if (admit_state == ADMIT_DECIDE) begin
+      decide_entry <= offered_entry_q;
     end
   end
 
@@ -580,22 +822,34 @@ module level_sched (
     end
   end
 
-  // Protocol checks
+  // =====================================================================
+  // Checks
+  // =====================================================================
+
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(take && !free_map[take_entry])) else $error("level_sched: entry taken twice");
-      assert (!(take_pair && (!free_map[last_free_q] || last_free_q == take_entry))) else $error("level_sched: entry pair taken twice");
-      assert ((free_map & release_mask) == 64'd0) else $error("level_sched: entry released twice");
-      assert (free_count >= {6'd0, take} + {6'd0, take_pair}) else $error("level_sched: pool entry count below zero");
-      assert (free_count + {4'd0, release_count} <= POOL_SIZE) else $error("level_sched: pool entry count above 64");
+      assert (!(admit_state == ADMIT_INIT && !free_map[take_entry])) else $error("level_sched: root entry taken twice");
+      assert (!take_quad || (quad_mask & ~free_map) == 64'd0) else $error("level_sched: child entry taken while in use");
+      assert (!take_quad || quad_entry[0] != quad_entry[1] && quad_entry[0] != quad_entry[2] && quad_entry[0] != quad_entry[3]
+              && quad_entry[1] != quad_entry[2] && quad_entry[1] != quad_entry[3] && quad_entry[2] != quad_entry[3])
+        else $error("level_sched: child entry taken twice");
+      assert ((free_map & release_mask_q) == 64'd0 && (release_mask & release_mask_q) == 64'd0)
+        else $error("level_sched: entry released twice");
+      assert (!(take_quad && free_count + {3'd0, release_count_q} < 7'd4)) else $error("level_sched: pool entry count below zero");
+      assert (free_count + {3'd0, release_count_q} <= POOL_SIZE) else $error("level_sched: pool entry count above 64");
+      assert (flight_valid == 4'd0 || flight_count != 3'd0) else $error("level_sched: flight slots without a count");
       for (int p = 0; p < 8; p++) begin
-        assert (!done_valid[p] || done_index[p] - flight_head < flight_count[1:0] || flight_count == 3'd4) else $error("level_sched: completion report without a visit");
+        assert (!done_valid[p] || done_index[p] - flight_head < flight_count[1:0] || flight_count == 3'd4)
+          else $error("level_sched: completion report without a visit");
       end
-      assert (!(answer_valid_q != 8'd0 && state != STATE_WAIT)) else $error("level_sched: answer without an offer");
-      assert ((answered_q & answer_valid_q) == 8'd0 || state != STATE_WAIT) else $error("level_sched: second answer to one offer");
+      assert (!(answer_valid_q != 8'd0 && admit_state != ADMIT_WAIT)) else $error("level_sched: answer without an offer");
+      assert ((answered_q & answer_valid_q) == 8'd0 || admit_state != ADMIT_WAIT) else $error("level_sched: second answer to one offer");
       assert (!(batch_closed && free_count != POOL_SIZE)) else $error("level_sched: pool not empty at batch end");
-      assert (!(batch_start && state != STATE_IDLE)) else $error("level_sched: batch start while busy");
-      assert (!(state == STATE_ADMIT && !admit && flight_count == 3'd0)) else $error("level_sched: deepest visit refused with nothing in flight");
+      assert (!(batch_start && (admit_state != ADMIT_IDLE || finish_busy))) else $error("level_sched: batch start while busy");
+      assert (!(dequeue && (!queue_valid[offered_level_q] || queue_head[offered_level_q] != offered_entry_q)))
+        else $error("level_sched: committed visit not at the head of its queue");
+      assert (!(admit_state == ADMIT_IDLE && test_valid_q && test_free_q && flight_count == 3'd0 && !admit))
+        else $error("level_sched: deepest visit refused with nothing in flight");
     end
   end
 

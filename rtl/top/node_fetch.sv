@@ -33,7 +33,8 @@ module node_fetch (
   logic [1:0]   broadcast_index;
   logic [1:0]   complete_index;
   logic [2:0]   unrequested;
-  logic [1:0]   uncompleted;
+  logic [2:0]   uncompleted;
+  logic [1:0]   awaiting;
 
   always_ff @(posedge clk) begin
     if (commit_valid) begin
@@ -45,11 +46,14 @@ module node_fetch (
   logic request_valid_q;
   logic request_issue;
   logic request_taken;
+  logic response_ready_q;
+  logic response_taken;
 
   assign node_req_valid = request_valid_q & reset_stage1;
   assign request_taken  = node_req_valid & node_req_ready;
-  // Three nodes without completion cover the three responses that the port may hold.
-  assign request_issue  = !request_valid_q && unrequested != 3'd0 && uncompleted != 2'd3;
+  // A request counts from its issue until its response is taken, so the
+  // port never holds more than three.
+  assign request_issue  = !request_valid_q && unrequested != 3'd0 && awaiting != 2'd3;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -58,7 +62,8 @@ module node_fetch (
       request_index   <= 2'd0;
       complete_index  <= 2'd0;
       unrequested     <= 3'd0;
-      uncompleted     <= 2'd0;
+      uncompleted     <= 3'd0;
+      awaiting        <= 2'd0;
     end else begin
       if (request_issue) begin
         request_valid_q <= 1'b1;
@@ -73,7 +78,8 @@ module node_fetch (
         complete_index <= complete_index + 2'd1;
       end
       unrequested <= unrequested + {2'd0, commit_valid} - {2'd0, request_issue};
-      uncompleted <= uncompleted + {1'b0, request_issue} - {1'b0, complete};
+      uncompleted <= uncompleted + {2'd0, request_issue} - {2'd0, complete};
+      awaiting    <= awaiting + {1'b0, request_issue} - {1'b0, response_taken};
     end
   end
 
@@ -84,8 +90,6 @@ module node_fetch (
   end
 
   // Response port register
-  logic       response_ready_q;
-  logic       response_taken;
   logic [1:0] nodes_held [8];
   logic [1:0] nodes_held_next [8];
   logic [7:0] partition_open;
@@ -179,7 +183,7 @@ module node_fetch (
     if (rst_n) begin
       assert (port_outstanding <= 3'd3) else $error("node_fetch: more than three node requests outstanding");
       assert (!(response_taken && port_outstanding == 3'd0)) else $error("node_fetch: node response without a request");
-      assert (!(commit_valid && unrequested + {1'b0, uncompleted} == 3'd4)) else $error("node_fetch: fifth visit committed");
+      assert (!(commit_valid && unrequested + uncompleted == 3'd4)) else $error("node_fetch: fifth visit committed");
       for (int p = 0; p < 8; p++) begin
         assert (!(done_valid[p] && nodes_held[p] == 2'd0)) else $error("node_fetch: completion without a node");
       end
