@@ -118,7 +118,60 @@ ci-part: $(PART_RESULTS)/3_3_place_gp.odb
 	    PART_SDC=$(CURDIR)/flow/part/rte_part.sdc
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan_part.tcl \
 	    RUN_LOG_NAME_STEM=ci_check_floorplan CHECK_ODB=$(CURDIR)/$(CI_PART)/legal.odb
-	signoff run signoff/rte_part.toml --early $(CI_PART)/legal.odb
+	signoff run signoff/rte_part.toml --early $(CI_PART)/legal.odb \
+	    --out $(CI_OUT)/part_early
+
+# ---------------------------------------------------------------------
+# Partition timing views and abstract
+# ---------------------------------------------------------------------
+
+# Each corner's view comes from a session of its own, because with several
+# corners loaded the fast view takes the slow clock-to-output.
+PART_VIEWS := $(PART_RESULTS)/rte_part.lef $(PART_RESULTS)/rte_part_slow.lib \
+    $(PART_RESULTS)/rte_part_fast.lib $(PART_RESULTS)/rte_part_typ.lib
+
+# CI takes them from global placement, the full flow from its latest stage.
+PART_ABSTRACT_SOURCE ?= 3_place
+
+$(PART_STAMPS)/abstract.sig: $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
+$(PART_STAMPS)/abstract.sig: STAMP_FILES = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
+$(PART_STAMPS)/abstract.sig: STAMP_TEXT = $(PART_ABSTRACT_SOURCE)
+
+$(PART_VIEWS) &: $(PART_STAMPS)/abstract.sig
+	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=slow
+	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=fast
+	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS= CORNER=TC
+
+.PHONY: part-abstract
+part-abstract: $(PART_VIEWS)
+
+# =====================================================================
+# Continuous integration
+# =====================================================================
+
+# The README's test command. Function checks of both levels run beside the
+# partition flow; the top is placed on views of the globally placed
+# partition, and both levels get the early sign-off and the floorplan
+# checks.
+CI_OUT := build/ci
+
+.PHONY: test test-function-top test-function-part test-flow
+test: test-function-top test-function-part test-flow
+	@echo "CI: all checks passed"
+
+test-function-top:
+	signoff run signoff/rte_top.toml --only lock,design,bench,mutants -j 3 \
+	    --out $(CI_OUT)/top_function
+
+test-function-part:
+	signoff run signoff/rte_part.toml --only lock,design,bench,mutants -j 3 \
+	    --out $(CI_OUT)/part_function
+
+test-flow: ci-part
+	$(MAKE) -j1 --no-print-directory part-abstract top-place check-floorplan-top \
+	    PART_ABSTRACT_SOURCE=3_3_place_gp
+	signoff run signoff/rte_top.toml --early $(TOP_RESULTS)/3_place.odb \
+	    --out $(CI_OUT)/top_early
 
 # =====================================================================
 # Everything

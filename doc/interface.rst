@@ -143,7 +143,7 @@ address that is not listed is discarded.
 +======+================+========+===========+================================================+
 | 0x00 | ``ROOT_PTR``   | 31:0   | 0         | Pointer of the root node, read at batch start  |
 +------+----------------+--------+-----------+------------------------------------------------+
-| 0x01 | ``BATCH_SIZE`` | 11:0   | 2048      | Ray count that starts the batch               |
+| 0x01 | ``BATCH_SIZE`` | 11:0   | 2048      | Ray count that starts the batch                |
 +------+----------------+--------+-----------+------------------------------------------------+
 | 0x02 | ``MAX_VISITS`` | 2:0    | 4         | Node visits in flight (throttle)               |
 +------+----------------+--------+-----------+------------------------------------------------+
