@@ -31,6 +31,7 @@ module ray_issue #(
   input  logic [3:0]           visit_read_done,
   input  logic                 node_valid,
   input  logic                 node_index,
+  input  logic [119:0]         node_fields,
   input  logic [1:0]           node_visit,
   output logic                 read_done_valid,
   output logic [1:0]           read_done_visit,
@@ -313,7 +314,6 @@ module ray_issue #(
 
   logic [3:0]   in_flight;
   logic         ray_node;
-  logic [447:0] ray_entry;
 
   // Worst case room for every ray in flight and this one
   // A ray writes at most one word into each position queue, counting the
@@ -365,23 +365,33 @@ module ray_issue #(
     end
   end
 
-  // Node entry of the ray's visit, kept in a register
-  // The entry select fans out to every node field of box setup's first
-  // stage, so it comes straight from a flop rather than from the visit
-  // table. The node can arrive before, with or after the ray.
+  // Node of the ray's visit, kept beside the ray register
+  // Box setup's first stage reads the node origin and scales straight from
+  // flops, loaded from the node pins in parallel with node_buf when the
+  // node arrives, so the node path keeps its four stages without an entry
+  // select in front of the subtraction. The node can arrive before, with
+  // or after the ray.
+  logic [119:0] ray_node_fields;
+
   always_ff @(posedge clk) begin
     if (ray_capture) begin
-      ray_node <= (node_valid && (node_visit == flight_visit)) ? node_index : visit_node_index[flight_visit];
+      if (node_valid && (node_visit == flight_visit)) begin
+        ray_node <= node_index;
+        ray_node_fields <= node_fields;
+      end else begin
+        ray_node <= visit_node_index[flight_visit];
+        ray_node_fields <= node_entry[visit_node_index[flight_visit]][119:0];
+      end
     end else if (node_valid && (node_visit == ray_visit)) begin
       ray_node <= node_index;
+      ray_node_fields <= node_fields;
     end
   end
   assign ray_origin = ray_data[95:0];
   assign ray_tmax = ray_data[127:96];
   assign ray_inv = ray_data[223:128];
-  assign ray_entry = node_entry[ray_node];
-  assign node_origin = ray_entry[95:0];
-  assign node_scale = ray_entry[119:96];
+  assign node_origin = ray_node_fields[95:0];
+  assign node_scale = ray_node_fields[119:96];
   assign setup_side = {ray_last, ray_slot, ray_data[251:224], ray_visit, ray_node, ray_phase};
 
   // =====================================================================

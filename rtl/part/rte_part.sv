@@ -277,6 +277,7 @@ module rte_part #(
     .visit_read_done  (visit_read_done),
     .node_valid       (node_valid),
     .node_index       (node_index),
+    .node_fields      (node_data[119:0]),
     .node_visit       (node_visit),
     .read_done_valid  (read_done_valid),
     .read_done_visit  (read_done_visit),
