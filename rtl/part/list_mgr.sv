@@ -144,7 +144,17 @@ module list_mgr #(
         if (fill == 2'd0) begin
           position_word_next[position] = '0;
         end
-        position_word_next[position][8 * fill +: 8] = position_slot;
+
+        // Slot lane by constant select
+        // Yosys turns a variable select on the left into a shift by a
+        // negative amount, which Verilator reads as no shift when it runs
+        // the netlist, so each lane is written under its own compare.
+        for (int lane = 0; lane < 4; lane++) begin
+          if (fill == 2'(lane)) begin
+            position_word_next[position][8 * lane +: 8] = position_slot;
+          end
+        end
+
         position_count_next[position] = position_count[position] + 7'd1;
       end
     end

@@ -370,19 +370,28 @@ module ray_issue #(
   // flops, loaded from the node pins in parallel with node_buf when the
   // node arrives, so the node path keeps its four stages without an entry
   // select in front of the subtraction. The node can arrive before, with
-  // or after the ray.
+  // or after the ray. The source select comes from flops only, and the
+  // late node_valid pin reaches the 120 flops through one clock gate.
   logic [119:0] ray_node_fields;
+  logic         node_fields_load;
+  logic         node_fields_stored;
+  logic         node_fields_clk;
 
-  always_ff @(posedge clk) begin
-    if (ray_capture) begin
-      if (node_valid && (node_visit == flight_visit)) begin
-        ray_node <= node_index;
-        ray_node_fields <= node_fields;
-      end else begin
-        ray_node <= visit_node_index[flight_visit];
-        ray_node_fields <= node_entry[visit_node_index[flight_visit]][119:0];
-      end
-    end else if (node_valid && (node_visit == ray_visit)) begin
+  assign node_fields_load = ray_capture || (node_valid && (node_visit == ray_visit));
+  assign node_fields_stored = ray_capture && visit_has_node[flight_visit];
+
+  clock_gate u_node_fields_gate (
+    .clk         (clk),
+    .enable      (node_fields_load),
+    .test_enable (scan_en),
+    .gated_clk   (node_fields_clk)
+  );
+
+  always_ff @(posedge node_fields_clk) begin
+    if (node_fields_stored) begin
+      ray_node <= visit_node_index[flight_visit];
+      ray_node_fields <= node_entry[visit_node_index[flight_visit]][119:0];
+    end else begin
       ray_node <= node_index;
       ray_node_fields <= node_fields;
     end
