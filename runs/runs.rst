@@ -1,0 +1,55 @@
+.. =====================================================================
+.. runs.rst
+.. Table of flow runs
+.. =====================================================================
+
+==========
+Flow runs
+==========
+
+Each run that decided something is listed below, newest last, with its
+record. Slack is at SS for setup and FF for hold, with placement
+parasitics and ideal clocks unless the stage says otherwise. Overflow is
+from a trial global route after placement. No run has reached detailed
+routing, so no DRC count exists yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 12 10 12 9 10 9 8
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - Partition placement 1 (part-place-1.rst)
+     - between feae7f1 and 8938495
+     - detailed placement
+     - -395.8
+     - -50,741
+     - -12.1
+     - 0
+     - not routed
+     - 14,965
+   * - Partition placement 2 (part-place-2.rst)
+     - 9514526
+     - detailed placement
+     - -146.7
+     - -25,679
+     - -11.7
+     - 0
+     - not routed
+     - 13,307
+   * - Top placement 1 (top-place-1.rst)
+     - between 8938495 and 0365ec4, stand-in partition views
+     - detailed placement
+     - -161.4
+     - -173,400
+     - +11.4
+     - not run
+     - not routed
+     - not recorded

@@ -1,0 +1,75 @@
+# Bigeye-RTE
+
+Bigeye-RTE is the breadth-first ray-stream traversal engine of a
+ray-tracing accelerator. It holds a batch of up to 2,048 rays in eight
+hardened partitions of 256 rays each, fetches four-wide tree nodes from the
+neighbouring node cache, tests every listed ray against a node's four child
+boxes in reduced precision rounded outward, and returns one 64-bit record
+for each leaf hit. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C)
+with OpenROAD-flow-scripts and the project's own Tcl hooks, under a top
+level that also holds the analog team's droop and thermal sensor.
+
+![Placed partition](runs/part_place.png)
+
+The design is **not signed off**. It has reached placement at both levels
+(the top on stand-in partition views), and the misses stand in
+`signoff/pending`.
+
+## Targets
+
+Each figure names the run that gave it; the runs are recorded in `runs/`.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Clock, setup at SS after placement (partition) | WNS >= -50 ps (trial netlist) | see `runs/runs.rst` | partition placement 2 |
+| Clock, setup at SS after placement (top) | WNS >= -50 ps (trial netlist) | -161.4 ps | top placement 1 (stand-in partition views) |
+| Partition cells | 56,000 planned ceiling | 64,794 | partition synthesis 2 (`BOX_UNITS` = 1) |
+| Top cells (own) | 32,000 planned ceiling | 29,708 | top placement 1 |
+| Partition utilization | 53% | see `runs/runs.rst` | partition placement 2 |
+| Channels between partitions | at most 12 um | 11.976 um | top placement 1 |
+| SLVT share | at most 32% a level | partition 2.8% (run 1), top 9.9% | placement runs |
+| Node response to box test | at most 4 cycles | 4 register stages (RTL, specification 6.1) | not yet measured by script |
+| Droop alarm to stalled issue | at most 4 cycles | 4 stages by construction | not yet measured by script |
+| List chunk allocation | one cycle | RTL assertion, bench runs | bench |
+| Static IR drop | 2.5% (1.0% partition, 1.5% top), 1% at the sensor | not yet run | -- |
+| Sensor interface, both modes, SS and FF | met | not yet run | -- |
+| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,737 (`BOX_UNITS` = 1) | bench `test=workload` |
+
+The throughput figure counts from a batch's first node request to its
+batch-done record, so it leaves out the 2,048-cycle load of the batch.
+
+## Use
+
+The test command, which CI runs, is
+
+    make -j3 test NUM_CORES=8
+
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the
+partition's flow through placement with its constraint and supply checks,
+the partition's abstract views, the top's placement, both floorplan
+checks and `signoff run --early` at both levels.
+
+Other targets: `make part` (partition through placement), `make
+part-abstract`, `make top` (top through placement), `make
+check-floorplan-part`, `make check-floorplan-top`. Stages redo themselves
+when the content of their inputs changes.
+
+## Tools
+
+The project needs the installed sign-off command `signoff`, which is the
+project's sign-off, and OpenROAD-flow-scripts (`$FLOW_HOME`), OpenROAD,
+Yosys with `read_slang`, Verilator, KLayout and the ASAP7 platform that
+ships with the flow. Nothing of the kit is copied into the repository.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of the top (`rtl/top`), the partition (`rtl/part`) and the clock-gate wrapper |
+| `tb/`, `model/` | Self-checking top-level bench and the reference model |
+| `tests/unit/` | Unit benches of the box datapath, the partition and the top |
+| `flow/` | ORFS configurations, constraints and hooks of both levels |
+| `views/sensor/` | LEF and Liberty of the sensor macro |
+| `signoff/`, `designs/` | Sign-off configurations, locked limits and design descriptions |
+| `doc/` | Specification, interface and plan review |
+| `runs/` | Run table, run records and pictures |
