@@ -316,8 +316,6 @@ module rte_part #(
   logic [2:0]         neg;
   logic [19:0]        tmax_hi;
   logic [SIDE_W-1:0]  bounds_side;
-  logic               bounds_node;
-  logic [1:0]         bounds_phase;
 
   box_setup #(
     .SIDE_W (SIDE_W)
@@ -344,9 +342,19 @@ module rte_part #(
 
   logic [447:0]       bounds_entry;
 
-  assign bounds_phase = bounds_side[1:0];
-  assign bounds_node = bounds_side[2];
-  assign bounds_entry = node_entry[bounds_node];
+  // Child planes and types, selected one stage ahead
+  // The entry and child select feeds the plane multipliers of the first
+  // test stage, so it is registered beside box setup's second stage from
+  // the phase and node entry of its first.
+  logic [1:0] select_phase;
+  logic       select_node;
+
+  always_ff @(posedge clk) begin
+    select_phase <= setup_side[1:0];
+    select_node <= setup_side[2];
+  end
+
+  assign bounds_entry = node_entry[select_node];
 
   logic [BOX_UNITS-1:0]  test_valid;
   logic [BOX_UNITS-1:0]  test_hit;
@@ -358,9 +366,12 @@ module rte_part #(
     logic [47:0] planes;
     logic [1:0]  ctype;
 
-    assign child = 2'(bounds_phase * BOX_UNITS + unit);
-    assign planes = bounds_entry[120 + 48 * child +: 48];
-    assign ctype = bounds_entry[312 + 2 * child +: 2];
+    assign child = 2'(select_phase * BOX_UNITS + unit);
+
+    always_ff @(posedge clk) begin
+      planes <= bounds_entry[120 + 48 * child +: 48];
+      ctype <= bounds_entry[312 + 2 * child +: 2];
+    end
 
     if (unit == 0) begin : g_side
       box_test #(
