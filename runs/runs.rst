@@ -44,6 +44,24 @@ routing, so no DRC count exists yet.
      - 0
      - not routed
      - 13,307
+   * - Partition placement 3 (part-place-3.rst)
+     - 2df1ef5 with the list_mgr lane fix
+     - detailed placement
+     - -139.3
+     - -21,162
+     - -12.0
+     - 0
+     - not routed
+     - 13,165
+   * - Partition placement 4 (part-place-4.rst)
+     - 1a7671a
+     - detailed placement
+     - -125.9
+     - -12,059
+     - -11.6
+     - 0
+     - not routed
+     - 13,213
    * - Top placement 1 (top-place-1.rst)
      - between 8938495 and 0365ec4, stand-in partition views
      - detailed placement

@@ -12,8 +12,9 @@ level that also holds the analog team's droop and thermal sensor.
 ![Placed partition](runs/part_place.png)
 
 The design is **not signed off**. It has reached placement at both levels
-(the top on stand-in partition views), and the misses stand in
-`signoff/pending`.
+(the top on stand-in partition views) and is not yet routed, and the
+misses stand in `signoff/pending`. No check beyond the bench, the mutants,
+the early constraint checks and the floorplan checks has run.
 
 ## Targets
 
@@ -21,19 +22,22 @@ Each figure names the run that gave it; the runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS after placement (partition) | WNS >= -50 ps (trial netlist) | see `runs/runs.rst` | partition placement 2 |
-| Clock, setup at SS after placement (top) | WNS >= -50 ps (trial netlist) | -161.4 ps | top placement 1 (stand-in partition views) |
-| Partition cells | 56,000 planned ceiling | 64,794 | partition synthesis 2 (`BOX_UNITS` = 1) |
-| Top cells (own) | 32,000 planned ceiling | 29,708 | top placement 1 |
-| Partition utilization | 53% | see `runs/runs.rst` | partition placement 2 |
+| Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -125.9 ps (TNS -12.1 ns) | partition placement 4, commit 1a7671a |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -161.4 ps on stand-in partition views | top placement 1 |
+| Hold at FF after placement, partition | >= 0 before the clock tree | -11.6 ps | partition placement 4 |
+| Partition cells | 56,000 planned ceiling | 64,794 (`BOX_UNITS` = 1) | partition placement 2, commit 9514526 |
+| Top's own cells | 32,000 planned ceiling | 29,708 | top placement 1 |
+| Partition utilization | 53% | 51% | partition placement 4 |
 | Channels between partitions | at most 12 um | 11.976 um | top placement 1 |
-| SLVT share | at most 32% a level | partition 2.8% (run 1), top 9.9% | placement runs |
-| Node response to box test | at most 4 cycles | 4 register stages (RTL, specification 6.1) | not yet measured by script |
-| Droop alarm to stalled issue | at most 4 cycles | 4 stages by construction | not yet measured by script |
-| List chunk allocation | one cycle | RTL assertion, bench runs | bench |
-| Static IR drop | 2.5% (1.0% partition, 1.5% top), 1% at the sensor | not yet run | -- |
-| Sensor interface, both modes, SS and FF | met | not yet run | -- |
-| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,737 (`BOX_UNITS` = 1) | bench `test=workload` |
+| SLVT share | at most 32% a level | partition 2.8% (placement 1), top 9.9% | placement runs |
+| Node response port to box test | at most 4 cycles | 4 register stages by design (specification 6.1); no counting script yet | -- |
+| Droop alarm to stalled issue | at most 4 cycles | 4 stages by design (specification 6.3); no counting script yet | -- |
+| List chunk allocation | one cycle | RTL assertion, held in every bench run | bench |
+| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | not run (no routed grid yet) | -- |
+| Sensor interface, both modes, SS and FF | met | not run | -- |
+| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,728 (`BOX_UNITS` = 1) | bench `test=workload`, commit 7c68668 |
+| Bench | every run passes | 12 of 12 | `signoff run --only bench`, commit 7c68668 |
+| Mutants | 85% over all modules, 70% in control | top 63% and 95%, partition 77% and at the bar | `signoff run --only mutants` |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
