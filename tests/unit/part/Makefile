@@ -5,7 +5,7 @@
 
 ROOT      := $(abspath ../../..)
 BUILD     := $(ROOT)/build/unit_part
-STANDIN   := $(BUILD)/standin
+STANDIN   := standin
 KIT       := $(FLOW_HOME)/platforms/asap7/verilog
 BOX_UNITS ?= 2
 SEED      ?= 1

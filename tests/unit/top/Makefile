@@ -23,7 +23,7 @@ ifeq ($(PART),real)
 PART_RTL  := $(filter-out %/box_pkg.sv,$(wildcard $(ROOT)/rtl/part/*.sv)) $(SRAM)
 PART_PKG  := $(wildcard $(ROOT)/rtl/part/box_pkg.sv)
 else
-PART_RTL  := $(BUILD)/rte_part_standin.sv
+PART_RTL  := rte_part_standin.sv
 PART_PKG  :=
 endif
 
