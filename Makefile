@@ -134,8 +134,9 @@ PART_VIEWS := $(PART_RESULTS)/rte_part.lef $(PART_RESULTS)/rte_part_slow.lib \
 PART_ABSTRACT_SOURCE ?= 3_place
 
 $(PART_STAMPS)/abstract.sig: $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
-$(PART_STAMPS)/abstract.sig: STAMP_FILES = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
-$(PART_STAMPS)/abstract.sig: STAMP_TEXT = $(PART_ABSTRACT_SOURCE)
+# Private, so that the stage signatures below it do not inherit them
+$(PART_STAMPS)/abstract.sig: private STAMP_FILES = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
+$(PART_STAMPS)/abstract.sig: private STAMP_TEXT = $(PART_ABSTRACT_SOURCE)
 
 $(PART_VIEWS) &: $(PART_STAMPS)/abstract.sig
 	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=slow
