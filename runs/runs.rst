@@ -62,6 +62,15 @@ routing, so no DRC count exists yet.
      - 0
      - not routed
      - 13,213
+   * - Partition placement 5 (part-place-5.rst)
+     - 7c68668
+     - detailed placement
+     - -55.8
+     - -4,740
+     - -11.5
+     - 0
+     - not routed
+     - 13,035
    * - Top placement 1 (top-place-1.rst)
      - between 8938495 and 0365ec4, stand-in partition views
      - detailed placement

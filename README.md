@@ -22,12 +22,12 @@ Each figure names the run that gave it; the runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -125.9 ps (TNS -12.1 ns) | partition placement 4, commit 1a7671a |
+| Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -55.8 ps (TNS -4.7 ns) | partition placement 5, commit 7c68668 |
 | Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -161.4 ps on stand-in partition views | top placement 1 |
-| Hold at FF after placement, partition | >= 0 before the clock tree | -11.6 ps | partition placement 4 |
+| Hold at FF after placement, partition | >= 0 before the clock tree | -11.5 ps | partition placement 5 |
 | Partition cells | 56,000 planned ceiling | 64,794 (`BOX_UNITS` = 1) | partition placement 2, commit 9514526 |
 | Top's own cells | 32,000 planned ceiling | 29,708 | top placement 1 |
-| Partition utilization | 53% | 51% | partition placement 4 |
+| Partition utilization | 53% | 51% | partition placement 5 |
 | Channels between partitions | at most 12 um | 11.976 um | top placement 1 |
 | SLVT share | at most 32% a level | partition 2.8% (placement 1), top 9.9% | placement runs |
 | Node response port to box test | at most 4 cycles | 4 register stages by design (specification 6.1); no counting script yet | -- |
