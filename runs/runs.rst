@@ -80,3 +80,12 @@ routing, so no DRC count exists yet.
      - not run
      - not routed
      - not recorded
+   * - Top placement 2 (top-place-2.rst)
+     - 7c68668, partition views from placement 5
+     - synthesis; floorplan stopped (MPL-0005)
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - not recorded

@@ -23,7 +23,7 @@ Each figure names the run that gave it; the runs are recorded in `runs/`.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -55.8 ps (TNS -4.7 ns) | partition placement 5, commit 7c68668 |
-| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -161.4 ps on stand-in partition views | top placement 1 |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -161.4 ps on stand-in partition views; not placed on the partition's own views (MPL-0005) | top placement 1 |
 | Hold at FF after placement, partition | >= 0 before the clock tree | -11.5 ps | partition placement 5 |
 | Partition cells | 56,000 planned ceiling | 64,794 (`BOX_UNITS` = 1) | partition placement 2, commit 9514526 |
 | Top's own cells | 32,000 planned ceiling | 29,708 | top placement 1 |
@@ -48,10 +48,14 @@ The test command, which CI runs, is
 
     make -j3 test NUM_CORES=8
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the
-partition's flow through placement with its constraint and supply checks,
-the partition's abstract views, the top's placement, both floorplan
-checks and `signoff run --early` at both levels.
+It runs `signoff run --only lock,design,bench,mutants` at both levels,
+the partition's flow through global placement with its constraint,
+supply and floorplan checks and its early sign-off, the partition's views,
+and the top's synthesis with its early sign-off.
+
+The top does not yet place on the partition's own views: its floorplan
+stops at `place_macro` with MPL-0005, because the partition's M6 pins miss
+the top's track grid. Top placement 1 used stand-in partition views.
 
 Other targets: `make part` (partition through placement), `make
 part-abstract`, `make top` (top through placement), `make
