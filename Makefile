@@ -60,10 +60,23 @@ $(PART_STAMPS)/floorplan.sig: STAMP_TEXT = $(PART_DONT_USE)
 
 $(PART_STAMPS)/global_place.sig: $(PART_STAMPS)/floorplan.sig
 $(PART_STAMPS)/global_place.sig: STAMP_FILES = $(PART_STAMPS)/floorplan.sig flow/part/place.mk \
-    flow/part/pins.tcl flow/part/supply_connect.tcl
+    flow/part/pins.tcl flow/part/supply_connect.tcl flow/part/scan_stitch.tcl
 
 $(PART_STAMPS)/place.sig: $(PART_STAMPS)/global_place.sig
 $(PART_STAMPS)/place.sig: STAMP_FILES = $(PART_STAMPS)/global_place.sig
+
+$(PART_STAMPS)/cts.sig: $(PART_STAMPS)/place.sig
+$(PART_STAMPS)/cts.sig: STAMP_FILES = $(PART_STAMPS)/place.sig flow/part/cts.mk \
+    flow/part/cts_pre.tcl flow/part/cts_post.tcl
+
+$(PART_STAMPS)/grt.sig: $(PART_STAMPS)/cts.sig
+$(PART_STAMPS)/grt.sig: STAMP_FILES = $(PART_STAMPS)/cts.sig flow/part/route.mk
+
+$(PART_STAMPS)/route.sig: $(PART_STAMPS)/grt.sig
+$(PART_STAMPS)/route.sig: STAMP_FILES = $(PART_STAMPS)/grt.sig
+
+$(PART_STAMPS)/final.sig: $(PART_STAMPS)/route.sig
+$(PART_STAMPS)/final.sig: STAMP_FILES = $(PART_STAMPS)/route.sig
 
 # ---------------------------------------------------------------------
 # Stages
@@ -87,12 +100,29 @@ $(PART_RESULTS)/3_3_place_gp.odb: $(PART_STAMPS)/global_place.sig $(PART_RESULTS
 $(PART_RESULTS)/3_place.odb: $(PART_STAMPS)/place.sig $(PART_RESULTS)/3_3_place_gp.odb
 	$(PART_ORFS) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 
-.PHONY: part-synth part-floorplan part-global-place part-place part part-report
+$(PART_RESULTS)/4_cts.odb: $(PART_STAMPS)/cts.sig $(PART_RESULTS)/3_place.odb
+	$(PART_ORFS) do-cts
+
+$(PART_RESULTS)/5_1_grt.odb: $(PART_STAMPS)/grt.sig $(PART_RESULTS)/4_cts.odb
+	$(PART_ORFS) do-5_1_grt
+
+$(PART_RESULTS)/5_route.odb: $(PART_STAMPS)/route.sig $(PART_RESULTS)/5_1_grt.odb
+	$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds &: $(PART_STAMPS)/final.sig $(PART_RESULTS)/5_route.odb
+	$(PART_ORFS) do-finish
+	$(PART_ORFS) do-gds
+
+.PHONY: part-synth part-floorplan part-global-place part-place part-cts part-grt part-route part-final part
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-global-place: $(PART_RESULTS)/3_3_place_gp.odb
 part-place: $(PART_RESULTS)/3_place.odb
-part: part-place
+part-cts: $(PART_RESULTS)/4_cts.odb
+part-grt: $(PART_RESULTS)/5_1_grt.odb
+part-route: $(PART_RESULTS)/5_route.odb
+part-final: $(PART_RESULTS)/6_final.gds
+part: part-final
 
 # Slack, utilization, congestion and a picture of the placed partition
 part-report: $(PART_RESULTS)/3_place.odb
@@ -130,18 +160,21 @@ ci-part: $(PART_RESULTS)/3_3_place_gp.odb
 PART_VIEWS := $(PART_RESULTS)/rte_part.lef $(PART_RESULTS)/rte_part_slow.lib \
     $(PART_RESULTS)/rte_part_fast.lib $(PART_RESULTS)/rte_part_typ.lib
 
-# CI takes them from global placement, the full flow from its latest stage.
-PART_ABSTRACT_SOURCE ?= 3_place
+# CI takes them from global placement, the full flow from the final layout.
+PART_ABSTRACT_SOURCE ?= 6_final
+PART_VIEW_RUN = $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/write_views.tcl \
+    VIEW_SOURCE=$(PART_ABSTRACT_SOURCE) PART_SDC=$(CURDIR)/flow/part/rte_part.sdc
 
 $(PART_STAMPS)/abstract.sig: $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
 # Private, so that the stage signatures below it do not inherit them
-$(PART_STAMPS)/abstract.sig: private STAMP_FILES = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
+$(PART_STAMPS)/abstract.sig: private STAMP_FILES = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb \
+    flow/part/write_views.tcl flow/part/rte_part.sdc
 $(PART_STAMPS)/abstract.sig: private STAMP_TEXT = $(PART_ABSTRACT_SOURCE)
 
 $(PART_VIEWS) &: $(PART_STAMPS)/abstract.sig
-	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=slow
-	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS=fast
-	$(PART_ORFS) do-generate_abstract ABSTRACT_SOURCE=$(PART_ABSTRACT_SOURCE) CORNERS= CORNER=TC
+	$(PART_VIEW_RUN) VIEW_NAME=slow CORNERS=slow RUN_LOG_NAME_STEM=views_slow
+	$(PART_VIEW_RUN) VIEW_NAME=fast CORNERS=fast RUN_LOG_NAME_STEM=views_fast
+	$(PART_VIEW_RUN) VIEW_NAME=typ CORNERS= CORNER=TC RUN_LOG_NAME_STEM=views_typ
 
 .PHONY: part-abstract
 part-abstract: $(PART_VIEWS)

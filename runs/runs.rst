@@ -71,6 +71,15 @@ routing, so no DRC count exists yet.
      - 0
      - not routed
      - 13,035
+   * - Partition placement 6 (part-place-6.rst)
+     - this record's commit
+     - detailed placement
+     - -35.9
+     - -2,596
+     - -12.5
+     - 0
+     - not routed
+     - 13,029
    * - Top placement 1 (top-place-1.rst)
      - between 8938495 and 0365ec4, stand-in partition views
      - detailed placement

@@ -321,25 +321,69 @@ if {$unreached} {
 }
 
 # Chains run from scan_in[c] to scan_out[c]; until they are stitched each
-# SI is held on its own flop's QN.
-if {$stitched} {
-    set chains 0
-    foreach bterm [$block getBTerms] {
-        if {![regexp {^scan_out\[} [$bterm getName]]} {
-            continue
-        }
-        foreach iterm [[$bterm getNet] getITerms] {
-            if {[$iterm isOutputSignal] && [regexp {^(SDFH|BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
-                incr chains
+# SI is held on its own flop's QN. Each chain is walked back from its
+# output through SI pins and repair buffers to its own input, and together
+# the chains must hold every scan flop once, in lengths at most one apart.
+proc chain_source_net {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
             }
         }
+        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+            return [list $net $driver]
+        }
+        set net [[$driver findITerm A] getNet]
     }
-    puts "scan chains          $chains"
-    if {$chains != 4} {
-        lappend failures "$chains scan chains reach scan_out, expected 4"
+    return [list NULL ""]
+}
+
+if {$stitched} {
+    set visited [dict create]
+    set lengths {}
+    for {set chain 0} {$chain < 4} {incr chain} {
+        set net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set length 0
+        set reached 0
+        while {$length <= [llength $scan_flops]} {
+            lassign [chain_source_net $net] net driver
+            if {$driver eq ""} {
+                if {$net ne "NULL"} {
+                    foreach port [$net getBTerms] {
+                        if {[$port getName] eq "scan_in\[$chain\]"} {
+                            set reached 1
+                        }
+                    }
+                }
+                break
+            }
+            if {![string match SDFH* [[$driver getMaster] getName]]} {
+                break
+            }
+            if {[dict exists $visited [$driver getName]]} {
+                lappend failures "chain $chain passes [$driver getName] twice"
+                break
+            }
+            dict set visited [$driver getName] 1
+            incr length
+            set net [[$driver findITerm SI] getNet]
+        }
+        if {!$reached} {
+            lappend failures "chain $chain does not run from scan_in\[$chain\] to scan_out\[$chain\]"
+        }
+        lappend lengths $length
+    }
+    puts "scan chains          [join $lengths {, }] flops"
+    if {[dict size $visited] != [llength $scan_flops]} {
+        lappend failures "chains hold [dict size $visited] of [llength $scan_flops] scan flops"
+    }
+    if {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
+        lappend failures "chain lengths [join $lengths {, }] are not balanced"
     }
 } else {
-    puts "scan chains          not stitched"
+    lappend failures "scan chains are not stitched"
 }
 
 # ---------------------------------------------------------------------

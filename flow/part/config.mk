@@ -57,6 +57,8 @@ export ADDER_MAP_FILE =
 # Kept apart so that their edits redo only the stages that read them
 include $(PART_FLOW)/floorplan.mk
 include $(PART_FLOW)/place.mk
+include $(PART_FLOW)/cts.mk
+include $(PART_FLOW)/route.mk
 
 # ---------------------------------------------------------------------
 # Run

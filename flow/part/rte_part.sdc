@@ -70,7 +70,13 @@ set_timing_derate -late -cell_delay 1.10 $sram_cells
 # Drivers and loads
 # ---------------------------------------------------------------------
 
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The timing views leave the clock port undriven: write_timing_model would
+# count the driving cell into every arc and hide hold at the top
+if {[info exists ::env(PART_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 source /opt/signoff/sdc.tcl

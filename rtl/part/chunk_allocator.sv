@@ -6,7 +6,8 @@
 module chunk_allocator (
   input  logic [63:0]     free_map,
   output logic            grant,
-  output logic [3:0][5:0] chunk
+  output logic [3:0][5:0] chunk,
+  output logic [63:0]     taken
 );
 
   logic [3:0]        bank_free;
@@ -22,9 +23,10 @@ module chunk_allocator (
   logic [5:0]        second_index;
   logic [3:0]        needy;
   logic [2:0]        needy_count;
-  logic              spare_any;
-  logic              spare_two;
-  logic              spare_three;
+  logic [3:0][63:0]  child_onehot;
+  logic [15:0][2:0]  count_nibble;
+  logic [3:0][2:0]   count_quarter;
+  logic [2:0]        count_total;
 
   // Lowest free chunk of each bank
   for (genvar bank = 0; bank < 4; bank++) begin : g_bank
@@ -59,10 +61,6 @@ module chunk_allocator (
   end
 
   assign spare_rest = spare & ~spare_low;
-
-  assign spare_any = |spare;
-  assign spare_two = |spare_rest;
-  assign spare_three = |(spare_rest & ~spare_high);
 
   // One-hot to index
   always_comb begin
@@ -111,25 +109,53 @@ module chunk_allocator (
     always_comb begin
       if (!needy[child]) begin
         chunk[child] = {2'(child), first_index};
+        child_onehot[child] = 64'(first_onehot) << (16 * child);
       end else if (rank == 2'd0) begin
         chunk[child] = low_index;
+        child_onehot[child] = spare_low;
       end else if (rank == 2'd1) begin
         chunk[child] = high_index;
+        child_onehot[child] = spare_high;
       end else begin
         chunk[child] = second_index;
+        child_onehot[child] = spare_second;
       end
     end
   end
 
+  // Chunks taken by a grant, as a mask
+  // The free map clears them without going through the indices, which
+  // keeps the index encoding out of the map's one-cycle loop.
+  assign taken = child_onehot[0] | child_onehot[1] | child_onehot[2] | child_onehot[3];
+
   // Grant when four distinct chunks exist
-  always_comb begin
-    case (needy_count)
-      3'd0:    grant = 1'b1;
-      3'd1:    grant = spare_any;
-      3'd2:    grant = spare_two;
-      3'd3:    grant = spare_three;
-      default: grant = 1'b0;
-    endcase
+  // Each bank keeps its own lowest free chunk and the needy children take
+  // spare ones, so four free chunks anywhere are enough. The count
+  // saturates at four in a tree of nibble and quarter counts.
+  for (genvar nibble = 0; nibble < 16; nibble++) begin : g_nibble
+    logic [3:0] nibble_map;
+
+    assign nibble_map = free_map[4 * nibble +: 4];
+    assign count_nibble[nibble] = 3'(nibble_map[0]) + 3'(nibble_map[1])
+                                + 3'(nibble_map[2]) + 3'(nibble_map[3]);
   end
+
+  for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+    logic [4:0] quarter_sum;
+
+    assign quarter_sum = 5'(count_nibble[4 * quarter]) + 5'(count_nibble[4 * quarter + 1])
+                       + 5'(count_nibble[4 * quarter + 2]) + 5'(count_nibble[4 * quarter + 3]);
+    assign count_quarter[quarter] = (quarter_sum >= 5'd4) ? 3'd4 : quarter_sum[2:0];
+  end
+
+  always_comb begin
+    logic [4:0] total_sum;
+
+    total_sum = 5'(count_quarter[0]) + 5'(count_quarter[1])
+              + 5'(count_quarter[2]) + 5'(count_quarter[3]);
+    count_total = (total_sum >= 5'd4) ? 3'd4 : total_sum[2:0];
+  end
+
+  assign grant = (count_total == 3'd4);
 
 endmodule

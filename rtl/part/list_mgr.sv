@@ -72,6 +72,7 @@ module list_mgr #(
   logic [3:0][5:0]       held_chunk;
   logic                  grant;
   logic [3:0][5:0]       grant_chunk;
+  logic [63:0]           grant_taken;
 
   logic [5:0] lookup_select;
 
@@ -93,7 +94,8 @@ module list_mgr #(
   chunk_allocator u_allocator (
     .free_map (free_map),
     .grant    (grant),
-    .chunk    (grant_chunk)
+    .chunk    (grant_chunk),
+    .taken    (grant_taken)
   );
 
   // =====================================================================
@@ -225,8 +227,10 @@ module list_mgr #(
       // Offer
       if (reserve) begin
         held <= 1'b1;
-        for (int child = 0; child < 4; child++) begin
-          free_map[grant_chunk[child]] <= 1'b0;
+        for (int chunk_index = 0; chunk_index < 64; chunk_index++) begin
+          if (grant_taken[chunk_index]) begin
+            free_map[chunk_index] <= 1'b0;
+          end
         end
       end
 

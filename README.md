@@ -22,14 +22,14 @@ Each figure names the run that gave it; the runs are recorded in `runs/`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -55.8 ps (TNS -4.7 ns) | partition placement 5, commit 7c68668 |
+| Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
 | Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -161.4 ps on stand-in partition views; not placed on the partition's own views (MPL-0005) | top placement 1 |
-| Hold at FF after placement, partition | >= 0 before the clock tree | -11.5 ps | partition placement 5 |
-| Partition cells | 56,000 planned ceiling | 64,794 (`BOX_UNITS` = 1) | partition placement 2, commit 9514526 |
+| Hold at FF after placement, partition | >= 0 before the clock tree | -12.5 ps | partition placement 6 |
+| Partition cells | 56,000 planned ceiling | 64,809 after synthesis (`BOX_UNITS` = 1) | partition placement 6 |
 | Top's own cells | 32,000 planned ceiling | 29,708 | top placement 1 |
-| Partition utilization | 53% | 51% | partition placement 5 |
+| Partition utilization | 53% | 51% | partition placement 6 |
 | Channels between partitions | at most 12 um | 11.976 um | top placement 1 |
-| SLVT share | at most 32% a level | partition 2.8% (placement 1), top 9.9% | placement runs |
+| SLVT share | at most 32% a level | partition 0% (placement 6), top 9.9% (top placement 1) | placement runs |
 | Node response port to box test | at most 4 cycles | 4 register stages by design (specification 6.1); no counting script yet | -- |
 | Droop alarm to stalled issue | at most 4 cycles | 4 stages by design (specification 6.3); no counting script yet | -- |
 | List chunk allocation | one cycle | RTL assertion, held in every bench run | bench |
