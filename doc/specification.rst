@@ -460,6 +460,17 @@ buffered M4, M6 and M7, about 420 ps at SS. With 30 ps of uncertainty and
 5% derate, the partition's node pins get an input budget that leaves the
 top most of the cycle, and ``node_buf`` is loaded straight from the pins.
 
+The late ``node_valid`` pin leaves too little of the cycle for a clock
+gate's enable: a gate stands near the root of its branch of the tree,
+about 220 ps ahead of the registers, and its enable needs 70 ps of setup
+at SS (partition clock tree 1). No clock gate therefore takes its enable
+from ``node_valid``. The free ``node_buf`` entry that is next in turn
+takes the pins in every cycle, and holds the node from the edge at which
+it arrives until its visit completes; this is exact because the top sends
+a node only into a free entry (section 4.3), which an RTL assertion
+checks. Likewise the register of node fields beside the ray register
+takes the pins in every cycle while its ray waits for the node.
+
 11. Power
 =========
 

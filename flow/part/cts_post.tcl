@@ -12,21 +12,25 @@ set dbu [$block getDbUnitsPerMicron]
 # Ungated leaf nets of the register tree
 # ---------------------------------------------------------------------
 
-# A leaf net qualifies when only clock buffers and inverters stand
+# A leaf net qualifies when only clock buffers stand
 # between it and the clock port, so no clock gate can stop an SRAM.
+proc net_driver_inst {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
 proc ungated_leaf {net root} {
     set hops 0
     while {$net ne $root} {
-        set driver NULL
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
+        set driver [net_driver_inst $net]
         if {$driver eq "NULL"} {
             return 0
         }
-        if {![regexp {^(BUF|INV|CKINV|HB)} [[$driver getMaster] getName]]} {
+        if {![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
             return 0
         }
         set net [[$driver findITerm A] getNet]
@@ -56,7 +60,7 @@ if {[dict size $leaves] == 0} {
 }
 
 # ---------------------------------------------------------------------
-# SRAM clock pins to the nearest ungated leaf
+# SRAM clock pins near the nearest ungated leaf
 # ---------------------------------------------------------------------
 
 foreach entry $sram_clock_pins {
@@ -73,8 +77,22 @@ foreach entry $sram_clock_pins {
             set best_distance $distance
         }
     }
+    # Two buffers up the leaf's branch: the SRAM inputs have hundreds of
+    # picoseconds of setup to spare and need 50 ps of hold, so an earlier
+    # clock saves hold buffers at their pins
+    for {set level 0} {$level < 2} {incr level} {
+        set driver [net_driver_inst $best_net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set parent [[$driver findITerm A] getNet]
+        if {$parent eq "NULL" || $parent eq $root} {
+            break
+        }
+        set best_net $parent
+    }
     $clock_pin connect $best_net
-    utl::info FLW 934 "[[$clock_pin getInst] getName] clock on [$best_net getName], [expr {$best_distance / double($dbu)}] um from a sink"
+    utl::info FLW 934 "[[$clock_pin getInst] getName] clock on [$best_net getName], [expr {$best_distance / double($dbu)}] um from the nearest leaf's sink"
 }
 
 # ---------------------------------------------------------------------

@@ -11,34 +11,67 @@ set chain_count 4
 set band_height 8.64
 
 # ---------------------------------------------------------------------
-# Scan flops in serpentine order
+# Scan flops in serpentine order, one clock branch after another
 # ---------------------------------------------------------------------
 
-# Bands of rows are walked west to east and east to west in turn, and the
-# walk is cut into four runs of equal length, so each chain keeps to one
-# stretch of the outline and no shift wire crosses the block.
-set entries {}
+# Flops behind different clock gates end up on branches of the tree with
+# different delays, so a shift from one branch to the next is a hold
+# risk. Each chain therefore walks the flops of one branch (the net on
+# their clock pins) before it moves on. Within a branch, bands of rows are
+# walked west to east and east to west in turn. The branches follow one
+# another in the same serpentine order of their centres, and the walk is
+# cut into four runs of equal length.
+proc serpentine_key {x y band_size} {
+    set band [expr {int($y / $band_size)}]
+    if {$band % 2} {
+        return [list $band [expr {-$x}]]
+    }
+    return [list $band $x]
+}
+
+set band_size [expr {$band_height * $dbu}]
+set branches [dict create]
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
         continue
     }
+    set clock_net [[$inst findITerm CLK] getNet]
+    if {$clock_net eq "NULL"} {
+        utl::error FLW 920 "[$inst getName] has no clock"
+    }
     set box [$inst getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set band [expr {int($y / ($band_height * $dbu))}]
-    if {$band % 2} {
-        set key [expr {-$x}]
-    } else {
-        set key $x
+    dict lappend branches [$clock_net getName] [list {*}[serpentine_key $x $y $band_size] [$inst getName] $inst $x $y]
+}
+
+set branch_order {}
+dict for {name members} $branches {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach member $members {
+        set sum_x [expr {$sum_x + [lindex $member 4]}]
+        set sum_y [expr {$sum_y + [lindex $member 5]}]
     }
-    lappend entries [list $band $key [$inst getName] $inst]
+    set count [llength $members]
+    lappend branch_order [list {*}[serpentine_key [expr {$sum_x / $count}] [expr {$sum_y / $count}] $band_size] $name]
+}
+set branch_order [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $branch_order]]]
+
+set entries {}
+foreach branch $branch_order {
+    set members [dict get $branches [lindex $branch 2]]
+    set members [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $members]]]
+    foreach member $members {
+        lappend entries [list [lindex $member 2] [lindex $member 3]]
+    }
 }
 
 set flop_count [llength $entries]
 if {$flop_count < $chain_count} {
     utl::error FLW 921 "only $flop_count scan flops for $chain_count chains"
 }
-set ordered [lsort -integer -index 0 [lsort -real -index 1 [lsort -index 2 $entries]]]
+set ordered $entries
 
 # ---------------------------------------------------------------------
 # Chain ports
@@ -103,7 +136,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
 
     set shift_net [port_net $block "scan_in\[$chain\]"]
     for {set index $first} {$index <= $last} {incr index} {
-        set inst [lindex $ordered $index 3]
+        set inst [lindex $ordered $index 1]
         set scan_input [$inst findITerm SI]
         $scan_input disconnect
         $scan_input connect $shift_net
@@ -137,7 +170,7 @@ dict for {name tie_entry} $ties {
 
 set held 0
 foreach entry $entries {
-    set inst [lindex $entry 3]
+    set inst [lindex $entry 1]
     if {[[$inst findITerm SI] getNet] eq [[$inst findITerm QN] getNet]} {
         incr held
     }
@@ -146,4 +179,4 @@ if {$held} {
     utl::error FLW 926 "$held scan flops left out of the chains"
 }
 
-utl::info FLW 927 "stitched $flop_count scan flops into $chain_count chains"
+utl::info FLW 927 "stitched $flop_count scan flops of [dict size $branches] clock branches into $chain_count chains"

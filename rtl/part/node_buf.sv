@@ -9,32 +9,50 @@ module node_buf (
   input  logic                scan_en,
   input  logic                node_valid,
   input  logic [447:0]        node_data,
+  input  logic                release_valid,
   output logic                write_index,
   output logic [1:0][447:0]   entry_data
 );
 
+  logic       release_index;
+  logic [1:0] entry_busy;
+
   // Entry rotation
   // Nodes arrive in commit order and visits complete in commit order,
-  // so node i always lands in entry i mod 2.
+  // so node i always lands in entry i mod 2 and leaves it when visit i
+  // completes.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_index <= 1'b0;
-    end else if (node_valid) begin
-      write_index <= ~write_index;
+      release_index <= 1'b0;
+      entry_busy <= '0;
+    end else begin
+      if (release_valid) begin
+        release_index <= ~release_index;
+        entry_busy[release_index] <= 1'b0;
+      end
+      if (node_valid) begin
+        write_index <= ~write_index;
+        entry_busy[write_index] <= 1'b1;
+      end
     end
   end
 
   // Entries
+  // The node_valid pin arrives too late for a clock gate's enable, so the
+  // free entry next in turn takes the pins in every cycle, and holds the
+  // node from the edge at which it arrives until its visit completes. The
+  // top sends a node only into a free entry (specification 4.3).
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic         entry_load;
+    logic         entry_open;
     logic         entry_clk;
     logic [447:0] entry_node;
 
-    assign entry_load = node_valid && (write_index == entry[0]);
+    assign entry_open = (write_index == entry[0]) && !entry_busy[entry];
 
     clock_gate u_gate (
       .clk         (clk),
-      .enable      (entry_load),
+      .enable      (entry_open),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -44,6 +62,16 @@ module node_buf (
     end
 
     assign entry_data[entry] = entry_node;
+  end
+
+  // Checks
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!node_valid || !entry_busy[write_index])
+        else $error("node arrived while both entries hold nodes of uncompleted visits");
+      assert (!release_valid || entry_busy[release_index])
+        else $error("visit completed without a node in its entry");
+    end
   end
 
 endmodule

@@ -370,15 +370,29 @@ module ray_issue #(
   // flops, loaded from the node pins in parallel with node_buf when the
   // node arrives, so the node path keeps its four stages without an entry
   // select in front of the subtraction. The node can arrive before, with
-  // or after the ray. The source select comes from flops only, and the
-  // late node_valid pin reaches the 120 flops through one clock gate.
+  // or after the ray. The late node_valid pin would miss a clock gate's
+  // enable, so while the ray waits for its node the register takes the
+  // pins in every cycle and stops once the node has loaded.
   logic [119:0] ray_node_fields;
   logic         node_fields_load;
   logic         node_fields_stored;
   logic         node_fields_clk;
+  logic         node_arriving;
+  logic         node_waiting;
 
-  assign node_fields_load = ray_capture || (node_valid && (node_visit == ray_visit));
+  assign node_arriving = node_valid && (node_visit == (ray_capture ? flight_visit : ray_visit));
+  assign node_fields_load = ray_capture || node_waiting;
   assign node_fields_stored = ray_capture && visit_has_node[flight_visit];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      node_waiting <= 1'b0;
+    end else if (ray_capture) begin
+      node_waiting <= !node_fields_stored && !node_arriving;
+    end else if (node_arriving) begin
+      node_waiting <= 1'b0;
+    end
+  end
 
   clock_gate u_node_fields_gate (
     .clk         (clk),
@@ -426,6 +440,8 @@ module ray_issue #(
         else $error("ray load during traversal");
       assert (in_flight <= 4'(FLIGHT_MAX))
         else $error("more rays in flight than the pipeline holds");
+      assert (!(ray_valid && (ray_phase == 2'd0) && visit_has_node[ray_visit] && node_waiting))
+        else $error("ray ready to issue while its node fields wait for the pins");
     end
   end
 

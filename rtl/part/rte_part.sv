@@ -61,13 +61,14 @@ module rte_part #(
   logic [1:0][447:0]  node_entry;
 
   node_buf u_node_buf (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .scan_en     (scan_en),
-    .node_valid  (node_valid),
-    .node_data   (node_data),
-    .write_index (node_index),
-    .entry_data  (node_entry)
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .scan_en       (scan_en),
+    .node_valid    (node_valid),
+    .node_data     (node_data),
+    .release_valid (done_valid),
+    .write_index   (node_index),
+    .entry_data    (node_entry)
   );
 
   // =====================================================================
