@@ -42,26 +42,32 @@ module node_buf (
   // The node_valid pin arrives too late for a clock gate's enable, so the
   // free entry next in turn takes the pins in every cycle, and holds the
   // node from the edge at which it arrives until its visit completes. The
-  // top sends a node only into a free entry (specification 4.3).
+  // top sends a node only into a free entry (specification 4.3). Each half
+  // of an entry has its own gate, because the halves stand at the north
+  // and south edges beside their pins and one branch of the clock tree
+  // across the block would clock them late.
   for (genvar entry = 0; entry < 2; entry++) begin : g_entry
-    logic         entry_open;
-    logic         entry_clk;
-    logic [447:0] entry_node;
+    logic entry_open;
 
     assign entry_open = (write_index == entry[0]) && !entry_busy[entry];
 
-    clock_gate u_gate (
-      .clk         (clk),
-      .enable      (entry_open),
-      .test_enable (scan_en),
-      .gated_clk   (entry_clk)
-    );
+    for (genvar half = 0; half < 2; half++) begin : g_half
+      logic         half_clk;
+      logic [223:0] half_node;
 
-    always_ff @(posedge entry_clk) begin
-      entry_node <= node_data;
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (entry_open),
+        .test_enable (scan_en),
+        .gated_clk   (half_clk)
+      );
+
+      always_ff @(posedge half_clk) begin
+        half_node <= node_data[224 * half +: 224];
+      end
+
+      assign entry_data[entry][224 * half +: 224] = half_node;
     end
-
-    assign entry_data[entry] = entry_node;
   end
 
   // Checks
