@@ -242,33 +242,36 @@ package rte_model_pkg;
     return round_rp(sign, wide_t'(significand), exponent, 1'b1);
   endfunction
 
+  // Slab entry and exit of one axis of one child
+  function automatic void slab_bounds(axis_setup_t setup, logic [7:0] low, logic [7:0] high, output rp_t tn,
+                                      output rp_t tf);
+    /* verilator no_inline_task */
+    logic [7:0] near_plane;
+    logic [7:0] far_plane;
+    rp_t pn;
+    rp_t pf;
+    near_plane = setup.negative ? high : low;
+    far_plane = setup.negative ? low : high;
+    pn = rp_mul(setup.sc_lo, 1'b0, 64'(near_plane), 0, 1'b0);
+    pf = rp_mul(setup.sc_hi, 1'b0, 64'(far_plane), 0, 1'b1);
+    tn = rp_add(setup.off_lo, pn, 1'b0);
+    tf = rp_add(setup.off_hi, pf, 1'b1);
+  endfunction
+
   // Per ray and child
   function automatic logic child_hit(axis_setup_t [2:0] axes, rp_t tmax_hi, logic [47:0] planes, logic [1:0] child_type);
     /* verilator no_inline_task */
     rp_t tnear;
     rp_t tfar;
-    rp_t pn;
-    rp_t pf;
     rp_t tn;
     rp_t tf;
-    logic [7:0] low;
-    logic [7:0] high;
-    logic [7:0] near_plane;
-    logic [7:0] far_plane;
     if (child_type != 2'd1 && child_type != 2'd2) begin
       return 1'b0;
     end
     tnear = RP_ZERO;
     tfar = tmax_hi;
     for (int a = 0; a < 3; a++) begin
-      low = planes[8*a +: 8];
-      high = planes[24 + 8*a +: 8];
-      near_plane = axes[a].negative ? high : low;
-      far_plane = axes[a].negative ? low : high;
-      pn = rp_mul(axes[a].sc_lo, 1'b0, 64'(near_plane), 0, 1'b0);
-      pf = rp_mul(axes[a].sc_hi, 1'b0, 64'(far_plane), 0, 1'b1);
-      tn = rp_add(axes[a].off_lo, pn, 1'b0);
-      tf = rp_add(axes[a].off_hi, pf, 1'b1);
+      slab_bounds(axes[a], planes[8*a +: 8], planes[24 + 8*a +: 8], tn, tf);
       if (axes[a].infinite) begin
         if (!(rp_key(tn) <= 0 && rp_key(tf) >= 0)) begin
           return 1'b0;
@@ -279,6 +282,14 @@ package rte_model_pkg;
       end
     end
     return rp_key(tnear) <= rp_key(tfar);
+  endfunction
+
+  // Slab bounds of one axis of one child for a ray record and a node
+  function automatic void ray_slab(logic [255:0] ray, logic [511:0] node, int c, int a, output rp_t tn, output rp_t tf);
+    /* verilator no_inline_task */
+    axis_setup_t setup;
+    setup = setup_axis(ray[32*a +: 32], ray[96 + 32*a +: 32], node[32*a +: 32], node[96 + 8*a +: 8]);
+    slab_bounds(setup, node[120 + 48*c + 8*a +: 8], node[144 + 48*c + 8*a +: 8], tn, tf);
   endfunction
 
   // Four child tests of one ray against one node

@@ -341,7 +341,9 @@ package rte_scene_pkg;
   // Nodes span [0, 1) on every axis with scale 2^-8, rays start at z = -1
   localparam logic [7:0] UNIT_SCALE = 8'd119;
 
-  function automatic logic [31:0] build_spine(int width, int levels);
+  // Only the side children set in sides are made, so a sparse set fills
+  // chosen list banks while the others stay free.
+  function automatic logic [31:0] build_spine(int width, int levels, logic [3:0] sides = 4'b1111);
     logic [31:0] spine [$];
     logic [31:0] side;
     node_t node;
@@ -366,6 +368,9 @@ package rte_scene_pkg;
       end else begin
         set_child(node, 0, INTERNAL, spine[level + 1], full_low, full_high);
         for (int c = 1; c < width; c++) begin
+          if (!sides[c]) begin
+            continue;
+          end
           side = new_pointer();
           set_child(node, c, INTERNAL, side, full_low, full_high);
           side_node = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
@@ -379,18 +384,28 @@ package rte_scene_pkg;
     return spine[0];
   endfunction
 
-  // Rays parallel to z through the unit square, with every infinite encoding
-  function automatic void unit_rays(ref logic [255:0] rays [$], input int count, input logic [27:0] first_id);
+  function automatic logic [31:0] infinite_encoding();
     /* verilator no_inline_task */
-    logic [31:0] encodings [4];
-    encodings[0] = FP_POS_INF;
-    encodings[1] = FP_NEG_INF;
-    encodings[2] = FP_POS_NAN;
-    encodings[3] = FP_NEG_NAN;
+    case ($urandom_range(3))
+      0: return FP_POS_INF;
+      1: return FP_NEG_INF;
+      2: return FP_POS_NAN;
+      default: return FP_NEG_NAN;
+    endcase
+  endfunction
+
+  // Rays parallel to z through the unit square, with every infinite encoding.
+  // Only the first entering rays of each root group enter the square, so a
+  // small count keeps every partition on every list at a fraction of the
+  // tests. The others pass beside it and leave at the root.
+  function automatic void unit_rays(ref logic [255:0] rays [$], input int count, input logic [27:0] first_id,
+                                    input int entering = 512);
+    /* verilator no_inline_task */
+    real x;
     for (int k = 0; k < count; k++) begin
-      rays.push_back(ray_word(fp(uniform(0.002, 0.99)), fp(uniform(0.002, 0.99)), fp(-1.0),
-                              encodings[$urandom_range(3)], encodings[$urandom_range(3)], FP_ONE,
-                              FP_POS_INF, first_id + 28'(k)));
+      x = (k % 512 < entering) ? uniform(0.002, 0.99) : uniform(1.01, 3.0);
+      rays.push_back(ray_word(fp(x), fp(uniform(0.002, 0.99)), fp(-1.0), infinite_encoding(), infinite_encoding(),
+                              FP_ONE, FP_POS_INF, first_id + 28'(k)));
     end
   endfunction
 
@@ -479,6 +494,365 @@ package rte_scene_pkg;
       rays.push_back(ray_word(fp(origin[0]), fp(origin[1]), fp(origin[2]), inverse[0], inverse[1], inverse[2], tmax,
                               first_id + 28'(k)));
     end
+  endfunction
+
+  // ===================================================================
+  // Probe nodes and rays at the rounding boundaries of the box test
+  // ===================================================================
+
+  // Moves along the fp32 line, through zero, by whole ulps, and stops at the largest finite value
+  function automatic logic [31:0] fp32_step(logic [31:0] value, int steps);
+    /* verilator no_inline_task */
+    logic signed [33:0] ordered;
+    ordered = value[31] ? -$signed({3'b000, value[30:0]}) : $signed({3'b000, value[30:0]});
+    ordered = ordered + 34'(steps);
+    if (ordered > 34'sh7F7F_FFFF) begin
+      ordered = 34'sh7F7F_FFFF;
+    end
+    if (ordered < -34'sh7F7F_FFFF) begin
+      ordered = -34'sh7F7F_FFFF;
+    end
+    return ordered < 0 ? {1'b1, 31'(-ordered)} : {1'b0, 31'(ordered)};
+  endfunction
+
+  // An RP value is the fp32 value with the same upper 20 bits
+  function automatic logic [31:0] fp32_of_rp(rp_t value);
+    /* verilator no_inline_task */
+    return {value, 12'd0};
+  endfunction
+
+  function automatic logic rp_positive_finite(rp_t value);
+    /* verilator no_inline_task */
+    return !value[19] && value[18:11] != 8'd0 && value[18:11] != 8'hFF;
+  endfunction
+
+  // fp32 with its exponent field in [low, high] and a fraction of random length
+  function automatic logic [31:0] fp32_draw(int low, int high, logic sign);
+    /* verilator no_inline_task */
+    logic [22:0] fraction;
+    int exponent;
+    fraction = 23'($urandom);
+    case ($urandom_range(7))
+      0: fraction = '0;
+      1: fraction = '1;
+      2, 3: fraction = fraction & ~((23'd1 << $urandom_range(22)) - 23'd1);
+      default: ;
+    endcase
+    low = low < 0 ? 0 : low;
+    high = high > 254 ? 254 : high;
+    exponent = int'($urandom_range(high, low));
+    return {sign, 8'(exponent), fraction};
+  endfunction
+
+  // Probe themes: spread values, differences below the RP range, differences
+  // at its top, subnormal inverse directions, origins near the planes,
+  // differences whose only inexact bits lie far below the larger operand,
+  // and offset products just beside an RP step
+  localparam int THEME_SPREAD    = 0;
+  localparam int THEME_TINY      = 1;
+  localparam int THEME_HUGE      = 2;
+  localparam int THEME_SUBNORMAL = 3;
+  localparam int THEME_PLANES    = 4;
+  localparam int THEME_STICKY    = 5;
+  localparam int THEME_PRODUCT   = 6;
+  localparam int THEMES          = 7;
+
+  function automatic logic [31:0] probe_node_origin(int theme);
+    /* verilator no_inline_task */
+    case (theme)
+      THEME_TINY: begin
+        case ($urandom_range(3))
+          0: return {1'($urandom), 31'd0};
+          1: return fp32_draw(26, 31, 1'($urandom));
+          default: return fp32_draw(0, 3, 1'($urandom));
+        endcase
+      end
+      THEME_HUGE: return fp32_draw(250, 254, 1'($urandom));
+      THEME_PLANES: return fp32_draw(110, 145, 1'($urandom));
+      THEME_STICKY: return fp32_draw(20, 234, 1'($urandom)) & 32'hFFFF_F000;
+      default: ;
+    endcase
+    case ($urandom_range(7))
+      0: return 32'd0;
+      1, 2: return fp32_draw(110, 145, 1'($urandom));
+      3: return fp32_draw(248, 254, 1'($urandom));
+      4: return fp32_draw(0, 3, 1'($urandom));
+      default: return fp32_draw(0, 254, 1'($urandom));
+    endcase
+  endfunction
+
+  function automatic logic [7:0] probe_scale(int theme);
+    /* verilator no_inline_task */
+    case (theme)
+      THEME_SUBNORMAL: return 8'($urandom_range(255, 200));
+      THEME_PLANES: return 8'($urandom_range(135, 115));
+      default: ;
+    endcase
+    case ($urandom_range(5))
+      0: return 8'($urandom_range(3));
+      1: return 8'($urandom_range(255, 252));
+      2, 3: return 8'($urandom_range(135, 110));
+      default: return 8'($urandom_range(255));
+    endcase
+  endfunction
+
+  function automatic logic [7:0] probe_plane();
+    /* verilator no_inline_task */
+    case ($urandom_range(5))
+      0: return 8'd0;
+      1: return 8'd255;
+      default: return 8'($urandom_range(255));
+    endcase
+  endfunction
+
+  // Ray origins near the node origin, near its planes, far from it, at the
+  // top of the RP range from it, across zero and subnormal
+  function automatic logic [31:0] probe_ray_origin(logic [511:0] node, int axis, int theme);
+    /* verilator no_inline_task */
+    logic [31:0] node_origin;
+    real position;
+    real difference;
+    int exponent;
+    node_origin = node[32*axis +: 32];
+    if (theme == THEME_HUGE && $urandom_range(1) == 0) begin
+      // Largest RP value, 2^128 - 2^116, exactly or up to 2^-8 of it either side
+      difference = power_of_two(128) - power_of_two(116);
+      if ($urandom_range(3) != 0) begin
+        difference = difference * (1.0 + real'(int'($urandom_range(64)) - 32) * power_of_two(-13 - $urandom_range(13)));
+      end
+      position = real_of(node_origin) + (node_origin[31] ? difference : -difference);
+      if (position < 3.4e38 && position > -3.4e38) begin
+        return fp(position);
+      end
+    end
+    if (theme == THEME_PLANES && $urandom_range(3) != 0) begin
+      position = real_of(node_origin) + power_of_two(int'(node[96 + 8*axis +: 8]) - 127)
+               * (real'($urandom_range(255)) + uniform(-2.0, 2.0) * power_of_two(-$urandom_range(20)));
+      return fp(position);
+    end
+    // A zero against a value 26 to 31 binades above the least exponent field
+    // leaves the zero entirely below the window of the difference
+    if (theme == THEME_TINY && node_origin[30:0] == 31'd0 && $urandom_range(2) == 0) begin
+      return fp32_draw(26, 31, 1'($urandom));
+    end
+    if (theme == THEME_TINY && node_origin[30:23] >= 8'd26 && node_origin[30:23] <= 8'd31 && $urandom_range(2) == 0) begin
+      return {1'($urandom), 31'd0};
+    end
+    if (theme == THEME_TINY && $urandom_range(1) == 0) begin
+      return fp32_draw(0, 4, 1'($urandom));
+    end
+    if (theme == THEME_STICKY && node_origin[30:0] != 31'd0) begin
+      exponent = int'(node_origin[30:23]);
+      case ($urandom_range(3))
+        0, 1: begin
+          // n - o carries into a new top bit, with one bit of o left in the guard place
+          position = power_of_two(exponent - 126) - (node_origin[31] ? -real_of(node_origin) : real_of(node_origin))
+                   + power_of_two(exponent - 151) * real'($urandom_range(3, 1));
+          return fp(node_origin[31] ? position : -position);
+        end
+        2: return fp32_draw(exponent - $urandom_range(40, 13), exponent - 13, $urandom_range(1) ? !node_origin[31] : node_origin[31])
+                & ~(32'h007F_FFFF >> $urandom_range(23));
+        default: return fp32_draw(exponent - $urandom_range(45, 24), exponent - 24, 1'($urandom));
+      endcase
+    end
+    if ($urandom_range(7) == 0) begin
+      return node_origin;
+    end
+    case ($urandom_range(7))
+      0, 1: return fp32_step(node_origin, int'($urandom_range(1 << $urandom_range(24))) * ($urandom_range(1) ? 1 : -1));
+      2, 3: begin
+        exponent = int'(node_origin[30:23]) + int'($urandom_range(60)) - 30;
+        return fp32_draw(exponent, exponent, $urandom_range(3) == 0 ? !node_origin[31] : node_origin[31]);
+      end
+      4: return fp32_draw(248, 254, !node_origin[31]);
+      5: return fp32_draw(0, 2, 1'($urandom));
+      default: return fp32_draw(0, 254, 1'($urandom));
+    endcase
+  endfunction
+
+  function automatic logic [31:0] probe_inverse(int theme);
+    /* verilator no_inline_task */
+    logic [22:0] fraction;
+    case (theme)
+      THEME_TINY: if ($urandom_range(1) == 0) return fp32_draw(180, 254, 1'($urandom));
+      THEME_HUGE: if ($urandom_range(1) == 0) return fp32_draw(1, 127, 1'($urandom));
+      THEME_SUBNORMAL: if ($urandom_range(3) != 0) begin
+        fraction = 23'($urandom | 1) >> $urandom_range(22);
+        return {1'($urandom), 8'd0, fraction};
+      end
+      THEME_PLANES: if ($urandom_range(1) == 0) return fp32_draw(117, 137, 1'($urandom));
+      THEME_STICKY: if ($urandom_range(3) != 0) return fp32_draw(100, 154, 1'($urandom));
+      default: ;
+    endcase
+    case ($urandom_range(9))
+      0: return {1'($urandom), 31'd0};
+      1: return infinite_encoding();
+      2, 3: return fp32_draw(107, 147, 1'($urandom));
+      4: return fp32_draw(0, 4, 1'($urandom));
+      5: return fp32_draw(250, 254, 1'($urandom));
+      default: return fp32_draw(0, 254, 1'($urandom));
+    endcase
+  endfunction
+
+  // Node whose axis plain has origin 0, scale 1 and every low plane at 0.
+  // Child 0 is flat at the node origin on the other axes, so its slab
+  // bounds there are the offsets alone. A few boxes of the other children
+  // have their planes the wrong way round.
+  function automatic logic [31:0] build_probe_node(int plain, int theme);
+    logic [31:0] pointer;
+    node_t node;
+    plane_set_t low;
+    plane_set_t high;
+    logic [7:0] a;
+    logic [7:0] b;
+    pointer = new_pointer();
+    node = empty_node(probe_node_origin(theme), probe_node_origin(theme), probe_node_origin(theme), 8'd127);
+    for (int axis = 0; axis < 3; axis++) begin
+      if (axis == plain) begin
+        node.origin[axis] = 32'd0;
+      end else begin
+        node.scale[axis] = probe_scale(theme);
+      end
+    end
+    for (int c = 0; c < 4; c++) begin
+      for (int axis = 0; axis < 3; axis++) begin
+        if (axis == plain) begin
+          low[axis] = 8'd0;
+          high[axis] = 8'($urandom_range(255, 1));
+        end else if (c == 0) begin
+          low[axis] = 8'd0;
+          high[axis] = 8'd0;
+        end else begin
+          a = probe_plane();
+          b = probe_plane();
+          low[axis] = a < b ? a : b;
+          high[axis] = a < b ? b : a;
+          if ($urandom_range(7) == 0) begin
+            low[axis] = a < b ? b : a;
+            high[axis] = a < b ? a : b;
+          end
+        end
+      end
+      set_child(node, c, LEAF, new_leaf(), low, high);
+    end
+    node_memory[pointer] = node_word(node);
+    return pointer;
+  endfunction
+
+  // A point in child c's slab on one axis, or the node origin when that point is not a finite fp32
+  function automatic logic [31:0] inside_slab(logic [511:0] node, int c, int axis);
+    /* verilator no_inline_task */
+    real position;
+    position = real_of(node[32*axis +: 32]) + power_of_two(int'(node[96 + 8*axis +: 8]) - 127)
+             * (real'(node[120 + 48*c + 8*axis +: 8]) + real'(node[144 + 48*c + 8*axis +: 8])) / 2.0;
+    if (!(position < 3.0e38 && position > -3.0e38)) begin
+      return node[32*axis +: 32];
+    end
+    return fp(position);
+  endfunction
+
+  // Inverse direction whose significand times that of d ends within 63
+  // units of a multiple of 2^24, or exactly on one, so that the product lies
+  // just beside an RP step in either window. The significand is solved
+  // modulo 2^24 with the inverse of the odd part of d's significand.
+  function automatic logic [31:0] product_inverse(rp_t d, logic sign);
+    /* verilator no_inline_task */
+    logic [31:0] factor;
+    logic [31:0] odd;
+    logic [31:0] inverse;
+    logic [31:0] residue;
+    logic [31:0] solution;
+    logic [31:0] modulus_mask;
+    int twos;
+    int delta;
+    factor = {20'd0, 1'b1, d[10:0]};
+    twos = 0;
+    while (!factor[twos]) begin
+      twos = twos + 1;
+    end
+    odd = factor >> twos;
+    inverse = odd;
+    for (int step = 0; step < 5; step++) begin
+      inverse = inverse * (32'd2 - odd * inverse);
+    end
+    modulus_mask = (32'd1 << (24 - twos)) - 32'd1;
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      delta = $urandom_range(3) == 0 ? 0 : int'($urandom_range(126)) - 63;
+      residue = 32'(-delta);
+      solution = (inverse * residue) & modulus_mask;
+      if (twos > 0) begin
+        solution = solution | 32'h80_0000 | ((32'($urandom) << (24 - twos)) & 32'h7F_FFFF);
+      end
+      if (solution[23]) begin
+        return {sign, 8'($urandom_range(150, 104)), solution[22:0]};
+      end
+    end
+    return fp32_draw(104, 150, sign);
+  endfunction
+
+  // One probe of axis a of child c: its entry against t-max, or its exit
+  // against the entry of the plain axis, at the model's bound or one RP
+  // step beside it. The other axes are infinite inside the child's slab.
+  function automatic logic [255:0] probe_ray(logic [511:0] node, int plain, int theme, logic [27:0] id,
+                                             output logic sharp);
+    /* verilator no_inline_task */
+    logic [31:0] origin [3];
+    logic [31:0] inverse [3];
+    logic [31:0] tmax;
+    logic [255:0] ray;
+    logic entry;
+    logic sign;
+    rp_t tn;
+    rp_t tf;
+    rp_t below;
+    rp_t target;
+    fixed_t difference;
+    int c;
+    int a;
+    int other;
+    entry = $urandom_range(1) == 0;
+    c = (theme == THEME_PRODUCT || theme == THEME_STICKY) ? 0 : $urandom_range(3);
+    a = (plain + 1 + $urandom_range(1)) % 3;
+    other = 3 - plain - a;
+    origin[a] = probe_ray_origin(node, a, theme);
+    inverse[a] = probe_inverse(theme);
+    if (theme == THEME_PRODUCT) begin
+      sign = 1'($urandom);
+      difference = fp32_fixed(node[32*a +: 32]) - fp32_fixed(origin[a]);
+      inverse[a] = product_inverse(round_fixed(difference, entry == sign), sign);
+    end
+    origin[other] = inside_slab(node, c, other);
+    inverse[other] = infinite_encoding();
+    origin[plain] = inside_slab(node, c, plain);
+    inverse[plain] = infinite_encoding();
+    ray = ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], FP_POS_INF, id);
+    ray_slab(ray, node, c, a, tn, tf);
+
+    if (entry) begin
+      sharp = rp_positive_finite(tn);
+      if (sharp) begin
+        below = (tn == {1'b0, 8'd1, 11'd0}) ? RP_ZERO : tn - 20'd1;
+        case ($urandom_range(3))
+          0: tmax = fp32_of_rp(tn);
+          1: tmax = fp32_of_rp(below);
+          2: tmax = fp32_of_rp(below) + 32'd1;
+          default: tmax = fp32_of_rp(tn) - 32'd1;
+        endcase
+      end else begin
+        tmax = $urandom_range(1) ? FP_POS_INF : fp32_draw(0, 254, 1'b0);
+      end
+    end else begin
+      sharp = rp_positive_finite(tf);
+      if (sharp) begin
+        target = ($urandom_range(1) || tf == RP_MAXF) ? tf : tf + 20'd1;
+      end else begin
+        target = {1'b0, 8'($urandom_range(254, 1)), 11'($urandom)};
+      end
+      origin[plain] = fp32_of_rp(target) | 32'h8000_0000;
+      inverse[plain] = FP_ONE;
+      tmax = FP_POS_INF;
+    end
+    return ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], tmax, id);
   endfunction
 
 endpackage

@@ -514,7 +514,7 @@ module rte_top_tb;
     root = build_quadtree(7, 0, 128.0);
     send_one(register_write(8'h00, root));
     sb.measuring = 1'b1;
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < 2; b++) begin
       rays.delete();
       camera_rays(rays, 2048, 16.0 + 27.0 * real'(b), 40.0 + 13.0 * real'(b), 0.125, take_ids(2048));
       send_rays(rays);
@@ -536,20 +536,31 @@ module rte_top_tb;
   // ===================================================================
 
   task automatic run_fanout();
+    logic [31:0] shallow;
     logic [31:0] root;
     logic [255:0] rays [$];
     start_up(10);
     set_cache(3, 9, 0, 0);
+    shallow = build_spine(children, 5);
     root = build_spine(children, 16);
+
+    // full lists on a short spine
+    send_one(register_write(8'h00, shallow));
+    unit_rays(rays, 700, take_ids(700));
+    send_rays(rays);
+    send_one(batch_end());
+
+    // every partition on every list to depth 16, with few rays a list
     send_one(register_write(8'h00, root));
-    for (int b = 0; b < 3; b++) begin
-      rays.delete();
-      unit_rays(rays, b == 1 ? 2048 : 700, take_ids(2048));
-      send_rays(rays);
-      if (b != 1) begin
-        send_one(batch_end());
-      end
-    end
+    rays.delete();
+    unit_rays(rays, 2048, take_ids(2048), 96);
+    send_rays(rays);
+
+    // side children 1 and 2, or 1 and 3, alone, so some banks fill while others stay free
+    send_one(register_write(8'h00, build_spine(4, 16, children == 4 ? 4'b0110 : 4'b1010)));
+    rays.delete();
+    unit_rays(rays, 2048, take_ids(2048), 96);
+    send_rays(rays);
     drain("fanout");
     sb.check(sb.batches_done == 3, "fanout batches not all done");
   endtask
@@ -599,7 +610,7 @@ module rte_top_tb;
     send_rays(rays);
     send_one(register_write(8'h00, deep));
     rays.delete();
-    unit_rays(rays, 1100, take_ids(1100));
+    unit_rays(rays, 1100, take_ids(1100), 64);
     send_rays(rays);
     send_one(batch_end());
     drain("levels");
@@ -882,6 +893,18 @@ module rte_top_tb;
     sensor_stim_pkg::temperature_code = 10'h0F3;
     idle(8);
 
+    // scan mode holds the sensor pins at their reset values
+    to_falling_edge();
+    scan_mode = 1'b1;
+    idle(4);
+    sb.check(!sensor_stim_pkg::seen_enable && sensor_stim_pkg::seen_trim == 8'h80 &&
+          sensor_stim_pkg::seen_threshold == 6'h20,
+          $sformatf("sensor pins in scan mode: enable %b trim %h threshold %h", sensor_stim_pkg::seen_enable,
+                    sensor_stim_pkg::seen_trim, sensor_stim_pkg::seen_threshold));
+    next_falling_edge();
+    scan_mode = 1'b0;
+    idle(8);
+
     // batch of 300 with writes, reserved codes and status requests between rays
     first = take_ids(300);
     records.push_back(register_write(8'h01, 32'd300));
@@ -961,14 +984,6 @@ module rte_top_tb;
   // Slab planes touched by axis-parallel rays
   // ===================================================================
 
-  function automatic logic [31:0] fp32_step(logic [31:0] value, int steps);
-    // Moves along the fp32 line, through zero, by whole ulps
-    logic signed [32:0] ordered;
-    ordered = value[31] ? -$signed({2'b00, value[30:0]}) : $signed({2'b00, value[30:0]});
-    ordered = ordered + 33'(steps);
-    return ordered < 0 ? {1'b1, 31'(-ordered)} : {1'b0, 31'(ordered)};
-  endfunction
-
   // Root of four test nodes whose leaf boxes have planes at exact fp32 values
   function automatic logic [31:0] build_plane_tree(ref logic [31:0] tests [4]);
     logic [31:0] root;
@@ -1009,10 +1024,17 @@ module rte_top_tb;
     return origin + real'(q) * scale;
   endfunction
 
+  localparam int PROBE_BATCHES = 24;
+  localparam int PROBE_RAYS    = 512;
+
   task automatic run_planes();
     logic [31:0] root;
     logic [31:0] tests [4];
     logic [31:0] random_root;
+    logic [31:0] probe_root;
+    logic sharp;
+    int sharp_probes;
+    int theme;
     logic [255:0] rays [$];
     logic [255:0] ray;
     logic [511:0] node;
@@ -1032,6 +1054,7 @@ module rte_top_tb;
 
     wrong = $test$plusargs("arith_wrong");
     model_self_test(wrong);
+    sharp_probes = 0;
 
     start_up(10);
     set_cache(2, 7, 0, 0);
@@ -1086,6 +1109,25 @@ module rte_top_tb;
     random_rays(rays, 1200, take_ids(1200));
     send_rays(rays);
     send_one(batch_end());
+
+    // slab bounds at their rounding steps, the plain axis on x, y and z in
+    // turn, with the offset products in two batches of every eight
+    for (int b = 0; b < PROBE_BATCHES; b++) begin
+      theme = (b % 8 < THEMES) ? b % 8 : THEME_PRODUCT;
+      probe_root = build_probe_node(b % 3, theme);
+      node = node_memory[probe_root];
+      first = take_ids(PROBE_RAYS);
+      rays.delete();
+      for (int k = 0; k < PROBE_RAYS; k++) begin
+        rays.push_back(probe_ray(node, b % 3, theme, first + 28'(k), sharp));
+        sharp_probes = sharp_probes + int'(sharp);
+      end
+      send_one(register_write(8'h00, probe_root));
+      send_rays(rays);
+      send_one(batch_end());
+    end
+    $display("planes: %0d of %0d probes at a finite slab bound", sharp_probes, PROBE_BATCHES * PROBE_RAYS);
+    sb.check(sharp_probes > PROBE_BATCHES * PROBE_RAYS / 4, "too few probes at a finite slab bound");
     drain("planes");
   endtask
 

@@ -98,9 +98,10 @@ module fp32_sub (
   // The folded and exact operands then lie in the same open interval of that
   // grid, so truncation to 12 bits and the inexact flag both stay exact.
   // Significand bit j lands below the window when j + 1 < shift, so the
-  // sticky bit comes from the trailing zeros, beside the shifter.
-  assign minuend_sticky = minuend_far ? (minuend_trailing != 5'd24) : ((6'(minuend_trailing) + 6'd1) < 6'(minuend_shift));
-  assign subtrahend_sticky = subtrahend_far ? (subtrahend_trailing != 5'd24) : ((6'(subtrahend_trailing) + 6'd1) < 6'(subtrahend_shift));
+  // sticky bit comes from the trailing zeros, beside the shifter. A zero
+  // significand (24 trailing zeros) folds nothing, in either branch.
+  assign minuend_sticky = (minuend_trailing != 5'd24) && (minuend_far || ((6'(minuend_trailing) + 6'd1) < 6'(minuend_shift)));
+  assign subtrahend_sticky = (subtrahend_trailing != 5'd24) && (subtrahend_far || ((6'(subtrahend_trailing) + 6'd1) < 6'(subtrahend_shift)));
 
   assign larger_window = swap ? {subtrahend_significand, 1'b0} : {minuend_significand, 1'b0};
 
