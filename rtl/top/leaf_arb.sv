@@ -240,12 +240,20 @@ module leaf_arb (
     end
   end
 
-  // Output register
-  logic        out_valid_q;
+  // Output register and skid register
+  // leaf_out_ready comes from across the die, so it reaches only these two
+  // registers and the count: the grant loads a record whenever one of the
+  // two is free, which keeps one record a cycle while the port is ready.
+  logic [1:0]  out_count;
+  logic [63:0] out_skid;
+  logic        out_pop;
+  logic        out_push;
   logic [63:0] selected;
 
-  assign leaf_out_valid = out_valid_q & reset_stage1;
-  assign load_out       = !out_valid_q || leaf_out_ready;
+  assign leaf_out_valid = (out_count != 2'd0) & reset_stage1;
+  assign load_out       = (out_count != 2'd2);
+  assign out_pop        = leaf_out_valid && leaf_out_ready;
+  assign out_push       = load_out && grant_found;
 
   always_comb begin
     selected = 64'd0;
@@ -261,19 +269,17 @@ module leaf_arb (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid_q     <= 1'b0;
+      out_count       <= 2'd0;
       last_grant      <= 4'd0;
       leaf_count      <= 32'd0;
       batch_done_sent <= 1'b0;
     end else begin
-      batch_done_sent <= leaf_out_valid && leaf_out_ready && leaf_out_data[63:60] == TYPE_DONE;
-      if (load_out) begin
-        out_valid_q <= grant_found;
-      end
-      if (load_out && grant_found) begin
+      batch_done_sent <= out_pop && leaf_out_data[63:60] == TYPE_DONE;
+      out_count <= out_count + 2'(out_push) - 2'(out_pop);
+      if (out_push) begin
         last_grant <= grant_index;
       end
-      if (load_out && grant_found && !grant[TOP]) begin
+      if (out_push && !grant[TOP]) begin
         leaf_count <= leaf_count + 32'd1;
       end
       if (queue_push && !error_valid && done_push) begin
@@ -282,9 +288,20 @@ module leaf_arb (
     end
   end
 
+  // The head leaves at a pop, and the skid record or the new one moves up
   always_ff @(posedge clk) begin
-    if (load_out && grant_found) begin
-      leaf_out_data <= selected;
+    if (out_pop) begin
+      if (out_count == 2'd2) begin
+        leaf_out_data <= out_skid;
+      end else if (out_push) begin
+        leaf_out_data <= selected;
+      end
+    end else if (out_push) begin
+      if (out_count == 2'd0) begin
+        leaf_out_data <= selected;
+      end else begin
+        out_skid <= selected;
+      end
     end
   end
 

@@ -369,9 +369,29 @@ module level_sched (
   assign dequeue = admit_state == ADMIT_DECIDE && accepted_q;
   assign cancel  = admit_state == ADMIT_DECIDE && !accepted_q;
 
+  // One-hot copy of the offered entry
+  // The pointer and link of the offered entry are read through it, since a
+  // six-bit select fanned out to 64 rows of 38 bits missed the clock
+  // (top placement 3).
+  logic [63:0] offered_onehot_q;
+  logic [31:0] offered_pointer;
+  logic [5:0]  offered_next;
+
+  always_comb begin
+    offered_pointer = '0;
+    offered_next = '0;
+    for (int entry = 0; entry < 64; entry++) begin
+      if (offered_onehot_q[entry]) begin
+        offered_pointer = offered_pointer | pointer_table[entry];
+        offered_next = offered_next | next_table[entry];
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (admit_fire) begin
       offered_entry_q <= test_entry_q;
+      offered_onehot_q <= 64'd1 << test_entry_q;
       offered_level_q <= test_level_q;
       offered_last_q  <= test_last_q;
       for (int c = 0; c < 4; c++) begin
@@ -553,7 +573,7 @@ module level_sched (
 
   always_ff @(posedge clk) begin
     if (dequeue) begin
-      queue_head[offered_level_q] <= next_table[offered_entry_q];
+      queue_head[offered_level_q] <= offered_next;
     end
     if (enqueue) begin
       queue_tail[enqueue_level] <= enqueue_entry;
@@ -786,7 +806,7 @@ module level_sched (
           decide_valid   <= 1'b1;
           decide_commit  <= accepted_q;
           commit_valid   <= accepted_q;
-          commit_pointer <= pointer_table[offered_entry_q];
+          commit_pointer <= offered_pointer;
           if (!accepted_q && flight_count != 3'd0 && !finish_end) begin
             wait_completion <= 1'b1;
           end
@@ -848,6 +868,8 @@ module level_sched (
       assert (!(batch_start && (admit_state != ADMIT_IDLE || finish_busy))) else $error("level_sched: batch start while busy");
       assert (!(dequeue && (!queue_valid[offered_level_q] || queue_head[offered_level_q] != offered_entry_q)))
         else $error("level_sched: committed visit not at the head of its queue");
+      assert (!(admit_state == ADMIT_DECIDE) || (offered_onehot_q == (64'd1 << offered_entry_q)))
+        else $error("level_sched: one-hot offered entry disagrees with its index");
       assert (!(admit_state == ADMIT_IDLE && test_valid_q && test_free_q && flight_count == 3'd0 && !admit))
         else $error("level_sched: deepest visit refused with nothing in flight");
     end
