@@ -336,6 +336,121 @@ result routing_layer [expr {$flow_layer eq "M7" && [llength $high] == 0}] \
     "MAX_ROUTING_LAYER $flow_layer in $config, [llength $high] signal pins or wires above M7 [lrange $high 0 3]"
 
 # ---------------------------------------------------------------------
+# Scan chains
+# ---------------------------------------------------------------------
+
+# Scan inputs that a net reaches, through the buffers that repair adds
+proc scan_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {([string match SDFH* $master] && $pin eq "SI") || ([string match DLL* $master] && $pin eq "D") \
+                || ($master eq "rte_part" && [string match scan_in* $pin])} {
+            lappend sinks $iterm
+        } elseif {[regexp {^(BUF|HB)} $master]} {
+            foreach output [$inst getITerms] {
+                if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                    lappend sinks {*}[scan_sinks [$output getNet]]
+                }
+            }
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            lappend sinks $bterm
+        }
+    }
+    return $sinks
+}
+
+set scan_flops 0
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        incr scan_flops
+    }
+}
+
+set chain_faults {}
+set chained 0
+set lengths {}
+set partition_names [lsort -dictionary [lmap inst $partitions {$inst getName}]]
+for {set chain 0} {$chain < 8} {incr chain} {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+        lappend chain_faults "scan_in\[$chain\] missing"
+        continue
+    }
+    set net [$bterm getNet]
+    set flops 0
+    set lockups 0
+    set visits {}
+    set previous port
+    set ended 0
+    for {set step 0} {$step < 100000} {incr step} {
+        set sinks [scan_sinks $net]
+        if {[llength $sinks] != 1} {
+            lappend chain_faults "chain $chain forks or stops at [$net getName] ([llength $sinks] scan inputs)"
+            break
+        }
+        set sink [lindex $sinks 0]
+        if {[string match *dbBTerm* $sink]} {
+            if {[$sink getName] ne "scan_out\[$chain\]" || $previous ne "lockup"} {
+                lappend chain_faults "chain $chain ends at [$sink getName] after a $previous"
+            }
+            set ended 1
+            break
+        }
+        set inst [$sink getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master]} {
+            incr flops
+            set previous flop
+            set net [[$inst findITerm QN] getNet]
+        } elseif {[string match DLL* $master]} {
+            incr lockups
+            set previous lockup
+            set net [[$inst findITerm Q] getNet]
+        } else {
+            set pin [[$sink getMTerm] getName]
+            if {$previous ne "lockup"} {
+                lappend chain_faults "chain $chain enters [$inst getName]/$pin without a lockup"
+            }
+            lappend visits "[$inst getName]/$pin"
+            set previous partition
+            regexp {\[([0-9]+)\]} $pin -> link
+            set net [[$inst findITerm "scan_out\[$link\]"] getNet]
+        }
+        if {$net eq "NULL"} {
+            lappend chain_faults "chain $chain stops at an unconnected output of [$inst getName]"
+            break
+        }
+    }
+    set expected {}
+    for {set link 0} {$link < 4} {incr link} {
+        lappend expected "[lindex $partition_names $chain]/scan_in\[$link\]"
+    }
+    if {$ended && $visits ne $expected} {
+        lappend chain_faults "chain $chain visits [join $visits { }]"
+    }
+    if {$ended && $lockups != 5} {
+        lappend chain_faults "chain $chain has $lockups lockups"
+    }
+    incr chained $flops
+    lappend lengths $flops
+}
+if {$chained != $scan_flops} {
+    lappend chain_faults "$chained of $scan_flops scan flops on the chains"
+}
+set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
+result scan_chains [expr {[llength $chain_faults] == 0 && [llength $lengths] == 8 && $spread <= 1}] \
+    "8 chains of [join $lengths {, }] top flops, each through its partition's 4 chains with 5 lockups; [lrange $chain_faults 0 3]"
+
+# ---------------------------------------------------------------------
 # Verdict
 # ---------------------------------------------------------------------
 

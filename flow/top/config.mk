@@ -27,13 +27,14 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 
 # Abstract views of the hardened partition
 PART_VIEWS ?= $(TOP_ROOT)/build/part/results/asap7/rte_part/base
+PART_LIBS  ?= $(TOP_ROOT)/build/top/views
 SENSOR_VIEWS = $(TOP_ROOT)/views/sensor
 
 export SYNTH_BLACKBOXES = rte_part rte_sensor
 
 export ADDITIONAL_LEFS = $(PART_VIEWS)/rte_part.lef \
                          $(SENSOR_VIEWS)/rte_sensor.lef
-export ADDITIONAL_LIBS = $(PART_VIEWS)/rte_part_slow.lib \
+export ADDITIONAL_LIBS = $(PART_LIBS)/rte_part_slow.lib \
                          $(SENSOR_VIEWS)/rte_sensor_ss.lib
 
 # ---------------------------------------------------------------------
@@ -44,10 +45,10 @@ export ADDITIONAL_LIBS = $(PART_VIEWS)/rte_part_slow.lib \
 export CORNER         = WC
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) \
-                        $(PART_VIEWS)/rte_part_slow.lib \
+                        $(PART_LIBS)/rte_part_slow.lib \
                         $(SENSOR_VIEWS)/rte_sensor_ss.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) \
-                        $(PART_VIEWS)/rte_part_fast.lib \
+                        $(PART_LIBS)/rte_part_fast.lib \
                         $(SENSOR_VIEWS)/rte_sensor_ff.lib
 
 # LVT first gives the flops and clock buffers
@@ -92,6 +93,23 @@ export IO_PLACER_V          = M5
 
 export PLACE_DENSITY = 0.60
 
+# Chains stitched by location once the cells have a first place
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
+
+# ---------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------
+
+# The tree builder reads each partition's insertion delay from its
+# Liberty (max_clock_tree_path) and balances its clock pin to it.
+export PRE_CTS_TCL  = $(TOP_FLOW)/cts_setup.tcl
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+
+# Timing is repaired in the hook, after the constraints are read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
+export TOP_SDC                = $(TOP_FLOW)/rte_top.sdc
+
 # ---------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------
@@ -99,6 +117,17 @@ export PLACE_DENSITY = 0.60
 # M8 and M9 carry power only
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# ---------------------------------------------------------------------
+# Final report and layout
+# ---------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_timing.tcl
+
+# The sensor is a black box without layout. The partitions stay empty
+# in the top's own GDS and are filled in the merged one.
+export GDS_ALLOW_EMPTY ?= rte_part|rte_sensor
 
 # ---------------------------------------------------------------------
 # Run

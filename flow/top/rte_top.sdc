@@ -87,8 +87,28 @@ set_port_budget $outside [get_ports rst_n] {} 500
 # Scan access, 40% of the period
 set_port_budget $outside \
     [get_ports {scan_mode scan_in[*]}] \
-    [get_ports {scan_out[*]}] \
+    {} \
     [expr {0.4 * $clk_period}]
+
+# Scan output
+if {$mode eq "flow"} {
+    # Each chain ends on a lockup latch that opens at the falling edge,
+    # so the flow times scan_out as shift mode does: 40% of the 10 ns
+    # period, over ten functional cycles.
+    set_port_budget $outside {} [get_ports {scan_out[*]}] 4000
+    # Setup of scan_out at the shift period
+    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
+    # Hold of scan_out kept at the launching edge
+    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
+} else {
+    set_port_budget $outside {} [get_ports {scan_out[*]}] [expr {0.4 * $clk_period}]
+}
+if {$mode eq "func"} {
+    # scan_out carries the chains' last state only while scan_en shifts.
+    # In functional mode no receiver samples it, and the lockup latch
+    # before it opens at the falling edge, half a period late.
+    set_false_path -to [get_ports {scan_out[*]}]
+}
 
 # Scan enable
 if {$mode eq "flow"} {

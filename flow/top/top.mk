@@ -15,6 +15,21 @@ TOP_PART_FILES := $(TOP_PART_VIEWS)/rte_part.lef \
                   $(TOP_PART_VIEWS)/rte_part_slow.lib \
                   $(TOP_PART_VIEWS)/rte_part_fast.lib
 
+# Run-time copies of the partition's timing views, without the
+# insertion delay of a partition that has no clock tree yet. They follow
+# the synthesis signature, which holds the views' content. The views are
+# never a prerequisite here, since that would run the partition's flow.
+TOP_VIEWS     := $(TOP_WORK)/views
+TOP_PART_LIBS := $(TOP_VIEWS)/rte_part_slow.lib $(TOP_VIEWS)/rte_part_fast.lib
+
+$(TOP_PART_LIBS) &: $(TOP_STAMPS)/synth.sig
+	@mkdir -p $(TOP_VIEWS)
+	tclsh flow/top/part_views.tcl 1000 $(TOP_VIEWS) \
+	    $(TOP_PART_VIEWS)/rte_part_slow.lib $(TOP_PART_VIEWS)/rte_part_fast.lib
+
+# The partition's layout, merged into the top's last
+TOP_PART_GDS := $(TOP_PART_VIEWS)/6_final.gds
+
 TOP_RTL := $(filter-out rtl/top/rte_sensor.sv,$(sort $(wildcard rtl/top/*.sv))) \
            $(sort $(wildcard rtl/common/*.sv))
 
@@ -26,6 +41,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     DESIGN_CONFIG=$(CURDIR)/$(TOP_CONFIG) \
     WORK_HOME=$(CURDIR)/$(TOP_WORK) \
     PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
+    PART_LIBS=$(abspath $(TOP_VIEWS)) \
     NUM_CORES=$(NUM_CORES) \
     DONT_USE_CELLS='$(TOP_DONT_USE)'
 
@@ -34,7 +50,7 @@ TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # ---------------------------------------------------------------------
 
 $(TOP_STAMPS)/synth.sig: STAMP_FILES = $(TOP_RTL) $(TOP_CONFIG) \
-    flow/top/rte_top.sdc $(TOP_PART_FILES) views/sensor/rte_sensor_ss.lib
+    flow/top/rte_top.sdc flow/top/part_views.tcl $(TOP_PART_FILES) views/sensor/rte_sensor_ss.lib
 $(TOP_STAMPS)/synth.sig: STAMP_TEXT = $(TOP_DONT_USE) $(TOOL_VERSIONS)
 
 $(TOP_STAMPS)/floorplan.sig: $(TOP_STAMPS)/synth.sig
@@ -44,31 +60,78 @@ $(TOP_STAMPS)/floorplan.sig: STAMP_FILES = $(TOP_STAMPS)/synth.sig \
 
 $(TOP_STAMPS)/place.sig: $(TOP_STAMPS)/floorplan.sig
 $(TOP_STAMPS)/place.sig: STAMP_FILES = $(TOP_STAMPS)/floorplan.sig \
-    flow/top/pins.tcl views/sensor/rte_sensor_ff.lib
+    flow/top/pins.tcl flow/top/scan_stitch.tcl views/sensor/rte_sensor_ff.lib
+
+$(TOP_STAMPS)/cts.sig: $(TOP_STAMPS)/place.sig
+$(TOP_STAMPS)/cts.sig: STAMP_FILES = $(TOP_STAMPS)/place.sig \
+    flow/top/cts_setup.tcl flow/top/cts_repair.tcl
+
+$(TOP_STAMPS)/route.sig: $(TOP_STAMPS)/cts.sig
+$(TOP_STAMPS)/route.sig: STAMP_FILES = $(TOP_STAMPS)/cts.sig
+
+$(TOP_STAMPS)/final.sig: $(TOP_STAMPS)/route.sig
+$(TOP_STAMPS)/final.sig: STAMP_FILES = $(TOP_STAMPS)/route.sig \
+    flow/top/final_setup.tcl flow/top/final_timing.tcl
+
+$(TOP_STAMPS)/merged.sig: $(TOP_STAMPS)/final.sig
+$(TOP_STAMPS)/merged.sig: STAMP_FILES = $(TOP_STAMPS)/final.sig $(TOP_PART_GDS)
 
 # ---------------------------------------------------------------------
 # Stages
 # ---------------------------------------------------------------------
 
-$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sig
+$(TOP_RESULTS)/1_synth.odb: $(TOP_STAMPS)/synth.sig | $(TOP_PART_LIBS)
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 
-$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sig $(TOP_RESULTS)/1_synth.odb
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sig $(TOP_RESULTS)/1_synth.odb | $(TOP_PART_LIBS)
 	$(TOP_ORFS) do-floorplan
 
-$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sig $(TOP_RESULTS)/2_floorplan.odb
+# Each stage ends with its slack, cells and flavours from
+# flow/top/report_stage.tcl, and the placement with a picture.
+TOP_REPORT = PART_LIBS=$(TOP_VIEWS) TOP_STAGE=$(1) \
+    openroad -exit -no_init -threads $(NUM_CORES) flow/top/report_stage.tcl \
+    | tee $(TOP_LOGS)/report_$(1).log
+
+$(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sig $(TOP_RESULTS)/2_floorplan.odb | $(TOP_PART_LIBS)
 	$(TOP_ORFS) do-place
-	PART_VIEWS=$(TOP_PART_VIEWS) \
-	    openroad -exit -no_init -threads $(NUM_CORES) flow/top/report_place.tcl \
-	    | tee $(TOP_LOGS)/report_place.log
+	$(call TOP_REPORT,3_place)
 	openroad -exit -no_init flow/top/picture.tcl
 	convert $(TOP_WORK)/rte_top_place.svg $(TOP_WORK)/rte_top_place.png
 
-.PHONY: top-synth top-floorplan top-place top
+$(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sig $(TOP_RESULTS)/3_place.odb | $(TOP_PART_LIBS)
+	$(TOP_ORFS) do-cts
+	$(call TOP_REPORT,4_cts)
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sig $(TOP_RESULTS)/4_cts.odb | $(TOP_PART_LIBS)
+	$(TOP_ORFS) do-route
+	$(call TOP_REPORT,5_route)
+
+# The final database, netlist, SPEF and the top's own GDS, in which the
+# partitions are empty cells
+TOP_FINAL := $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.v \
+    $(TOP_RESULTS)/6_final.spef $(TOP_RESULTS)/6_final.gds
+
+$(TOP_FINAL) &: $(TOP_STAMPS)/final.sig $(TOP_RESULTS)/5_route.odb | $(TOP_PART_LIBS)
+	$(TOP_ORFS) do-finish
+	$(TOP_ORFS) do-gds
+	$(call TOP_REPORT,6_final)
+
+# The top's layout with the partition's own GDS in each copy
+$(TOP_RESULTS)/6_final_merged.gds: $(TOP_STAMPS)/merged.sig $(TOP_FINAL)
+	$(TOP_ORFS) do-gds-merged \
+	    ADDITIONAL_GDS=$(abspath $(TOP_PART_GDS)) \
+	    GDS_ALLOW_EMPTY=rte_sensor \
+	    GDS_MERGED_FILE=$(abspath $@)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds-merged top
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
-top: top-place
+top-cts: $(TOP_RESULTS)/4_cts.odb
+top-route: $(TOP_RESULTS)/5_route.odb
+top-final: $(TOP_FINAL)
+top-gds-merged: $(TOP_RESULTS)/6_final_merged.gds
+top: top-final
 
 # ---------------------------------------------------------------------
 # Top checks
@@ -80,6 +143,7 @@ check-floorplan-top: $(TOP_RESULTS)/3_place.odb
 	    openroad -exit -no_init scripts/check_floorplan_top.tcl
 
 top-early: $(TOP_RESULTS)/3_place.odb
-	signoff run signoff/rte_top.toml --early $(TOP_RESULTS)/3_place.odb
+	signoff run signoff/rte_top.toml --early $(TOP_RESULTS)/3_place.odb \
+	    --out $(TOP_WORK)/early
 
-TOP_TARGETS := top-place
+TOP_TARGETS := top-final
