@@ -179,6 +179,74 @@ $(PART_VIEWS) &: $(PART_STAMPS)/abstract.sig
 .PHONY: part-abstract
 part-abstract: $(PART_VIEWS)
 
+# ---------------------------------------------------------------------
+# Partition hand-off
+# ---------------------------------------------------------------------
+
+HANDOFF := build/handoff
+
+.PHONY: part-handoff
+part-handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
+	mkdir -p $(HANDOFF)/rte_part
+	cp $(PART_RESULTS)/6_final.gds $(HANDOFF)/rte_part/rte_part.gds
+	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/rte_part/rte_part.v
+	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/rte_part/rte_part.spef
+	cp $(PART_VIEWS) $(HANDOFF)/rte_part/
+	cp flow/part/rte_part.sdc $(HANDOFF)/rte_part/
+
+# =====================================================================
+# Project checks beside sign-off
+# =====================================================================
+
+CHECKS := build/checks
+
+# Every chain of the final partition netlist shifted through, against the
+# chain lengths that its stitch printed
+.PHONY: scan-shift-part four-state
+scan-shift-part: $(PART_RESULTS)/6_final.odb
+	scripts/scan_shift/run.sh part $(PART_RESULTS)/6_final.v $(CHECKS)/scan_shift_part \
+	    $(PART_LOGS)/3_1_place_gp_skip_io.log
+
+# The top's chains run through the final partition netlist
+.PHONY: scan-shift-top
+scan-shift-top: $(TOP_FINAL) $(PART_RESULTS)/6_final.odb
+	scripts/scan_shift/run.sh top $(TOP_RESULTS)/6_final.v $(CHECKS)/scan_shift_top \
+	    $(TOP_LOGS)/3_1_place_gp_skip_io.log $(PART_RESULTS)/6_final.v
+
+# Icarus does not read the RTL as written (see the script), so the
+# simulation runs on the RTL as Yosys elaborates it
+four-state:
+	FORM=elaborated scripts/four_state/run.sh $(CHECKS)/four_state
+
+# Targets that sign-off does not measure, and flat timing across both
+# levels on the extracted parasitics of both sign-off runs
+.PHONY: targets
+targets:
+	TARGETS_OUT=$(CHECKS)/targets scripts/targets/run_all.sh
+
+# ---------------------------------------------------------------------
+# Whole sign-off
+# ---------------------------------------------------------------------
+
+# Both levels from the sources to GDS, the whole sign-off run of each,
+# then the project's own checks. A failing step does not stop the rest;
+# the target fails at the end if any did.
+SIGNOFF_STEPS := signoff-part signoff-top scan-shift-part scan-shift-top four-state targets
+
+.PHONY: signoff $(SIGNOFF_STEPS)
+signoff:
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	    $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: failed:$$failed"; exit 1; fi
+
+signoff-part: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
+	signoff run signoff/rte_part.toml -j $(NUM_CORES)
+
+signoff-top: top-gds-merged
+	signoff run signoff/rte_top.toml -j $(NUM_CORES)
+
 # =====================================================================
 # Continuous integration
 # =====================================================================
@@ -193,11 +261,11 @@ test: test-function-top test-function-part test-flow
 	@echo "CI: all checks passed"
 
 test-function-top:
-	signoff run signoff/rte_top.toml --only lock,design,bench,mutants -j 3 \
+	signoff run signoff/rte_top.toml --only lock,design,bench,coverage,mutants -j 3 \
 	    --out $(CI_OUT)/top_function
 
 test-function-part:
-	signoff run signoff/rte_part.toml --only lock,design,bench,mutants -j 3 \
+	signoff run signoff/rte_part.toml --only lock,design,bench,coverage,mutants -j 3 \
 	    --out $(CI_OUT)/part_function
 
 # The top's floorplan does not yet take the partition's own views (its

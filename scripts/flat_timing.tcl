@@ -1,0 +1,354 @@
+# =====================================================================
+# flat_timing.tcl
+# Flat timing of rte_top and its eight partitions
+# =====================================================================
+
+# From the project's root, one mode and one corner a session:
+#   TIMING_MODE=func TIMING_CORNER=slow sta -no_init -no_splash -threads 2 -exit scripts/flat_timing.tcl
+
+source scripts/targets/target.tcl
+
+# ---------------------------------------------------------------------
+# Mode, corner and files
+# ---------------------------------------------------------------------
+
+set mode [setting TIMING_MODE func]
+set corner [setting TIMING_CORNER slow]
+if {$mode ni {func shift}} {
+    puts "ERROR TIMING_MODE '$mode' is neither func nor shift"
+    exit 2
+}
+
+# Netlists and parasitics of the signed-off layouts; "none" for a SPEF
+# leaves those nets without parasitics.
+set top_netlist [setting TOP_NETLIST build/top/results/asap7/rte_top/base/6_final.v]
+set part_netlist [setting PART_NETLIST build/part/results/asap7/rte_part/base/6_final.v]
+set top_spef [setting TOP_SPEF build/signoff/rte_top/parasitics/$corner.spef]
+set part_spef [setting PART_SPEF build/signoff/rte_part/parasitics/$corner.spef]
+foreach spef [list $top_spef $part_spef] {
+    if {$spef ne "none"} {
+        need_file $spef "parasitics"
+    }
+}
+
+# Propagated clocks need the built tree; placed netlists are timed ideal
+set clocks [setting TIMING_CLOCKS propagated]
+
+set top_sdc flow/top/rte_top.sdc
+set part_sdc flow/part/rte_part.sdc
+need_file $top_sdc "top constraints"
+need_file $part_sdc "partition constraints"
+
+source scripts/targets/libraries.tcl
+source scripts/targets/link_flat.tcl
+
+# ---------------------------------------------------------------------
+# Parasitics
+# ---------------------------------------------------------------------
+
+# A SPEF from a flat layout may name its divider '|', because a slash is
+# part of its names. The reader takes the file's own divider.
+proc read_parasitics {file args} {
+    set stream [open $file]
+    set divider /
+    while {[gets $stream line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+            break
+        }
+        if {[string match {\*D_NET*} $line]} {
+            break
+        }
+    }
+    close $stream
+    sta::set_path_divider $divider
+    read_spef {*}$args $file
+    sta::set_path_divider /
+}
+
+# A net that crosses a partition's edge takes the parasitics of its
+# driver's side only: the top's SPEF for partition inputs, the
+# partition's for its outputs. The short piece on the other side of the
+# port is left out.
+if {$top_spef ne "none"} {
+    read_parasitics $top_spef
+}
+if {$part_spef ne "none"} {
+    foreach partition $partitions {
+        read_parasitics $part_spef -path $partition
+    }
+}
+sta::redirect_string_begin
+report_parasitic_annotation
+set annotation [split [string trim [sta::redirect_string_end]] \n]
+
+# ---------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------
+
+# The top's port budgets count from the mean clock arrival over every
+# register of the flat design here, partitions included, where the top's
+# own sign-off counts its own registers only.
+set ::env(SIGNOFF_MODE) $mode
+if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+}
+source $top_sdc
+
+# The partition's SDC derates its typical-only SRAMs by 10%, which the
+# top's SDC does not repeat.
+set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# ---------------------------------------------------------------------
+# Worst slack
+# ---------------------------------------------------------------------
+
+# Setup at the slow corner, hold at the fast one
+if {$corner eq "slow"} {
+    set side max
+    set check setup
+} else {
+    set side min
+    set check hold
+}
+
+set worst_slack [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+set total_slack [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+
+set lines {}
+lappend lines "Flat timing of rte_top, mode $mode, corner $corner, $check"
+lappend lines "Top netlist       $top_netlist"
+lappend lines "Partition netlist $part_netlist"
+lappend lines "Top SPEF          $top_spef"
+lappend lines "Partition SPEF    $part_spef"
+lappend lines "Clocks            $clocks"
+lappend lines {*}$annotation
+lappend lines ""
+lappend lines [format "Worst %s slack %10.1f ps" $check $worst_slack]
+lappend lines [format "Total %s slack %10.1f ps" $check $total_slack]
+lappend lines ""
+
+set paths [find_timing_paths -path_delay $side -group_path_count 10 -endpoint_path_count 1 -sort_by_slack]
+foreach path_end $paths {
+    set endpoint [get_full_name [$path_end pin]]
+    lappend lines [format "%10.1f  %s" [sta::time_sta_ui [$path_end slack]] $endpoint]
+}
+lappend lines ""
+
+# ---------------------------------------------------------------------
+# Partition port budgets
+# ---------------------------------------------------------------------
+
+# The partition's SDC is evaluated with stand-ins for the timing
+# commands, which keep the period, the uncertainty and each port budget.
+set budgets {}
+set period 0.0
+set uncertainty(setup) 0.0
+set uncertainty(hold) 0.0
+
+proc keep_clock {args} {
+    set index [lsearch $args -period]
+    set ::period [lindex $args [expr {$index + 1}]]
+}
+
+proc keep_uncertainty {args} {
+    set ::uncertainty([string range [lindex $args 0] 1 end]) [lindex $args 1]
+}
+
+proc keep_budget {direction args} {
+    set ports [lindex $args end]
+    foreach flag {-max -min} {
+        set index [lsearch $args $flag]
+        if {$index >= 0} {
+            dict set ::budgets $ports direction $direction
+            dict set ::budgets $ports $flag [lindex $args [expr {$index + 1}]]
+        }
+    }
+}
+
+set parser [interp create]
+$parser eval {proc unknown {args} {}}
+$parser eval {proc get_ports {patterns} {return $patterns}}
+$parser eval {proc source {file} {}}
+$parser alias create_clock keep_clock
+$parser alias set_clock_uncertainty keep_uncertainty
+$parser alias set_input_delay keep_budget input
+$parser alias set_output_delay keep_budget output
+set stream [open $part_sdc]
+$parser eval [read $stream]
+close $stream
+interp delete $parser
+
+if {![dict size $budgets] || $period <= 0} {
+    puts "ERROR no port budget or clock period found in $part_sdc"
+    exit 2
+}
+
+# Mean clock arrival at each partition's registers, as its own SDC takes
+# it with the SRAMs left out; zero with ideal clocks
+set mean_arrival {}
+foreach partition $partitions {
+    dict set mean_arrival $partition 0.0
+}
+if {$clocks eq "propagated"} {
+    set sums {}
+    dict for {clock pins} [::clock_arrival::latencies {fakeram_256x128 fakeram7_256x32}] {
+        dict for {pin corners} $pins {
+            set name [sta::get_full_name $pin]
+            set partition [lindex [split $name /] 0]
+            if {![dict exists $mean_arrival $partition]} {
+                continue
+            }
+            dict for {scene seconds} $corners {
+                dict lappend sums $partition [sta::time_sta_ui $seconds]
+            }
+        }
+    }
+    dict for {partition values} $sums {
+        dict set mean_arrival $partition [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    }
+}
+
+# Worst arrival at a pin over both edges, or the required time of that edge
+proc pin_times {pin side} {
+    set vertex [lindex [$pin vertices] 0]
+    set times {}
+    foreach edge {rise fall} {
+        set arrival ""
+        set paths [$vertex path_iterator $edge $side]
+        while {[$paths has_next]} {
+            set time [sta::time_sta_ui [[$paths next] arrival]]
+            if {$arrival eq "" || ($side eq "max" && $time > $arrival) || ($side eq "min" && $time < $arrival)} {
+                set arrival $time
+            }
+        }
+        $paths finish
+        if {$arrival eq ""} {
+            continue
+        }
+        set slack [get_property $pin slack_${side}_$edge]
+        if {$slack eq "" || abs($slack) > 1e20} {
+            continue
+        }
+        if {$side eq "max"} {
+            set required [expr {$arrival + $slack}]
+        } else {
+            set required [expr {$arrival - $slack}]
+        }
+        lappend times [list $arrival $required]
+    }
+    return $times
+}
+
+# The crossing is judged at the partition's cell pin next to the port,
+# so the short wire between that pin and the port counts as outside.
+# A group with no timed pin fails, except the scan ports in functional
+# mode, where scan_en is held and the scan inputs reach no timed pin.
+set budget_lines {}
+set worst_margin ""
+set untimed {}
+dict for {ports budget} $budgets {
+    set direction [dict get $budget direction]
+    set flag [expr {$side eq "max" ? "-max" : "-min"}]
+    if {![dict exists $budget $flag]} {
+        continue
+    }
+    set limit [dict get $budget $flag]
+
+    set through {}
+    set group_timed 0
+    foreach partition $partitions {
+        set worst ""
+        set worst_pin ""
+        set unreached 0
+        foreach pattern $ports {
+            foreach port_pin [get_pins -quiet $partition/$pattern] {
+                set port [get_name $port_pin]
+                lappend through $port_pin
+                set inside_pins [get_pins -quiet -of_objects [get_nets -quiet $partition/$port]]
+                set times {}
+                foreach pin $inside_pins {
+                    if {[get_property $pin is_hierarchical]} {
+                        continue
+                    }
+                    set pin_direction [get_property $pin direction]
+                    if {($direction eq "input" && $pin_direction eq "input")
+                        || ($direction eq "output" && $pin_direction eq "output")} {
+                        lappend times {*}[pin_times $pin $side]
+                    }
+                }
+                if {![llength $times]} {
+                    incr unreached
+                    continue
+                }
+                set mean [dict get $mean_arrival $partition]
+                foreach pair $times {
+                    lassign $pair arrival required
+                    if {$direction eq "input" && $side eq "max"} {
+                        set margin [expr {$mean + $limit - $arrival}]
+                    } elseif {$direction eq "input"} {
+                        set margin [expr {$arrival - $mean - $limit}]
+                    } elseif {$side eq "max"} {
+                        set margin [expr {$required - ($period + $mean - $limit - $uncertainty(setup))}]
+                    } else {
+                        set margin [expr {($mean - $limit + $uncertainty(hold)) - $required}]
+                    }
+                    if {$worst eq "" || $margin < $worst} {
+                        set worst $margin
+                        set worst_pin [get_full_name $port_pin]
+                    }
+                }
+            }
+        }
+        if {$worst eq ""} {
+            lappend budget_lines [format "  %-9s no timed pin (%d constant or unconnected)" $partition $unreached]
+            continue
+        }
+        set group_timed 1
+        lappend budget_lines [format "  %-9s %-6s budget %7.1f  margin %8.1f ps at %s" \
+            $partition $direction $limit $worst $worst_pin]
+        if {$worst_margin eq "" || $worst < $worst_margin} {
+            set worst_margin $worst
+        }
+    }
+
+    # Worst flat slack of paths through the group's pins
+    set group_paths [find_timing_paths -through $through -path_delay $side]
+    if {[llength $group_paths]} {
+        set group_slack [format "%.1f ps" [sta::time_sta_ui [[lindex $group_paths 0] slack]]]
+    } else {
+        set group_slack "no path"
+    }
+    lappend budget_lines "[join $ports] ($direction $flag $limit ps): worst flat $check slack $group_slack"
+    lappend budget_lines ""
+    set scan_group [expr {[llength [lsearch -all -not $ports scan_*]] == 0}]
+    if {!$group_timed && !($mode eq "func" && $scan_group)} {
+        lappend untimed [join $ports]
+    }
+}
+
+lappend lines "Partition port budgets from $part_sdc, period $period ps"
+lappend lines "Margin is the budget less the flat delay outside the partition, with the"
+lappend lines "outside counted from the mean clock arrival at that partition's registers."
+lappend lines ""
+set lines [concat $lines $budget_lines]
+
+if {$worst_margin eq ""} {
+    puts "ERROR no partition port was timed"
+    exit 2
+}
+
+# ---------------------------------------------------------------------
+# Verdict
+# ---------------------------------------------------------------------
+
+foreach group $untimed {
+    lappend lines "Untimed in mode $mode: $group"
+}
+set slack_pass [expr {$worst_slack >= 0.0}]
+set budget_pass [expr {$worst_margin >= 0.0 && ![llength $untimed]}]
+lappend lines [verdict flat_${check}_${mode}_${corner}_ps [format %.1f $worst_slack] 0 $slack_pass]
+lappend lines [verdict flat_budget_${mode}_${corner}_ps [format %.1f $worst_margin] 0 $budget_pass]
+write_report flat_timing_${mode}_${corner} $lines
+exit [expr {!($slack_pass && $budget_pass)}]

@@ -1,0 +1,39 @@
+# =====================================================================
+# target.tcl
+# Settings, inputs and the verdict of each target script
+# =====================================================================
+
+# A setting comes from the environment, else its default
+proc setting {name default} {
+    if {[info exists ::env($name)] && $::env($name) ne ""} {
+        return $::env($name)
+    }
+    return $default
+}
+
+# An input that cannot be read stops the script with exit status 2
+proc need_file {path what} {
+    if {![file readable $path]} {
+        puts "ERROR cannot read $what: $path"
+        exit 2
+    }
+}
+
+# The verdict line, printed and returned for the report
+proc verdict {name figure limit pass} {
+    set line "TARGET $name $figure $limit [expr {$pass ? "PASS" : "FAIL"}]"
+    puts $line
+    return $line
+}
+
+# Report lines go to OUT/NAME.rpt
+proc write_report {name lines} {
+    set stream [open [file join $::out $name.rpt] w]
+    foreach text $lines {
+        puts $stream $text
+    }
+    close $stream
+}
+
+set out [setting TARGETS_OUT build/targets]
+file mkdir $out

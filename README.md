@@ -48,7 +48,7 @@ The test command, which CI runs, is
 
     make -j3 test NUM_CORES=8
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels,
+It runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
 the partition's flow through global placement with its constraint,
 supply and floorplan checks and its early sign-off, the partition's views,
 and the top's synthesis with its early sign-off.
