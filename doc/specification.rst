@@ -51,7 +51,9 @@ The top contains the units listed below.
 |                  | admission, offer and decision, completion collection        |
 +------------------+-------------------------------------------------------------+
 | ``leaf_arb``     | Leaf link receivers, round-robin arbitration of eight       |
-|                  | partitions and the top's own records onto ``leaf_out``      |
+|                  | partitions and the top's own records onto ``leaf_out``,     |
+|                  | through an output register and a skid register, so that     |
+|                  | ``leaf_out_ready`` reaches only those two and their count   |
 +------------------+-------------------------------------------------------------+
 | ``sensor_if``    | Sensor input registers, output capture, alarm               |
 |                  | distribution, status record                                 |

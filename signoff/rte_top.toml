@@ -13,7 +13,7 @@ design  = "designs/rte_top.json"
 [files]
 synth = "build/top/results/asap7/rte_top/base/1_2_yosys.v"
 odb   = "build/top/results/asap7/rte_top/base/6_final.odb"
-gds   = "build/top/results/asap7/rte_top/base/6_final.gds"
+gds   = "build/top/results/asap7/rte_top/base/6_final_merged.gds"
 
 # ---------------------------------------------------------------------
 # Modes
@@ -336,3 +336,10 @@ sources.VSS = [
     ["M9", 493.672, 206.728], ["M9", 493.672, 212.728], ["M9", 493.672, 218.728],
     ["M9", 485.672, 206.728], ["M9", 485.672, 212.728], ["M9", 485.672, 218.728],
 ]
+
+# A lockup latch stands at every crossing of a scan chain between the top
+# and a partition, so that the receiving side samples over the high phase
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "a lockup latch stands at every crossing of a scan chain between the top and a partition"
