@@ -288,8 +288,9 @@ while {[llength $frontier]} {
         }
     }
 }
-# Source of a net through repair buffers
-proc source_instance {net} {
+
+# Net and driver at the source of a net, through repair buffers
+proc chain_source_net {net} {
     while {$net ne "NULL"} {
         set driver ""
         foreach iterm [$net getITerms] {
@@ -298,11 +299,15 @@ proc source_instance {net} {
             }
         }
         if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-            return $driver
+            return [list $net $driver]
         }
         set net [[$driver findITerm A] getNet]
     }
-    return ""
+    return [list NULL ""]
+}
+
+proc source_instance {net} {
+    return [lindex [chain_source_net $net] 1]
 }
 
 set unreached 0
@@ -324,22 +329,6 @@ if {$unreached} {
 # SI is held on its own flop's QN. Each chain is walked back from its
 # output through SI pins and repair buffers to its own input, and together
 # the chains must hold every scan flop once, in lengths at most one apart.
-proc chain_source_net {net} {
-    while {$net ne "NULL"} {
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
-            return [list $net $driver]
-        }
-        set net [[$driver findITerm A] getNet]
-    }
-    return [list NULL ""]
-}
-
 if {$stitched} {
     set visited [dict create]
     set lengths {}
