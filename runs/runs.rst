@@ -80,6 +80,15 @@ routing, so no DRC count exists yet.
      - 0
      - not routed
      - 13,029
+   * - Partition placement 7, clock tree 2 (part-cts-2.rst)
+     - 3a48c7d
+     - clock tree, repaired
+     - -16.9 (repair)
+     - not recorded
+     - -85.3
+     - not run
+     - not routed
+     - not recorded
    * - Top placement 1 (top-place-1.rst)
      - between 8938495 and 0365ec4, stand-in partition views
      - detailed placement
@@ -95,6 +104,24 @@ routing, so no DRC count exists yet.
      - not timed
      - not timed
      - not timed
+     - not run
+     - not routed
+     - not recorded
+   * - Top placement 3 (top-place-3.rst)
+     - c5a42f6, views of partition placement 6
+     - detailed placement
+     - -139.4
+     - -18,200
+     - -0.2
+     - 431,747 (trial)
+     - not routed
+     - not recorded
+   * - Top placement 4 (top-place-3.rst)
+     - af4b787, views of partition clock tree 3
+     - detailed placement
+     - -152.7
+     - -10,689
+     - -0.2
      - not run
      - not routed
      - not recorded
