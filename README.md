@@ -9,38 +9,49 @@ for each leaf hit. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, under a top
 level that also holds the analog team's droop and thermal sensor.
 
-![Placed partition](runs/part_place.png)
+![Placed partition](runs/part_place.png) ![Placed top](runs/top_place.png)
 
-The design is **not signed off**. It has reached placement at both levels
-(the top on stand-in partition views) and is not yet routed, and the
-misses stand in `signoff/pending`. No check beyond the bench, the mutants,
-the early constraint checks and the floorplan checks has run.
+The design is **not signed off**, and **RTL freeze is not declared**: the
+top's placed timing still calls for RTL changes (top placement 4, below).
+The partition has been through placement, the clock tree, global routing
+and detailed routing; the top is placed on the partition's own views but
+has no clock tree and does not route. Misses stand in `signoff/pending`.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
+Partition clock tree 3 and its global route are the RTL of commit
+c5a42f6, with the fp32_sub fix of commit ea966c9 still to go through
+the flow.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
-| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -161.4 ps on stand-in partition views; not placed on the partition's own views (MPL-0005) | top placement 1 |
-| Hold at FF after placement, partition | >= 0 before the clock tree | -12.5 ps | partition placement 6 |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -152.7 ps (TNS -10.7 ns), not met | top placement 4 |
+| Setup at SS after global route, partition, func | >= 0 | -7.2 ps (TNS -47.7 ps) | partition clock tree 3, global route |
+| Hold at FF after global route, partition | >= 0 | +6.4 ps func, +16.2 ps shift | partition clock tree 3, global route |
+| Global route overflow, partition | 0 | 0 | partition clock tree 3, global route |
+| Global route overflow, top | 0 | 431,747 (trial), not met | top placement 3 |
 | Partition cells | 56,000 planned ceiling | 64,809 after synthesis (`BOX_UNITS` = 1) | partition placement 6 |
-| Top's own cells | 32,000 planned ceiling | 29,708 | top placement 1 |
-| Partition utilization | 53% | 51% | partition placement 6 |
-| Channels between partitions | at most 12 um | 11.976 um | top placement 1 |
-| SLVT share | at most 32% a level | partition 0% (placement 6), top 9.9% (top placement 1) | placement runs |
-| Node response port to box test | at most 4 cycles | 4 register stages by design (specification 6.1); no counting script yet | -- |
-| Droop alarm to stalled issue | at most 4 cycles | 4 stages by design (specification 6.3); no counting script yet | -- |
-| List chunk allocation | one cycle | RTL assertion, held in every bench run | bench |
-| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | not run (no routed grid yet) | -- |
-| Sensor interface, both modes, SS and FF | met | not run | -- |
-| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,728 (`BOX_UNITS` = 1) | bench `test=workload`, commit 7c68668 |
-| Bench | every run passes | 12 of 12 | `signoff run --only bench`, commit 7c68668 |
-| Mutants | 85% over all modules, 70% in control | top 63% and 95%, partition 77% and at the bar | `signoff run --only mutants` |
+| Top's own cells | 32,000 planned ceiling | 34,095, over the ceiling | top placement 3 |
+| Partition utilization | 53% | 55.2% after global route, not met | `scripts/targets`, partition clock tree 3 |
+| Channels between partitions | at most 12 um | 12.000 um | `scripts/targets`, top placement 4 |
+| SLVT share | at most 32% a level | partition 1.8%, top 12.3% | `scripts/targets`, partition clock tree 3 and top placement 4 |
+| Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the netlists of partition clock tree 3 and top placement 4 |
+| Droop alarm to stalled issue | at most 4 cycles | 4 | the same |
+| List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
+| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | not run (no whole sign-off run yet) | -- |
+| Sensor interface, both modes, SS and FF | met | not run on this placement | -- |
+| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,724 (`BOX_UNITS` = 1), not met | bench `test=workload` |
+| Bench | every run passes | 15 of 15 items | `signoff run --only bench` |
+| Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
+| Mutants | 85% over all modules, 70% in control | top 80% and 95%, partition 76.7% and 80%, not met | `signoff run --only mutants` |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
+The partition's timing after global route is from an own session on the
+routed guides with the sign-off constraints of each mode, not from
+`signoff`.
 
 ## Use
 
@@ -53,14 +64,22 @@ the partition's flow through global placement with its constraint,
 supply and floorplan checks and its early sign-off, the partition's views,
 and the top's synthesis with its early sign-off.
 
-The top does not yet place on the partition's own views: its floorplan
-stops at `place_macro` with MPL-0005, because the partition's M6 pins miss
-the top's track grid. Top placement 1 used stand-in partition views.
+`make signoff` builds both levels to GDS, runs the whole sign-off of each
+and then the project's own checks: `make scan-shift-part`,
+`make scan-shift-top` (every chain flushed through at gate level),
+`make four-state` (Icarus from an unknown start through reset; Icarus
+does not read the RTL as written, so it simulates the RTL as Yosys
+elaborates it) and `make targets` (the targets that `signoff` does not
+measure, and flat timing across both levels). The top's stages after
+placement have not completed a run, so `make signoff` does not yet reach
+the top's GDS.
 
-Other targets: `make part` (partition through placement), `make
-part-abstract`, `make top` (top through placement), `make
-check-floorplan-part`, `make check-floorplan-top`. Stages redo themselves
-when the content of their inputs changes.
+Other targets: `make part` (partition to GDS), `make part-place`,
+`make part-cts`, `make part-grt`, `make part-route`, `make
+part-abstract` (timing views, one corner a session), `make
+part-handoff`, `make top-place`, `make check-floorplan-part`, `make
+check-floorplan-top`. Stages redo themselves when the content of their
+inputs changes.
 
 ## Tools
 
