@@ -445,6 +445,12 @@ tracks of M4 and M6. The ray distribution uses the vertical channels and
 the east strip on M3 and M5, because it does not fit a horizontal channel
 beside half of the node bus.
 
+The partition's pins on its north and south edges are on M5, and those on
+its east edge on M4 alone. In a copy mirrored about the x axis, pins on M4
+(tracks at 0.012 um on a 0.048 um pitch) and on M6 (0.016 um on 0.064 um)
+cannot both meet the top's tracks, so ``place_macro`` could not place a
+mirrored copy with east pins on both layers.
+
 The sensor is fixed at the inside corner with a 4 um placement halo, a
 10 um keep-out for clock buffers, every partition at least 10 um away,
 and a routing blockage below M6 over the sensor and its halo. Its signal
