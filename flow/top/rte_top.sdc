@@ -103,12 +103,6 @@ if {$mode eq "flow"} {
 } else {
     set_port_budget $outside {} [get_ports {scan_out[*]}] [expr {0.4 * $clk_period}]
 }
-if {$mode eq "func"} {
-    # scan_out carries the chains' last state only while scan_en shifts.
-    # In functional mode no receiver samples it, and the lockup latch
-    # before it opens at the falling edge, half a period late.
-    set_false_path -to [get_ports {scan_out[*]}]
-}
 
 # Scan enable
 if {$mode eq "flow"} {
