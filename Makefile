@@ -128,11 +128,6 @@ part: part-final
 part-report: $(PART_RESULTS)/3_place.odb
 	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/report_place.tcl RUN_LOG_NAME_STEM=report_place
 
-# Picture of the routed partition
-.PHONY: part-picture
-part-picture: $(PART_RESULTS)/6_final.odb
-	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/picture_final.tcl RUN_LOG_NAME_STEM=picture_final
-
 # ---------------------------------------------------------------------
 # Partition checks
 # ---------------------------------------------------------------------
