@@ -10,8 +10,9 @@ Flow runs
 Each run that decided something is listed below, newest last, with its
 record. Slack is at SS for setup and FF for hold, with placement
 parasitics and ideal clocks unless the stage says otherwise. Overflow is
-from a trial global route after placement. No run has reached detailed
-routing, so no DRC count exists yet.
+from a trial global route after placement, or from the run's own global
+route where it reached one. DRC is the router's count after detailed
+routing.
 
 .. list-table::
    :header-rows: 1
@@ -89,6 +90,15 @@ routing, so no DRC count exists yet.
      - not run
      - not routed
      - not recorded
+   * - Partition clock tree 3 and route 1 (part-route-1.rst)
+     - c5a42f6
+     - GDS
+     - -7.2 (global route, func)
+     - -47.7 (global route, func)
+     - +6.4 (global route, func)
+     - 0
+     - 0
+     - 24,420 with fill
    * - Top placement 1 (top-place-1.rst)
      - between 8938495 and 0365ec4, stand-in partition views
      - detailed placement

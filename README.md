@@ -9,13 +9,14 @@ for each leaf hit. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, under a top
 level that also holds the analog team's droop and thermal sensor.
 
-![Placed partition](runs/part_place.png) ![Placed top](runs/top_place.png)
+![Routed partition](runs/part_final.png) ![Placed top](runs/top_place.png)
 
 The design is **not signed off**, and **RTL freeze is not declared**: the
 top's placed timing still calls for RTL changes (top placement 4, below).
-The partition has been through placement, the clock tree, global routing
-and detailed routing; the top is placed on the partition's own views but
-has no clock tree and does not route. Misses stand in `signoff/pending`.
+The partition has been through every stage to GDS (partition route 1,
+0 routing violations) and its whole sign-off has run once on that layout;
+the top is placed on the partition's own views but has no clock tree and
+does not route. Misses stand in `signoff/pending`.
 
 ## Targets
 
