@@ -14,7 +14,8 @@ level that also holds the analog team's droop and thermal sensor.
 The design is **not signed off**, and **RTL freeze is not declared**: the
 top's placed timing still calls for RTL changes (top placement 4, below).
 The partition has been through every stage to GDS (partition route 1,
-0 routing violations) and its whole sign-off has run once on that layout;
+0 routing violations, RTL of commit c5a42f6) and its whole sign-off has
+run once on that layout (SIGNOFF FAIL, partition sign-off 1);
 the top is placed on the partition's own views but has no clock tree and
 does not route. Misses stand in `signoff/pending`.
 
@@ -31,6 +32,10 @@ the flow.
 | Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -152.7 ps (TNS -10.7 ns), not met | top placement 4 |
 | Setup at SS after global route, partition, func | >= 0 | -7.2 ps (TNS -47.7 ps) | partition clock tree 3, global route |
 | Hold at FF after global route, partition | >= 0 | +6.4 ps func, +16.2 ps shift | partition clock tree 3, global route |
+| Setup and hold after routing, partition (sign-off) | >= 0 | setup -6.9 ps at SS (12 endpoints), hold +11.4 ps, not met | partition sign-off 1 |
+| Routing and DRC, partition | clean | 0 router violations; DRC 71 V1.S.3 markers in 58 of 289 windows, not met | partition route 1, partition sign-off 1 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; slack, clocks (port skew 81 ps), electrical (scan-enable slew), gatesim, drc, ir, record fail, mutants open | partition sign-off 1 |
+| Partition power | -- | 45.6 mW on the workload | partition sign-off 1 |
 | Global route overflow, partition | 0 | 0 | partition clock tree 3, global route |
 | Global route overflow, top | 0 | 431,747 (trial), not met | top placement 3 |
 | Partition cells | 56,000 planned ceiling | 64,809 after synthesis (`BOX_UNITS` = 1) | partition placement 6 |
@@ -41,7 +46,7 @@ the flow.
 | Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the netlists of partition clock tree 3 and top placement 4 |
 | Droop alarm to stalled issue | at most 4 cycles | 4 | the same |
 | List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
-| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | not run (no whole sign-off run yet) | -- |
+| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 1.20% VSS and 1.17% VDD, not met; top not run | partition sign-off 1 |
 | Sensor interface, both modes, SS and FF | met | not run on this placement | -- |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,724 (`BOX_UNITS` = 1), not met | bench `test=workload` |
 | Bench | every run passes | 15 of 15 items | `signoff run --only bench` |
