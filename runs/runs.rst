@@ -99,6 +99,15 @@ routing.
      - 0
      - 0
      - 24,420 with fill
+   * - Partition sign-off 1 (signoff-part-1.rst)
+     - c5a42f6, layout of route 1
+     - whole sign-off
+     - -6.9
+     - -43.1
+     - +11.4
+     - --
+     - 71 (V1.S.3, 58 windows)
+     - 9,870 cells
    * - Top placement 1 (top-place-1.rst)
      - between 8938495 and 0365ec4, stand-in partition views
      - detailed placement

@@ -22,6 +22,8 @@ does not route. Misses stand in `signoff/pending`.
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
+The table stands as of commit ebf9d73; the routed partition is the RTL of
+commit c5a42f6 and the placed top that of commit af4b787.
 Partition clock tree 3 and its global route are the RTL of commit
 c5a42f6, with the fp32_sub fix of commit ea966c9 still to go through
 the flow.
