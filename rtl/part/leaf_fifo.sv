@@ -142,9 +142,21 @@ module leaf_fifo #(
     end
   end
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Overflow and credit checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int unit = 0; unit < BOX_UNITS; unit++) begin
         assert (count_next[unit] <= 5'(DEPTH))
           else $error("leaf FIFO lane %0d overflow", unit);

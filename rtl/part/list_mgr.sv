@@ -353,8 +353,20 @@ module list_mgr #(
     assign bank_has_free[bank] = |free_map[16 * bank +: 16];
   end
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && reserve) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n && reserve) begin
       assert (grant && !held)
         else $error("chunk reservation without a grant or over a held one");
       assert ((grant_chunk[0] != grant_chunk[1]) && (grant_chunk[0] != grant_chunk[2])
@@ -368,17 +380,17 @@ module list_mgr #(
           else $error("child %0d left its own bank with a chunk free there", child);
       end
     end
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (grant == ($countones(free_map) >= 4))
         else $error("chunk allocator grant disagrees with the free map");
     end
-    if (rst_n && root_flush) begin
+    if (checks_armed && rst_n && root_flush) begin
       for (int group = 0; group < 4; group++) begin
         assert ((position_count_next[group] == 7'd0) || free_map[{2'(group), 4'd0}])
           else $error("root chunk of group %0d already in use", group);
       end
     end
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!(root_append && (|append)))
         else $error("root load and survivor append in one cycle");
     end

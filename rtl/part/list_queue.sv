@@ -110,9 +110,21 @@ module list_queue #(
                          | bank_grant[2][position] | bank_grant[3][position];
   end
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Overflow check
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int position = 0; position < 4; position++) begin
         assert (!push[position] || (count[position] != 4'(DEPTH)) || pop[position])
           else $error("list write queue %0d overflow", position);

@@ -70,9 +70,21 @@ module node_buf (
     end
   end
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       assert (!node_valid || !entry_busy[write_index])
         else $error("node arrived while both entries hold nodes of uncompleted visits");
       assert (!release_valid || entry_busy[release_index])

@@ -290,8 +290,20 @@ module part_ctrl (
   // Checks
   // =====================================================================
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!commit || (visit_count != 3'd4) || head_complete)
         else $error("visit queue overflow");
       assert (!commit || (decide_entry_q == pending_entry))

@@ -432,8 +432,20 @@ module ray_issue #(
     end
   end
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!node_waited || alarm_q || !credit_ok || issue)
         else $error("first ray of a visit missed box setup after its node loaded");
       assert (!(load_valid_q && ray_in_flight))
