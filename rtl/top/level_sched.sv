@@ -846,8 +846,20 @@ module level_sched (
   // Checks
   // =====================================================================
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (!(admit_state == ADMIT_INIT && !free_map[take_entry])) else $error("level_sched: root entry taken twice");
       assert (!take_quad || (quad_mask & ~free_map) == 64'd0) else $error("level_sched: child entry taken while in use");
       assert (!take_quad || quad_entry[0] != quad_entry[1] && quad_entry[0] != quad_entry[2] && quad_entry[0] != quad_entry[3]

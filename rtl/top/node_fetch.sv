@@ -179,8 +179,20 @@ module node_fetch (
     end
   end
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
       assert (port_outstanding <= 3'd3) else $error("node_fetch: more than three node requests outstanding");
       assert (!(response_taken && port_outstanding == 3'd0)) else $error("node_fetch: node response without a request");
       assert (!(commit_valid && unrequested + uncompleted == 3'd4)) else $error("node_fetch: fifth visit committed");
