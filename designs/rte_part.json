@@ -42,6 +42,7 @@
   "files": [
    "rtl/top/cfg_regs.sv",
    "rtl/top/leaf_arb.sv",
+   "rtl/top/leaf_port.sv",
    "rtl/top/level_sched.sv",
    "rtl/top/node_bcast.sv",
    "rtl/top/node_fetch.sv",

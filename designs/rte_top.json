@@ -25,6 +25,7 @@
   "rtl/part/rte_part.sv",
   "rtl/top/cfg_regs.sv",
   "rtl/top/leaf_arb.sv",
+  "rtl/top/leaf_port.sv",
   "rtl/top/level_sched.sv",
   "rtl/top/node_bcast.sv",
   "rtl/top/node_fetch.sv",

@@ -52,8 +52,10 @@ The top contains the units listed below.
 +------------------+-------------------------------------------------------------+
 | ``leaf_arb``     | Leaf link receivers, round-robin arbitration of eight       |
 |                  | partitions and the top's own records onto ``leaf_out``,     |
-|                  | through an output register and a skid register, so that     |
-|                  | ``leaf_out_ready`` reaches only those two and their count   |
+|                  | through an output and a skid register beside the arbiter    |
+|                  | and a four-entry port FIFO beside the west-edge port, which |
+|                  | returns a credit a cycle after each record leaves; only the |
+|                  | FIFO's registers see ``leaf_out_ready``                     |
 +------------------+-------------------------------------------------------------+
 | ``sensor_if``    | Sensor input registers, output capture, alarm               |
 |                  | distribution, status record                                 |
@@ -436,7 +438,11 @@ The node ports are on the notch's west and south faces near the inside
 corner, and ``node_fetch``, ``level_sched`` and ``sensor_if`` lie in the
 band along those faces. The ray input is on the south edge, with
 ``ray_intake`` in the south strip, and the leaf output is on the west
-edge, with ``leaf_arb`` in the west strip.
+edge, with the leaf port FIFO in the west strip. The leaf receivers and
+the arbiter stand with ``cfg_regs`` and the units above in the east and
+north strips and the band along the notch faces. Each of these groups is
+a placement fence, so that the channels hold only the buses' buffers, the
+clock tree and the leaf links' input registers.
 
 The partitions of rows 1 and 3, counted from the south, are mirrored about
 the x axis. The south strip, the two horizontal channels and the north

@@ -6,15 +6,14 @@
 module leaf_arb (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        reset_stage1,
   input  logic        scan_en,
   input  logic [7:0]  part_leaf_valid,
   input  logic [31:0] part_leaf_data [8],
   input  logic [7:0]  part_leaf_empty,
   output logic [7:0]  leaf_credit,
-  output logic        leaf_out_valid,
-  input  logic        leaf_out_ready,
-  output logic [63:0] leaf_out_data,
+  output logic        port_push,
+  output logic [63:0] port_data,
+  input  logic        port_credit,
   input  logic        error_valid,
   input  logic [31:0] error_pointer,
   output logic        error_taken,
@@ -24,14 +23,15 @@ module leaf_arb (
   input  logic        empty_batch,
   input  logic        traversal_done,
   input  logic [11:0] batch_rays,
-  output logic        batch_closed,
-  output logic        batch_done_sent
+  output logic        batch_closed
 );
 
   localparam logic [3:0] TYPE_LEAF  = 4'd1;
   localparam logic [3:0] TYPE_DONE  = 4'd2;
   localparam logic [3:0] TYPE_DEPTH = 4'd5;
   localparam int         TOP        = 8;
+  // Entries of the port FIFO in leaf_port, which returns their credits
+  localparam int         PORT_DEPTH = 4;
 
   // Link input registers
   logic [7:0]  link_valid_q;
@@ -240,20 +240,23 @@ module leaf_arb (
     end
   end
 
-  // Output register and skid register
-  // leaf_out_ready comes from across the die, so it reaches only these two
-  // registers and the count: the grant loads a record whenever one of the
-  // two is free, which keeps one record a cycle while the port is ready.
+  // Arbiter's output register and skid register
+  // The arbiter stands far from the west-edge port, so its two registers
+  // feed the port FIFO in leaf_port and advance on that FIFO's credits,
+  // not on leaf_out_ready.
   logic [1:0]  out_count;
+  logic [63:0] out_head;
   logic [63:0] out_skid;
   logic        out_pop;
   logic        out_push;
   logic [63:0] selected;
+  logic [2:0]  arb_credits;
 
-  assign leaf_out_valid = (out_count != 2'd0) & reset_stage1;
-  assign load_out       = (out_count != 2'd2);
-  assign out_pop        = leaf_out_valid && leaf_out_ready;
-  assign out_push       = load_out && grant_found;
+  assign load_out = (out_count != 2'd2);
+  assign out_pop  = (out_count != 2'd0) && (arb_credits != 3'd0);
+  assign out_push = load_out && grant_found;
+  assign port_push = out_pop;
+  assign port_data = out_head;
 
   always_comb begin
     selected = 64'd0;
@@ -269,13 +272,13 @@ module leaf_arb (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_count       <= 2'd0;
-      last_grant      <= 4'd0;
-      leaf_count      <= 32'd0;
-      batch_done_sent <= 1'b0;
+      out_count    <= 2'd0;
+      arb_credits <= 3'(PORT_DEPTH);
+      last_grant   <= 4'd0;
+      leaf_count   <= 32'd0;
     end else begin
-      batch_done_sent <= out_pop && leaf_out_data[63:60] == TYPE_DONE;
-      out_count <= out_count + 2'(out_push) - 2'(out_pop);
+      out_count    <= out_count + 2'(out_push) - 2'(out_pop);
+      arb_credits <= arb_credits - 3'(out_pop) + 3'(port_credit);
       if (out_push) begin
         last_grant <= grant_index;
       end
@@ -292,26 +295,39 @@ module leaf_arb (
   always_ff @(posedge clk) begin
     if (out_pop) begin
       if (out_count == 2'd2) begin
-        leaf_out_data <= out_skid;
+        out_head <= out_skid;
       end else if (out_push) begin
-        leaf_out_data <= selected;
+        out_head <= selected;
       end
     end else if (out_push) begin
       if (out_count == 2'd0) begin
-        leaf_out_data <= selected;
+        out_head <= selected;
       end else begin
         out_skid <= selected;
       end
     end
   end
 
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Link checks
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checks_armed && rst_n) begin
       for (int p = 0; p < 8; p++) begin
         assert (!link_valid_q[p] || !slot_full[p][write_beat[p][1]]) else $error("leaf_arb: leaf link beat without a credit");
       end
       assert (!(queue_push && !error_valid && done_push) || (&link_empty_q && &receiver_idle)) else $error("leaf_arb: batch done with a leaf link busy");
+      assert (32'(arb_credits) <= PORT_DEPTH) else $error("leaf_arb: more port credits than FIFO entries");
     end
   end
 

@@ -237,18 +237,21 @@ module rte_top (
   logic [7:0]  part_leaf_empty;
   logic [7:0]  leaf_credit;
 
+  logic        port_push;
+  logic [63:0] port_data;
+  logic        port_credit;
+
   leaf_arb u_leaf_arb (
     .clk             (clk),
     .rst_n           (top_reset_n),
-    .reset_stage1    (reset_stage1),
     .scan_en         (scan_en),
     .part_leaf_valid (part_leaf_valid),
     .part_leaf_data  (part_leaf_data),
     .part_leaf_empty (part_leaf_empty),
     .leaf_credit     (leaf_credit),
-    .leaf_out_valid  (leaf_out_valid),
-    .leaf_out_ready  (leaf_out_ready),
-    .leaf_out_data   (leaf_out_data),
+    .port_push       (port_push),
+    .port_data       (port_data),
+    .port_credit     (port_credit),
     .error_valid     (error_valid),
     .error_pointer   (error_pointer),
     .error_taken     (error_taken),
@@ -258,7 +261,21 @@ module rte_top (
     .empty_batch     (empty_batch),
     .traversal_done  (traversal_done),
     .batch_rays      (batch_rays),
-    .batch_closed    (batch_closed),
+    .batch_closed    (batch_closed)
+  );
+
+  // Leaf port FIFO beside the west-edge port
+  leaf_port u_leaf_port (
+    .clk             (clk),
+    .rst_n           (top_reset_n),
+    .reset_request_n (rst_n),
+    .scan_en         (scan_en),
+    .push            (port_push),
+    .push_data       (port_data),
+    .credit          (port_credit),
+    .leaf_out_valid  (leaf_out_valid),
+    .leaf_out_ready  (leaf_out_ready),
+    .leaf_out_data   (leaf_out_data),
     .batch_done_sent (batch_done_sent)
   );
 
