@@ -98,15 +98,56 @@ module ray_intake (
     end
   end
 
+  // The next ready, !traversal_next && hold_next == 0 && !status_busy,
+  // written as a register term and a short term of the port's type bits,
+  // since the input budget leaves about 440 ps for the port's wire and
+  // this decode. An accepted record stops ready when it is a write, a
+  // status request, a batch end, or the batch's last ray, unless the
+  // batch-done record leaves in the same cycle.
+  logic       ready_base;
+  logic       last_open;
+  logic       kill_low;
+  logic       kill_odd;
+  logic       kill_type;
+  logic       ready_next;
+
+  assign ready_base = !status_busy && (hold_q[1] == 1'b0) && (!traversal_q || batch_done_sent);
+  assign last_open  = last_ray_q && !batch_done_sent;
+  // Types 2 (write) and 4 (status): bit 0 low, one of bits 1 and 2 high
+  assign kill_low   = !record_type[0] && (record_type[1] ^ record_type[2]);
+  // Types 3 (end) and 1 (ray): bit 0 high, bit 2 low
+  assign kill_odd   = record_type[0] && !record_type[2] && (record_type[1] ? !batch_done_sent : last_open);
+  assign kill_type  = !record_type[3] && (kill_low || kill_odd);
+  assign ready_next = ready_base && !(accept && kill_type);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q     <= 1'b0;
       traversal_q <= 1'b0;
       hold_q      <= 2'd0;
     end else begin
-      ready_q     <= !traversal_next && hold_next == 2'd0 && !status_busy;
+      ready_q     <= ready_next;
       traversal_q <= traversal_next;
       hold_q      <= hold_next;
+    end
+  end
+
+  // The checks act once this unit has seen its reset: from a random
+  // start state the registers hold nothing of the design yet.
+  // The flag has no load outside the checks, so synthesis, which drops
+  // the checks, drops it too.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  // The factored form equals the plain one in every cycle
+  always_ff @(posedge clk) begin
+    if (checks_armed && rst_n) begin
+      assert (ready_next == (!traversal_next && hold_next == 2'd0 && !status_busy)) else $error("ray_intake: factored ready differs");
     end
   end
 
