@@ -20,3 +20,10 @@ export IO_PLACER_V           = M5
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PART_FLOW)/scan_stitch.tcl
 
 export PLACE_DENSITY         = 0.58
+
+# Repair design aims 20% inside the slew and capacitance limits: after
+# routing, partition sign-off 1 read 380 ps at 53 scan-enable pins of
+# leaf_fifo against 320 ps, on a tree that repair had judged from
+# placement estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
