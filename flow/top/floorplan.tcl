@@ -161,3 +161,84 @@ foreach layer_name {M1 M2 M3 M4 M5} {
 }
 
 utl::info FLW 104 "sensor at ($sensor_lx, $sensor_ly), keep-out [join $keepout { }]"
+
+# ---------------------------------------------------------------------
+# Fences for the top's logic
+# ---------------------------------------------------------------------
+
+# The channels carry the node and ray buses. Left free, the placer put
+# leaf_arb along the channels, and the trial global route of top
+# placement 3 overflowed there and over the partitions, which only M7
+# crosses. The top's units are therefore fenced into the strips that the
+# floorplan gives them: ray_intake in the south strip, the leaf port FIFO
+# in the west strip, and the rest in the east and north strips and the
+# band along the notch faces. Buffers, the clock tree and the leaf links'
+# input registers join no fence and may stand in the channels.
+set core [$block getCoreArea]
+set core_lx [microns [$core xMin]]
+set core_ly [microns [$core yMin]]
+set core_ux [microns [$core xMax]]
+set core_uy [microns [$core yMax]]
+set notch_x [expr {$corner_x - $core_margin}]
+set notch_y [expr {$corner_y - $core_margin}]
+
+set array_lx inf
+set array_ly inf
+set array_ux -inf
+set array_uy -inf
+foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    set array_lx [expr {min($array_lx, [microns [$box xMin]])}]
+    set array_ly [expr {min($array_ly, [microns [$box yMin]])}]
+    set array_ux [expr {max($array_ux, [microns [$box xMax]])}]
+    set array_uy [expr {max($array_uy, [microns [$box yMax]])}]
+}
+# The north-west row ends at the seventh partition, the east column at
+# the sixth
+set row3_ux [microns [[[$block findInst [lindex $partitions 7]] getBBox] xMax]]
+set col3_uy [microns [[[$block findInst [lindex $partitions 5]] getBBox] yMax]]
+
+proc fence {name boxes patterns excludes} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set region [odb::dbRegion_create $block $name]
+    foreach box $boxes {
+        lassign $box lx ly ux uy
+        odb::dbBox_create $region [expr {round($lx * $dbu)}] [expr {round($ly * $dbu)}] \
+            [expr {round($ux * $dbu)}] [expr {round($uy * $dbu)}]
+    }
+    set group [odb::dbGroup_create $region $name]
+    set count 0
+    foreach inst [$block getInsts] {
+        set inst_name [$inst getName]
+        set member 0
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                set member 1
+            }
+        }
+        foreach pattern $excludes {
+            if {[string match $pattern $inst_name]} {
+                set member 0
+            }
+        }
+        if {$member && [$inst getGroup] eq "NULL"} {
+            $group addInst $inst
+            incr count
+        }
+    }
+    if {$count == 0} {
+        utl::error FLW 105 "fence $name holds no instance"
+    }
+    utl::info FLW 106 "fence $name: $count instances in [llength $boxes] boxes"
+}
+
+fence fence_leaf_port [list [list $core_lx $array_ly $array_lx $array_uy]] {u_leaf_port/*} {}
+fence fence_ray_intake [list [list $core_lx $core_ly $array_ux $array_ly]] {u_ray_intake/*} {}
+fence fence_top_logic [list \
+    [list $array_ux $core_ly $core_ux $col3_uy] \
+    [list $row3_ux $col3_uy $core_ux $notch_y] \
+    [list $row3_ux $notch_y $notch_x $array_uy] \
+    [list $core_lx $array_uy $notch_x $core_uy]] \
+    {u_level_sched/* u_node_fetch/* u_sensor_if/* u_cfg_regs/* u_leaf_arb/*} \
+    {u_leaf_arb/link_*}

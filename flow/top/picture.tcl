@@ -36,6 +36,7 @@ set colours {
     u_node_bcast  #17becf
     u_level_sched #2ca02c
     u_leaf_arb    #9467bd
+    u_leaf_port   #e377c2
     u_sensor_if   #ff7f0e
     u_cfg_regs    #8c564b
 }
