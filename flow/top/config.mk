@@ -93,6 +93,11 @@ export IO_PLACER_V          = M5
 
 export PLACE_DENSITY = 0.60
 
+# Repair can put a buffer in the notch, outside the L, or over a
+# partition: top placement 5 left wire35179 at (402.0, 416.5), beyond
+# the legalizer's default reach of 500 sites and 100 rows
+export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
+
 # Chains stitched by location once the cells have a first place
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
