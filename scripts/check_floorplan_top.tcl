@@ -399,7 +399,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
         }
         set sink [lindex $sinks 0]
         if {[string match *dbBTerm* $sink]} {
-            if {[$sink getName] ne "scan_out\[$chain\]" || $previous ne "lockup"} {
+            if {[$sink getName] ne "scan_out\[$chain\]" || $previous ne "partition"} {
                 lappend chain_faults "chain $chain ends at [$sink getName] after a $previous"
             }
             set ended 1
@@ -437,7 +437,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
     if {$ended && $visits ne $expected} {
         lappend chain_faults "chain $chain visits [join $visits { }]"
     }
-    if {$ended && $lockups != 5} {
+    if {$ended && $lockups != 4} {
         lappend chain_faults "chain $chain has $lockups lockups"
     }
     incr chained $flops
@@ -448,7 +448,7 @@ if {$chained != $scan_flops} {
 }
 set spread [expr {[llength $lengths] ? [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] : 0}]
 result scan_chains [expr {[llength $chain_faults] == 0 && [llength $lengths] == 8 && $spread <= 1}] \
-    "8 chains of [join $lengths {, }] top flops, each through its partition's 4 chains with 5 lockups; [lrange $chain_faults 0 3]"
+    "8 chains of [join $lengths {, }] top flops, each through its partition's 4 chains with 4 lockups; [lrange $chain_faults 0 3]"
 
 # ---------------------------------------------------------------------
 # Verdict

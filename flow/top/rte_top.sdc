@@ -90,19 +90,9 @@ set_port_budget $outside \
     {} \
     [expr {0.4 * $clk_period}]
 
-# Scan output
-if {$mode eq "flow"} {
-    # Each chain ends on a lockup latch that opens at the falling edge,
-    # so the flow times scan_out as shift mode does: 40% of the 10 ns
-    # period, over ten functional cycles.
-    set_port_budget $outside {} [get_ports {scan_out[*]}] 4000
-    # Setup of scan_out at the shift period
-    set_multicycle_path -setup 10 -to [get_ports {scan_out[*]}]
-    # Hold of scan_out kept at the launching edge
-    set_multicycle_path -hold 9 -to [get_ports {scan_out[*]}]
-} else {
-    set_port_budget $outside {} [get_ports {scan_out[*]}] [expr {0.4 * $clk_period}]
-}
+# Scan output, 40% of the period: each chain ends on a partition's last
+# scan flop, with no lockup after it
+set_port_budget $outside {} [get_ports {scan_out[*]}] [expr {0.4 * $clk_period}]
 
 # Scan enable
 if {$mode eq "flow"} {

@@ -220,27 +220,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         }
     }
 
-    # Lockup to the scan output, in place of the RTL's constant
+    # The partition's last chain drives the scan output, in place of the
+    # RTL's constant. A lockup there would open at the falling edge and
+    # miss scan_out's 40% budget in functional mode; no register of the
+    # top captures after it, so none is needed.
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
-    set exit [pin_point [$partition findITerm "scan_out\[[expr {$partition_chains - 1}]\]"]]
-    set last [add_lockup "scan_lockup_${chain}_${partition_chains}" $previous $clock_net $exit]
-    incr lockups
     set drivers {}
     foreach iterm [$port_net getITerms] {
         lappend drivers [$iterm getInst]
         $iterm disconnect
     }
-    foreach iterm [$last getITerms] {
-        $iterm disconnect
-        $iterm connect $port_net
+    set exit [$partition findITerm "scan_out\[[expr {$partition_chains - 1}]\]"]
+    $exit disconnect
+    $exit connect $port_net
+    if {[llength [$previous getITerms]] == 0 && [llength [$previous getBTerms]] == 0} {
+        odb::dbNet_destroy $previous
     }
-    odb::dbNet_destroy $last
     foreach inst $drivers {
         remove_if_unread $inst
     }
 
     utl::info FLW 302 [format "scan chain %d: %d top flops, %d lockups, %d partition chains of %s" \
-        $chain [llength $order] [expr {$partition_chains + 1}] $partition_chains [$partition getName]]
+        $chain [llength $order] $partition_chains $partition_chains [$partition getName]]
 }
 
 utl::info FLW 303 "stitched [llength $flops] top flops and $lockups lockups into $chains chains"
