@@ -245,7 +245,7 @@ signoff-part: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
 	signoff run signoff/rte_part.toml -j $(NUM_CORES)
 
 signoff-top: top-gds-merged
-	signoff run signoff/rte_top.toml -j $(NUM_CORES)
+	signoff run signoff/rte_top.toml -j $(NUM_CORES) -D part=$(TOP_PART_VIEWS)
 
 # =====================================================================
 # Continuous integration

@@ -6,6 +6,11 @@
 include = "signoff/rte_top.limits.toml"
 design  = "designs/rte_top.json"
 
+# The partition's hand-off views; -D part=FOLDER judges a top built on
+# another set
+[vars]
+part = "build/part/results/asap7/rte_part/base"
+
 # ---------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------
@@ -35,9 +40,9 @@ sdc  = ["flow/top/rte_top.sdc"]
 # Hardened partition, simulated as its RTL from the design's file list
 [[macro]]
 name = "rte_part"
-lef  = "build/part/results/asap7/rte_part/base/rte_part.lef"
-gds  = "build/part/results/asap7/rte_part/base/6_final.gds"
-lib  = { slow = "build/part/results/asap7/rte_part/base/rte_part_slow.lib", typical = "build/part/results/asap7/rte_part/base/rte_part_typ.lib", fast = "build/part/results/asap7/rte_part/base/rte_part_fast.lib" }
+lef  = "$part/rte_part.lef"
+gds  = "$part/6_final.gds"
+lib  = { slow = "$part/rte_part_slow.lib", typical = "$part/rte_part_typ.lib", fast = "$part/rte_part_fast.lib" }
 
 # SRAMs inside the partition
 [[macro]]
