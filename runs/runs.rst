@@ -135,12 +135,21 @@ routing.
      - 431,747 (trial)
      - not routed
      - not recorded
-   * - Top placement 4 (top-place-3.rst)
+   * - Top placement 4 (top-place-3.rst, top-place-5.rst)
      - af4b787, views of partition clock tree 3
      - detailed placement
      - -152.7
      - -10,689
      - -0.2
+     - 356,923 (trial)
+     - not routed
+     - not recorded
+   * - Top placement 5, channels closed to global placement (top-place-5.rst)
+     - 8c51cde with a trial hook, views of partition route 1
+     - detailed placement
+     - -1221.2
+     - -398,779
+     - +0.1
      - not run
      - not routed
      - not recorded
