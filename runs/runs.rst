@@ -153,3 +153,12 @@ routing.
      - not run
      - not routed
      - not recorded
+   * - Top placement 6 (top-place-6.rst)
+     - 8c51cde RTL, 2ae7344 chains, views of partition route 1
+     - detailed placement
+     - -213.7
+     - -7,946
+     - -0.3
+     - not run
+     - not routed
+     - 5,253 cells
