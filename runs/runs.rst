@@ -161,4 +161,13 @@ routing.
      - -0.3
      - not run
      - not routed
-     - 5,253 cells
+     - 5,253
+   * - Top clock tree 1, two trials (top-cts-1.rst)
+     - top placement 6, hooks of this commit
+     - clock tree; repair stopped
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not routed
+     - --

@@ -123,6 +123,14 @@ export TOP_SDC                = $(TOP_FLOW)/rte_top.sdc
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
+# The top's global route still overflows (trial on top placement 4:
+# 356,923, over the partitions and in channels H1 and V2), so the first
+# full pass routes through the congestion, and detailed routing stops
+# after five iterations with whatever violations remain
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 5
+
 # ---------------------------------------------------------------------
 # Final report and layout
 # ---------------------------------------------------------------------
