@@ -107,7 +107,7 @@ routing.
      - +11.4
      - --
      - 71 (V1.S.3, 58 windows)
-     - 9,870 cells
+     - 9,870
    * - Top placement 1 (top-place-1.rst)
      - between 8938495 and 0365ec4, stand-in partition views
      - detailed placement
@@ -171,3 +171,12 @@ routing.
      - not run
      - not routed
      - --
+   * - Partition route 2 and sign-off 2 (signoff-part-2.rst)
+     - 0d752b5 RTL, 55b351c flow
+     - whole sign-off
+     - +12.5
+     - 0
+     - -9.7
+     - 0
+     - 0 (router); DRC passes
+     - 9,712

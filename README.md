@@ -11,49 +11,55 @@ level that also holds the analog team's droop and thermal sensor.
 
 ![Routed partition](runs/part_final.png) ![Placed top](runs/top_place.png)
 
-The design is **not signed off**, and **RTL freeze is not declared**: the
-top's placed timing still calls for RTL changes (top placement 4, below).
-The partition has been through every stage to GDS (partition route 1,
-0 routing violations, RTL of commit c5a42f6) and its whole sign-off has
-run once on that layout (SIGNOFF FAIL, partition sign-off 1);
-the top is placed on the partition's own views but has no clock tree and
-does not route. Misses stand in `signoff/pending`.
+The design is **not signed off**. The partition has been through every
+stage to GDS on its current RTL (partition route 2: 0 routing and 0
+antenna violations) and its whole sign-off has run twice; on route 2
+every check passes except hold at input pins (by up to 9.7 ps), port
+skew (95 ps against 50), mutants and the record (partition sign-off 2).
+The top is placed on the partition's views (top placement 6, setup
+214 ps short at SS); its clock tree is not usable yet (top clock tree 1),
+and it has no routing, GDS or whole sign-off run.
+
+**RTL freeze** is declared for the partition's RTL at commit 0d752b5,
+the RTL of the routed partition. The top's RTL is not frozen: the ray
+intake's port registers must move to the pins (top placement 6).
+After freeze, an RTL change needs a reason from a report, a review or a
+failing test, recorded with it. Misses stand in `signoff/pending`.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of commit ebf9d73; the routed partition is the RTL of
-commit c5a42f6 and the placed top that of commit af4b787.
-Partition clock tree 3 and its global route are the RTL of commit
-c5a42f6, with the fp32_sub fix of commit ea966c9 still to go through
-the flow.
+The table stands as of the commit that records partition sign-off 2;
+the routed partition is the
+RTL of commit 0d752b5 and the placed top that of commit 8c51cde, on the
+views of partition route 1 (RTL of commit c5a42f6).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
-| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -152.7 ps (TNS -10.7 ns), not met | top placement 4 |
-| Setup at SS after global route, partition, func | >= 0 | -7.2 ps (TNS -47.7 ps) | partition clock tree 3, global route |
-| Hold at FF after global route, partition | >= 0 | +6.4 ps func, +16.2 ps shift | partition clock tree 3, global route |
-| Setup and hold after routing, partition (sign-off) | >= 0 | setup -6.9 ps at SS (12 endpoints), hold +11.4 ps, not met | partition sign-off 1 |
-| Routing and DRC, partition | clean | 0 router violations; DRC 71 V1.S.3 markers in 58 of 289 windows, not met | partition route 1, partition sign-off 1 |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 19 checks pass; slack, clocks (port skew 81 ps), electrical (scan-enable slew), gatesim, drc, ir, record fail, mutants open | partition sign-off 1 |
-| Partition power | -- | 45.6 mW on the workload | partition sign-off 1 |
-| Global route overflow, partition | 0 | 0 | partition clock tree 3, global route |
-| Global route overflow, top | 0 | 431,747 (trial), not met | top placement 3 |
-| Partition cells | 56,000 planned ceiling | 64,809 after synthesis (`BOX_UNITS` = 1) | partition placement 6 |
-| Top's own cells | 32,000 planned ceiling | 34,095, over the ceiling | top placement 3 |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -213.7 ps (TNS -7.9 ns), not met | top placement 6 |
+| Setup at SS after global route, partition | >= 0 | -4.4 ps in the flow's own timing (84 endpoints, scan-enable pins that sign-off's modes hold constant) | partition route 2, global route |
+| Hold after global route, partition | >= 0 | +7.2 ps in the flow's own timing | partition route 2, global route |
+| Setup and hold after routing, partition (sign-off) | >= 0 | setup +12.5 ps; hold -9.7 ps at FF (33 input pins) and -6.6 ps at SS (4), not met | partition sign-off 2 |
+| Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC passes in the 58 windows that the deck ran | partition route 2, partition sign-off 2 |
+| Whole sign-off, partition | SIGNOFF PASS | 20 checks pass; slack (hold), clocks (port skew 95 ps), mutants and record open; four failed only on pending rows with nothing left under them, since removed | partition sign-off 2 |
+| Partition power | -- | 45.7 mW on the workload | partition sign-off 2 |
+| Global route overflow, partition | 0 | 0 | partition route 2 |
+| Global route overflow, top | 0 | 356,923 (trial on top placement 4), not met | top placement 5 record |
+| Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
+| Top's own cells | 32,000 planned ceiling | 28,857 after synthesis | top placement 6 |
 | Partition utilization | 53% | 55.2% after global route, not met | `scripts/targets`, partition clock tree 3 |
 | Channels between partitions | at most 12 um | 12.000 um | `scripts/targets`, top placement 4 |
 | SLVT share | at most 32% a level | partition 1.8%, top 12.3% | `scripts/targets`, partition clock tree 3 and top placement 4 |
 | Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the netlists of partition clock tree 3 and top placement 4 |
 | Droop alarm to stalled issue | at most 4 cycles | 4 | the same |
 | List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
-| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 1.20% VSS and 1.17% VDD, not met; top not run | partition sign-off 1 |
+| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.45% VSS and 0.50% VDD; top not run | partition sign-off 2 |
 | Sensor interface, both modes, SS and FF | met | not run on this placement | -- |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,724 (`BOX_UNITS` = 1), not met | bench `test=workload` |
 | Bench | every run passes | 15 of 15 items | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Mutants | 85% over all modules, 70% in control | top 80% and 95%, partition 76.7% and 80%, not met | `signoff run --only mutants` |
+| Mutants | 85% over all modules, 70% in control | top 80% and 95%, partition 76.7% and 80%, not met | `signoff run --only mutants` on this commit's RTL |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
