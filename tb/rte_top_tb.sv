@@ -645,11 +645,18 @@ module rte_top_tb;
     camera_rays(rays, 600, 30.0, 30.0, 0.125, take_ids(600));
     send_rays(rays);
     wait_cycles = 0;
-    while (!(u_cache.outstanding >= 2 && sb.leaf_hits_seen > 0) && wait_cycles < 20000) begin
+    while (!(u_cache.outstanding >= 1 && sb.leaf_hits_seen > 0) && wait_cycles < 20000) begin
       @(posedge clk);
       wait_cycles = wait_cycles + 1;
     end
     idle($urandom_range(7));
+    // the random delay may end in a gap between requests: wait for the
+    // next one, so that the reset meets a request held by the cache
+    wait_cycles = 0;
+    while (u_cache.outstanding == 0 && wait_cycles < 20000) begin
+      @(posedge clk);
+      wait_cycles = wait_cycles + 1;
+    end
     sb.check(u_cache.outstanding >= 1, "no request outstanding when reset was applied");
     dropped_before = u_cache.dropped;
     apply_reset(8);

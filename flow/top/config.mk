@@ -102,49 +102,15 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
 # ---------------------------------------------------------------------
-# Clock tree
+# Later stages
 # ---------------------------------------------------------------------
 
-# The tree builder reads each partition's insertion delay from its
-# Liberty (max_clock_tree_path) and balances its clock pin to it.
-export PRE_CTS_TCL  = $(TOP_FLOW)/cts_setup.tcl
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
-
-# Timing is repaired in the hook, after the constraints are read again
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL           = $(TOP_FLOW)/cts_repair.tcl
-export TOP_SDC                = $(TOP_FLOW)/rte_top.sdc
-
-# ---------------------------------------------------------------------
-# Routing
-# ---------------------------------------------------------------------
-
-# M8 and M9 carry power only
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M7
-
-# The top's global route still overflows (trial on top placement 4:
-# 356,923, over the partitions and in channels H1 and V2), so the first
-# full pass routes through the congestion, and detailed routing stops
-# after five iterations with whatever violations remain
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
-    -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 5
-
-# ---------------------------------------------------------------------
-# Final report and layout
-# ---------------------------------------------------------------------
-
-export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_setup.tcl
-export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_timing.tcl
-
-# The sensor is a black box without layout. The partitions stay empty
-# in the top's own GDS and are filled in the merged one.
-export GDS_ALLOW_EMPTY ?= rte_part|rte_sensor
+# Kept apart, so that a change there redoes only the stages that read it
+include $(TOP_FLOW)/cts.mk
+include $(TOP_FLOW)/route.mk
 
 # ---------------------------------------------------------------------
 # Run
 # ---------------------------------------------------------------------
 
-export HOLD_SLACK_MARGIN   = 20
 export SKIP_REPORT_METRICS = 1

@@ -63,11 +63,11 @@ $(TOP_STAMPS)/place.sig: STAMP_FILES = $(TOP_STAMPS)/floorplan.sig \
     flow/top/pins.tcl flow/top/scan_stitch.tcl views/sensor/rte_sensor_ff.lib
 
 $(TOP_STAMPS)/cts.sig: $(TOP_STAMPS)/place.sig
-$(TOP_STAMPS)/cts.sig: STAMP_FILES = $(TOP_STAMPS)/place.sig \
+$(TOP_STAMPS)/cts.sig: STAMP_FILES = $(TOP_STAMPS)/place.sig flow/top/cts.mk \
     flow/top/cts_setup.tcl flow/top/cts_repair.tcl
 
 $(TOP_STAMPS)/route.sig: $(TOP_STAMPS)/cts.sig
-$(TOP_STAMPS)/route.sig: STAMP_FILES = $(TOP_STAMPS)/cts.sig
+$(TOP_STAMPS)/route.sig: STAMP_FILES = $(TOP_STAMPS)/cts.sig flow/top/route.mk
 
 $(TOP_STAMPS)/final.sig: $(TOP_STAMPS)/route.sig
 $(TOP_STAMPS)/final.sig: STAMP_FILES = $(TOP_STAMPS)/route.sig \

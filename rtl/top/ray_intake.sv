@@ -31,50 +31,98 @@ module ray_intake (
   localparam logic [3:0] TYPE_END    = 4'd3;
   localparam logic [3:0] TYPE_STATUS = 4'd4;
 
-  // Port handshake
+  // Port handshake: the accept and the ready decision are the only
+  // logic on the port's pins. Every accepted record is registered in the
+  // pin stage beside the pins and decoded a cycle later, so that the
+  // placer can stand the pin stage at the south edge.
   logic        ready_q;
   logic        accept;
-  logic [3:0]  record_type;
+  logic [3:0]  pin_type;
+
+  assign ray_in_ready = ready_q & reset_stage1;
+  assign accept       = ray_in_valid & ray_in_ready;
+  assign pin_type     = ray_in_data[255:252];
+
+  // Pin stage
+  logic         stage_accept_q;
+  logic [3:0]   stage_type_q;
+  logic         stage_last_q;
+  logic [251:0] stage_data_q;
+  logic         last_now;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_accept_q <= 1'b0;
+      stage_type_q   <= 4'd0;
+      stage_last_q   <= 1'b0;
+    end else begin
+      stage_accept_q <= accept;
+      stage_type_q   <= pin_type;
+      stage_last_q   <= last_now;
+    end
+  end
+
+  logic stage_clock;
+
+  clock_gate u_stage_gate (
+    .clk         (clk),
+    .enable      (accept),
+    .test_enable (scan_en),
+    .gated_clk   (stage_clock)
+  );
+
+  always_ff @(posedge stage_clock) begin
+    stage_data_q <= ray_in_data[251:0];
+  end
+
+  // Decode of the staged record
   logic        is_ray;
   logic        is_write;
   logic        is_end;
   logic        is_status;
   logic        starts_batch;
 
-  assign ray_in_ready = ready_q & reset_stage1;
-  assign accept       = ray_in_valid & ray_in_ready;
-  assign record_type  = ray_in_data[255:252];
-  assign is_ray       = record_type == TYPE_RAY;
-  assign is_write     = record_type == TYPE_WRITE;
-  assign is_end       = record_type == TYPE_END;
-  assign is_status    = record_type == TYPE_STATUS;
+  assign is_ray       = stage_type_q == TYPE_RAY;
+  assign is_write     = stage_type_q == TYPE_WRITE;
+  assign is_end       = stage_type_q == TYPE_END;
+  assign is_status    = stage_type_q == TYPE_STATUS;
+  assign starts_batch = (is_ray & stage_last_q) | is_end;
 
-  // Accepted ray count and batch limit
+  // Accepted ray count and batch limit. The count holds the rays up to
+  // the staged record; last_now says whether a ray on the pins now is
+  // the batch's last, from registers only.
   logic [11:0] accept_count;
-  logic        last_ray_q;
   logic [12:0] count_plus_one;
   logic [12:0] count_plus_two;
 
-  assign starts_batch   = (is_ray & last_ray_q) | is_end;
   assign count_plus_one = {1'b0, accept_count} + 13'd1;
   assign count_plus_two = {1'b0, accept_count} + 13'd2;
+
+  always_comb begin
+    if (stage_accept_q & starts_batch) begin
+      last_now = batch_size <= 12'd1;
+    end else if (stage_accept_q & is_ray) begin
+      last_now = count_plus_two >= {1'b0, batch_size};
+    end else begin
+      last_now = count_plus_one >= {1'b0, batch_size};
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_count <= 12'd0;
-      last_ray_q   <= 1'b0;
-    end else if (accept & starts_batch) begin
+    end else if (stage_accept_q & starts_batch) begin
       accept_count <= 12'd0;
-      last_ray_q   <= batch_size <= 12'd1;
-    end else if (accept & is_ray) begin
+    end else if (stage_accept_q & is_ray) begin
       accept_count <= count_plus_one[11:0];
-      last_ray_q   <= count_plus_two >= {1'b0, batch_size};
-    end else begin
-      last_ray_q   <= count_plus_one >= {1'b0, batch_size};
     end
   end
 
-  // Ready control
+  // Ready control. The state after the staged record: a batch start
+  // sets traversal, and the batch-done record of the batch before clears
+  // it (a new batch cannot be done in the cycle after its start).
+  // Three cycles of hold cover the register write, the new batch limit
+  // and the status request until status_busy rises.
   logic       traversal_q;
   logic       traversal_next;
   logic [1:0] hold_q;
@@ -82,42 +130,37 @@ module ray_intake (
 
   always_comb begin
     traversal_next = traversal_q;
-    if (accept & starts_batch) begin
-      traversal_next = 1'b1;
-    end
     if (batch_done_sent) begin
       traversal_next = 1'b0;
+    end
+    if (stage_accept_q & starts_batch) begin
+      traversal_next = 1'b1;
     end
     hold_next = hold_q;
     if (hold_q != 2'd0) begin
       hold_next = hold_q - 2'd1;
     end
-    // Three cycles cover the register write and the new batch limit
-    if (accept & (is_write | is_status)) begin
+    if (stage_accept_q & (is_write | is_status)) begin
       hold_next = 2'd3;
     end
   end
 
-  // The next ready, !traversal_next && hold_next == 0 && !status_busy,
-  // written as a register term and a short term of the port's type bits,
-  // since the input budget leaves about 440 ps for the port's wire and
-  // this decode. An accepted record stops ready when it is a write, a
-  // status request, a batch end, or the batch's last ray, unless the
-  // batch-done record leaves in the same cycle.
+  // The next ready is the ready of the state after the record on the
+  // pins too: a register term and a short term of the pins' type bits.
+  // A record accepted on the pins stops ready when it is a write, a
+  // status request, a batch end, or the batch's last ray.
   logic       ready_base;
-  logic       last_open;
   logic       kill_low;
   logic       kill_odd;
   logic       kill_type;
   logic       ready_next;
 
-  assign ready_base = !status_busy && (hold_q[1] == 1'b0) && (!traversal_q || batch_done_sent);
-  assign last_open  = last_ray_q && !batch_done_sent;
+  assign ready_base = !status_busy && hold_next == 2'd0 && !traversal_next;
   // Types 2 (write) and 4 (status): bit 0 low, one of bits 1 and 2 high
-  assign kill_low   = !record_type[0] && (record_type[1] ^ record_type[2]);
+  assign kill_low   = !pin_type[0] && (pin_type[1] ^ pin_type[2]);
   // Types 3 (end) and 1 (ray): bit 0 high, bit 2 low
-  assign kill_odd   = record_type[0] && !record_type[2] && (record_type[1] ? !batch_done_sent : last_open);
-  assign kill_type  = !record_type[3] && (kill_low || kill_odd);
+  assign kill_odd   = pin_type[0] && !pin_type[2] && (pin_type[1] || last_now);
+  assign kill_type  = !pin_type[3] && (kill_low || kill_odd);
   assign ready_next = ready_base && !(accept && kill_type);
 
   always_ff @(posedge clk) begin
@@ -144,10 +187,20 @@ module ray_intake (
     end
   end
 
-  // The factored form equals the plain one in every cycle
+  // The factored ready equals the plain one: no traversal, no hold and
+  // no status busy once the record on the pins is applied as well.
+  logic pin_starts;
+  logic pin_holds;
+
+  assign pin_starts = (pin_type == TYPE_RAY && last_now) || pin_type == TYPE_END;
+  assign pin_holds  = pin_type == TYPE_WRITE || pin_type == TYPE_STATUS;
+
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
-      assert (ready_next == (!traversal_next && hold_next == 2'd0 && !status_busy)) else $error("ray_intake: factored ready differs");
+      assert (ready_next == (!(traversal_next || (accept && pin_starts)) && hold_next == 2'd0 && !(accept && pin_holds) && !status_busy)) else $error("ray_intake: factored ready differs");
+      // A batch's first record never reaches the stage in the cycle its
+      // batch-done record of the batch before leaves
+      assert (!(stage_accept_q && starts_batch && batch_done_sent)) else $error("ray_intake: batch start against batch-done");
     end
   end
 
@@ -167,11 +220,11 @@ module ray_intake (
       port_status_q <= 1'b0;
       port_start_q  <= 1'b0;
     end else begin
-      port_ray_q    <= accept & is_ray;
-      port_write_q  <= accept & is_write;
-      port_end_q    <= accept & is_end;
-      port_status_q <= accept & is_status;
-      port_start_q  <= accept & starts_batch;
+      port_ray_q    <= stage_accept_q & is_ray;
+      port_write_q  <= stage_accept_q & is_write;
+      port_end_q    <= stage_accept_q & is_end;
+      port_status_q <= stage_accept_q & is_status;
+      port_start_q  <= stage_accept_q & starts_batch;
     end
   end
 
@@ -179,13 +232,13 @@ module ray_intake (
 
   clock_gate u_port_gate (
     .clk         (clk),
-    .enable      (accept),
+    .enable      (stage_accept_q),
     .test_enable (scan_en),
     .gated_clk   (port_clock)
   );
 
   always_ff @(posedge port_clock) begin
-    port_data_q <= ray_in_data[251:0];
+    port_data_q <= stage_data_q;
   end
 
   // Ray placement

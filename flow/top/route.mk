@@ -1,0 +1,31 @@
+# =====================================================================
+# route.mk
+# ORFS routing and final settings of the rte_top level
+# =====================================================================
+
+# ---------------------------------------------------------------------
+# Routing
+# ---------------------------------------------------------------------
+
+# M8 and M9 carry power only
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# The top's global route still overflows (trial on top placement 4:
+# 356,923, over the partitions and in channels H1 and V2), so the first
+# full pass routes through the congestion, and detailed routing stops
+# after five iterations with whatever violations remain
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+    -verbose -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 5
+
+# ---------------------------------------------------------------------
+# Final report and layout
+# ---------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL  = $(TOP_FLOW)/final_setup.tcl
+export POST_FINAL_REPORT_TCL = $(TOP_FLOW)/final_timing.tcl
+
+# The sensor is a black box without layout. The partitions stay empty
+# in the top's own GDS and are filled in the merged one.
+export GDS_ALLOW_EMPTY ?= rte_part|rte_sensor
