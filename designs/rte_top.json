@@ -29,6 +29,7 @@
   "rtl/top/level_sched.sv",
   "rtl/top/node_bcast.sv",
   "rtl/top/node_fetch.sv",
+  "rtl/top/ray_column.sv",
   "rtl/top/ray_intake.sv",
   "rtl/top/rte_sensor.sv",
   "rtl/top/rte_top.sv",

@@ -36,8 +36,8 @@ The top contains the units listed below.
 +------------------+-------------------------------------------------------------+
 | Unit             | Function                                                    |
 +==================+=============================================================+
-| ``ray_intake``   | Port register, type decode, register writes, ray            |
-|                  | distribution to the partitions, batch start                 |
+| ``ray_intake``   | Pin stage beside the ray port, type decode, register        |
+|                  | writes, ray distribution to the partitions, batch start     |
 +------------------+-------------------------------------------------------------+
 | ``cfg_regs``     | Root pointer, batch size, visit throttle, sensor controls   |
 +------------------+-------------------------------------------------------------+
@@ -440,9 +440,12 @@ band along those faces. The ray input is on the south edge, with
 ``ray_intake`` in the south strip, and the leaf output is on the west
 edge, with the leaf port FIFO in the west strip. The leaf receivers and
 the arbiter stand with ``cfg_regs`` and the units above in the east and
-north strips and the band along the notch faces. Each of these groups is
-a placement fence, so that the channels hold only the buses' buffers, the
-clock tree and the leaf links' input registers.
+north strips and the band along the notch faces. The placer is not
+fenced, since fences and closed channels both failed at the top (top
+placement 5), so the units' positions follow from their connections.
+The ray port's pin stage registers every accepted record beside the
+south-edge pins, and only the accept and the ready decision act on the
+pins directly.
 
 The partitions of rows 1 and 3, counted from the south, are mirrored about
 the x axis. The south strip, the two horizontal channels and the north

@@ -300,12 +300,19 @@ foreach {pattern side} $sides {
 # Routing layers
 # ---------------------------------------------------------------------
 
+# The routing settings live in route.mk beside the configuration
+set route_config [file join [file dirname $config] route.mk]
 set flow_layer ""
-set file [open $config]
-foreach line [split [read $file] "\n"] {
-    regexp {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> flow_layer
+foreach setting_file [list $config $route_config] {
+    if {![file exists $setting_file]} {
+        continue
+    }
+    set file [open $setting_file]
+    foreach line [split [read $file] "\n"] {
+        regexp {^\s*export\s+MAX_ROUTING_LAYER\s*\??=\s*(\S+)} $line -> flow_layer
+    }
+    close $file
 }
-close $file
 
 set high {}
 set top_level [[[[ord::get_db] getTech] findLayer M7] getRoutingLevel]
@@ -333,7 +340,7 @@ foreach net [$block getNets] {
     }
 }
 result routing_layer [expr {$flow_layer eq "M7" && [llength $high] == 0}] \
-    "MAX_ROUTING_LAYER $flow_layer in $config, [llength $high] signal pins or wires above M7 [lrange $high 0 3]"
+    "MAX_ROUTING_LAYER $flow_layer in $route_config, [llength $high] signal pins or wires above M7 [lrange $high 0 3]"
 
 # ---------------------------------------------------------------------
 # Scan chains

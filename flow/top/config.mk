@@ -101,6 +101,12 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 # Chains stitched by location once the cells have a first place
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
+# The ray port's pin stage is held beside its pins through global
+# placement, and setup is repaired once the cells are legal
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/pin_stage.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pin_stage_release.tcl
+export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
+
 # ---------------------------------------------------------------------
 # Later stages
 # ---------------------------------------------------------------------

@@ -11,13 +11,16 @@
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
-# The top's global route still overflows (trial on top placement 4:
-# 356,923, over the partitions and in channels H1 and V2), so the first
-# full pass routes through the congestion, and detailed routing stops
-# after five iterations with whatever violations remain
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 \
+# The top's global route still overflows (trial on top placement 6:
+# 357,130, mostly M3 and M2 in the channels and over the partitions),
+# so this pass routes through the congestion. Repair on global-route
+# parasitics is left out, since it would chase every overflowed net, and
+# detailed routing stops after three iterations with whatever
+# violations remain.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
     -verbose -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 5
+export SKIP_INCREMENTAL_REPAIR      = 1
+export DETAILED_ROUTE_END_ITERATION = 3
 
 # ---------------------------------------------------------------------
 # Final report and layout

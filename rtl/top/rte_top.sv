@@ -279,6 +279,59 @@ module rte_top (
     .batch_done_sent (batch_done_sent)
   );
 
+  // Ray load registers, one set a partition column, so that the ray
+  // load bus reaches every partition within a cycle. The batch start
+  // takes the same register, so that each partition sees its last ray
+  // and the start in the same order as at the intake.
+  logic [2:0]   column_valid [3];
+  logic [7:0]   column_slot [3];
+  logic [251:0] column_data [3];
+  logic         column_start [3];
+
+  ray_column #(.PARTS(3)) u_ray_column0 (
+    .clk          (clk),
+    .rst_n        (top_reset_n),
+    .scan_en      (scan_en),
+    .load_valid   ({load_valid[6], load_valid[3], load_valid[0]}),
+    .load_slot    (load_slot),
+    .load_data    (load_data),
+    .batch_start  (batch_start),
+    .column_valid (column_valid[0]),
+    .column_slot  (column_slot[0]),
+    .column_data  (column_data[0]),
+    .column_start (column_start[0])
+  );
+
+  ray_column #(.PARTS(3)) u_ray_column1 (
+    .clk          (clk),
+    .rst_n        (top_reset_n),
+    .scan_en      (scan_en),
+    .load_valid   ({load_valid[7], load_valid[4], load_valid[1]}),
+    .load_slot    (load_slot),
+    .load_data    (load_data),
+    .batch_start  (batch_start),
+    .column_valid (column_valid[1]),
+    .column_slot  (column_slot[1]),
+    .column_data  (column_data[1]),
+    .column_start (column_start[1])
+  );
+
+  ray_column #(.PARTS(2)) u_ray_column2 (
+    .clk          (clk),
+    .rst_n        (top_reset_n),
+    .scan_en      (scan_en),
+    .load_valid   ({load_valid[5], load_valid[2]}),
+    .load_slot    (load_slot),
+    .load_data    (load_data),
+    .batch_start  (batch_start),
+    .column_valid (column_valid[2][1:0]),
+    .column_slot  (column_slot[2]),
+    .column_data  (column_data[2]),
+    .column_start (column_start[2])
+  );
+
+  assign column_valid[2][2] = 1'b0;
+
   // Partitions
   logic [3:0] part_scan_out [8];
 
@@ -289,10 +342,10 @@ module rte_top (
     .scan_in        (4'd0),
     .scan_out       (part_scan_out[0]),
     .alarm          (alarm[0]),
-    .load_valid     (load_valid[0]),
-    .load_slot      (load_slot),
-    .load_data      (load_data),
-    .batch_start    (batch_start),
+    .load_valid     (column_valid[0][0]),
+    .load_slot      (column_slot[0]),
+    .load_data      (column_data[0]),
+    .batch_start    (column_start[0]),
     .offer_valid    (offer_valid),
     .offer_entry    (offer_entry),
     .offer_children (offer_children),
@@ -319,10 +372,10 @@ module rte_top (
     .scan_in        (4'd0),
     .scan_out       (part_scan_out[1]),
     .alarm          (alarm[1]),
-    .load_valid     (load_valid[1]),
-    .load_slot      (load_slot),
-    .load_data      (load_data),
-    .batch_start    (batch_start),
+    .load_valid     (column_valid[1][0]),
+    .load_slot      (column_slot[1]),
+    .load_data      (column_data[1]),
+    .batch_start    (column_start[1]),
     .offer_valid    (offer_valid),
     .offer_entry    (offer_entry),
     .offer_children (offer_children),
@@ -349,10 +402,10 @@ module rte_top (
     .scan_in        (4'd0),
     .scan_out       (part_scan_out[2]),
     .alarm          (alarm[2]),
-    .load_valid     (load_valid[2]),
-    .load_slot      (load_slot),
-    .load_data      (load_data),
-    .batch_start    (batch_start),
+    .load_valid     (column_valid[2][0]),
+    .load_slot      (column_slot[2]),
+    .load_data      (column_data[2]),
+    .batch_start    (column_start[2]),
     .offer_valid    (offer_valid),
     .offer_entry    (offer_entry),
     .offer_children (offer_children),
@@ -379,10 +432,10 @@ module rte_top (
     .scan_in        (4'd0),
     .scan_out       (part_scan_out[3]),
     .alarm          (alarm[3]),
-    .load_valid     (load_valid[3]),
-    .load_slot      (load_slot),
-    .load_data      (load_data),
-    .batch_start    (batch_start),
+    .load_valid     (column_valid[0][1]),
+    .load_slot      (column_slot[0]),
+    .load_data      (column_data[0]),
+    .batch_start    (column_start[0]),
     .offer_valid    (offer_valid),
     .offer_entry    (offer_entry),
     .offer_children (offer_children),
@@ -409,10 +462,10 @@ module rte_top (
     .scan_in        (4'd0),
     .scan_out       (part_scan_out[4]),
     .alarm          (alarm[4]),
-    .load_valid     (load_valid[4]),
-    .load_slot      (load_slot),
-    .load_data      (load_data),
-    .batch_start    (batch_start),
+    .load_valid     (column_valid[1][1]),
+    .load_slot      (column_slot[1]),
+    .load_data      (column_data[1]),
+    .batch_start    (column_start[1]),
     .offer_valid    (offer_valid),
     .offer_entry    (offer_entry),
     .offer_children (offer_children),
@@ -439,10 +492,10 @@ module rte_top (
     .scan_in        (4'd0),
     .scan_out       (part_scan_out[5]),
     .alarm          (alarm[5]),
-    .load_valid     (load_valid[5]),
-    .load_slot      (load_slot),
-    .load_data      (load_data),
-    .batch_start    (batch_start),
+    .load_valid     (column_valid[2][1]),
+    .load_slot      (column_slot[2]),
+    .load_data      (column_data[2]),
+    .batch_start    (column_start[2]),
     .offer_valid    (offer_valid),
     .offer_entry    (offer_entry),
     .offer_children (offer_children),
@@ -469,10 +522,10 @@ module rte_top (
     .scan_in        (4'd0),
     .scan_out       (part_scan_out[6]),
     .alarm          (alarm[6]),
-    .load_valid     (load_valid[6]),
-    .load_slot      (load_slot),
-    .load_data      (load_data),
-    .batch_start    (batch_start),
+    .load_valid     (column_valid[0][2]),
+    .load_slot      (column_slot[0]),
+    .load_data      (column_data[0]),
+    .batch_start    (column_start[0]),
     .offer_valid    (offer_valid),
     .offer_entry    (offer_entry),
     .offer_children (offer_children),
@@ -499,10 +552,10 @@ module rte_top (
     .scan_in        (4'd0),
     .scan_out       (part_scan_out[7]),
     .alarm          (alarm[7]),
-    .load_valid     (load_valid[7]),
-    .load_slot      (load_slot),
-    .load_data      (load_data),
-    .batch_start    (batch_start),
+    .load_valid     (column_valid[1][2]),
+    .load_slot      (column_slot[1]),
+    .load_data      (column_data[1]),
+    .batch_start    (column_start[1]),
     .offer_valid    (offer_valid),
     .offer_entry    (offer_entry),
     .offer_children (offer_children),
