@@ -39,6 +39,9 @@ The top contains the units listed below.
 | ``ray_intake``   | Pin stage beside the ray port, type decode, register        |
 |                  | writes, ray distribution to the partitions, batch start     |
 +------------------+-------------------------------------------------------------+
+| ``ray_column``   | Ray load and batch start register of one partition column   |
+|                  | (three instances), in that column's channel                 |
++------------------+-------------------------------------------------------------+
 | ``cfg_regs``     | Root pointer, batch size, visit throttle, sensor controls   |
 +------------------+-------------------------------------------------------------+
 | ``node_fetch``   | Request issue, request credit, response port register,      |
@@ -452,7 +455,12 @@ the x axis. The south strip, the two horizontal channels and the north
 strip then each carry one half of the node bus, 224 wires in about 437
 tracks of M4 and M6. The ray distribution uses the vertical channels and
 the east strip on M3 and M5, because it does not fit a horizontal channel
-beside half of the node bus.
+beside half of the node bus. Each column of partitions takes the ray
+record and the batch start from a ``ray_column`` register of its own,
+since one register could not reach the farthest partition in a cycle
+(top placement 7). The batch start passes the same register as the
+loads, so that a partition sees its last ray before the start exactly
+as the intake sent them.
 
 The partition's pins on its north and south edges are on M5, and those on
 its east edge on M4 alone. In a copy mirrored about the x axis, pins on M4
