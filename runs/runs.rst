@@ -180,3 +180,21 @@ routing.
      - 0
      - 0 (router); DRC passes
      - 9,712
+   * - Top placement 7 (top-place-7.rst)
+     - 3085453 RTL, views of partition route 2
+     - detailed placement
+     - -267.8
+     - -4,734
+     - -0.2
+     - not run
+     - not routed
+     - 5,348
+   * - Top placement 6, trial global route (top-place-7.rst)
+     - placement 6
+     - global route, 5 iterations
+     - not timed
+     - not timed
+     - not timed
+     - 357,130
+     - not routed
+     - --
