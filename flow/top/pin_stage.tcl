@@ -18,7 +18,7 @@ set dbu   [$block getDbUnitsPerMicron]
 proc pin_centre_x {port_name} {
     set bterm [[ord::get_db_block] findBTerm $port_name]
     if {$bterm eq "NULL"} {
-        utl::error FLW 421 "no port $port_name for the pin stage"
+        utl::error FLW 441 "no port $port_name for the pin stage"
     }
     set box [[lindex [$bterm getBPins] 0] getBBox]
     return [expr {([$box xMin] + [$box xMax]) / 2}]
@@ -43,7 +43,7 @@ foreach inst [$block getInsts] {
     lappend stage_cells [list [pin_centre_x $port] $inst]
 }
 if {[llength $stage_cells] < 258} {
-    utl::error FLW 422 "pin stage has [llength $stage_cells] cells, expected 258 or more"
+    utl::error FLW 442 "pin stage has [llength $stage_cells] cells, expected 258 or more"
 }
 set stage_cells [lsort -integer -index 0 $stage_cells]
 
@@ -87,5 +87,5 @@ foreach entry $stage_cells {
     $inst setPlacementStatus FIRM
     incr index
 }
-utl::info FLW 423 [format "pin stage: %d cells in %d columns from x %.2f um, rows %d to %d" \
+utl::info FLW 443 [format "pin stage: %d cells in %d columns from x %.2f um, rows %d to %d" \
     $index $columns [expr {$block_left / double($dbu)}] $first_row [expr {$first_row + $rows_per_column - 1}]]

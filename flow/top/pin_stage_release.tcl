@@ -11,6 +11,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 if {$released == 0} {
-    utl::error FLW 424 "no pin-stage cell held through global placement"
+    utl::error FLW 444 "no pin-stage cell held through global placement"
 }
-utl::info FLW 425 "pin stage: $released cells released"
+utl::info FLW 445 "pin stage: $released cells released"

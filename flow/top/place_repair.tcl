@@ -12,5 +12,5 @@ repair_timing -setup -setup_margin 0 -repair_tns 20 -verbose
 # New and resized cells
 detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
 optimize_mirroring
-utl::info FLW 426 "Placement violations after setup repair [check_placement -verbose]."
+utl::info FLW 446 "Placement violations after setup repair [check_placement -verbose]."
 estimate_parasitics -placement
