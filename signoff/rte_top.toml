@@ -6,19 +6,20 @@
 include = "signoff/rte_top.limits.toml"
 design  = "designs/rte_top.json"
 
-# The partition's hand-off views; -D part=FOLDER judges a top built on
-# another set
+# The partition's hand-off views and the top's own results; -D
+# part=FOLDER or -D top=FOLDER judges another set
 [vars]
 part = "build/part/results/asap7/rte_part/base"
+top  = "build/top/results/asap7/rte_top/base"
 
 # ---------------------------------------------------------------------
 # Views
 # ---------------------------------------------------------------------
 
 [files]
-synth = "build/top/results/asap7/rte_top/base/1_2_yosys.v"
-odb   = "build/top/results/asap7/rte_top/base/6_final.odb"
-gds   = "build/top/results/asap7/rte_top/base/6_final_merged.gds"
+synth = "$top/1_2_yosys.v"
+odb   = "$top/6_final.odb"
+gds   = "$top/6_final_merged.gds"
 
 # ---------------------------------------------------------------------
 # Modes
