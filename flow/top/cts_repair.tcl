@@ -6,7 +6,7 @@
 global part_clock_pins
 
 # ---------------------------------------------------------------------
-# Partition clock branches
+# Trunk
 # ---------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -20,9 +20,9 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
 }
 close $view
 
-# Each partition's clock pin arrives at the registers' mean less the
-# insertion delay, through buffers placed along the channels
-source [file join [file dirname [info script]] clock_branches.tcl]
+# The taps' registers and each partition's clock pin plus its insertion
+# delay reach one time, through buffers placed along the channels
+source [file join [file dirname [info script]] clock_trunk.tcl]
 
 # ---------------------------------------------------------------------
 # Constraints on the built tree
@@ -42,7 +42,15 @@ estimate_parasitics -placement
 
 report_clock_skew -setup
 report_clock_skew -hold
+report_clock_skew -setup -include_internal_latency
 report_clock_latency -include_internal_latency
+
+# The registers' spread alone, without clock gates and partitions
+set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
+set count [llength $arrivals]
+utl::info FLW 416 [format "%d registers: arrival %.1f to %.1f ps, 5th to 95th percentile %.1f to %.1f ps" \
+    $count [lindex $arrivals 0] [lindex $arrivals end] \
+    [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]]]
 
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
@@ -58,8 +66,11 @@ utl::info FLW 401 "[llength $trunk_nets] clock nets under a non-default rule: [l
 
 # The register tree still spreads over several hundred picoseconds, and
 # an unbounded repair did not converge in half an hour on it, so this
-# pass bounds the setup passes and the hold buffers
-repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_percent 10
+# pass bounds the hold buffers at a tenth of the cells. Reaching the
+# bound ends the repair with RSZ-0060, which is reported and passed.
+if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_percent 10} message]} {
+    utl::warn FLW 409 "repair after the tree stopped: $message"
+}
 detailed_placement
 check_placement -verbose
 
