@@ -31,7 +31,7 @@ package rte_scene_pkg;
   } node_t;
 
   logic [31:0] next_node  = 32'h0001_0000;
-  logic [31:0] next_leaf  = 32'h8000_0000;
+  logic [31:0] leaf_count = 32'd0;
 
   function automatic real power_of_two(int exponent);
     /* verilator no_inline_task */
@@ -97,11 +97,12 @@ package rte_scene_pkg;
     return pointer;
   endfunction
 
+  // Leaf pointers are returned as they stand, so they are spread over all
+  // 32 bits: an odd multiplier keeps them distinct and sets every bit of
+  // the node buffer's pointer fields within a few leaves.
   function automatic logic [31:0] new_leaf();
-    logic [31:0] pointer;
-    pointer = next_leaf;
-    next_leaf = next_leaf + 32'd1;
-    return pointer;
+    leaf_count = leaf_count + 32'd1;
+    return leaf_count * 32'h9E37_79B1;
   endfunction
 
   function automatic logic [47:0] planes_of(plane_set_t low, plane_set_t high);
@@ -547,7 +548,10 @@ package rte_scene_pkg;
   // Probe themes: spread values, differences below the RP range, differences
   // at its top, subnormal inverse directions, origins near the planes,
   // differences whose only inexact bits lie far below the larger operand,
-  // and offset products just beside an RP step
+  // offset products just beside an RP step, a power of two 25 to 40
+  // binades below the node origin, sums that carry with only their last
+  // bit inexact, and two opposite fp32 values of exponent field 253 whose
+  // difference is MAXF or just above it
   localparam int THEME_SPREAD    = 0;
   localparam int THEME_TINY      = 1;
   localparam int THEME_HUGE      = 2;
@@ -555,6 +559,9 @@ package rte_scene_pkg;
   localparam int THEME_PLANES    = 4;
   localparam int THEME_STICKY    = 5;
   localparam int THEME_PRODUCT   = 6;
+  localparam int THEME_FAR       = 7;
+  localparam int THEME_CARRY     = 8;
+  localparam int THEME_TOP       = 9;
   localparam int THEMES          = 7;
 
   function automatic logic [31:0] probe_node_origin(int theme);
@@ -570,6 +577,9 @@ package rte_scene_pkg;
       THEME_HUGE: return fp32_draw(250, 254, 1'($urandom));
       THEME_PLANES: return fp32_draw(110, 145, 1'($urandom));
       THEME_STICKY: return fp32_draw(20, 234, 1'($urandom)) & 32'hFFFF_F000;
+      THEME_FAR: return fp32_draw(60, 200, 1'($urandom)) & 32'hFFFF_F000;
+      THEME_CARRY: return fp32_draw(20, 234, 1'($urandom)) | 32'h0000_1000;
+      THEME_TOP: return $urandom_range(3) != 0 ? {1'($urandom), 31'h7EFF_F000} : fp32_draw(253, 253, 1'($urandom));
       default: ;
     endcase
     case ($urandom_range(7))
@@ -641,6 +651,24 @@ package rte_scene_pkg;
     if (theme == THEME_TINY && $urandom_range(1) == 0) begin
       return fp32_draw(0, 4, 1'($urandom));
     end
+    if (theme == THEME_FAR) begin
+      exponent = int'(node_origin[30:23]) - int'($urandom_range(40, 25));
+      if (exponent < 1) begin
+        return {1'($urandom), 8'd0, 23'h40_0000};
+      end
+      return {1'($urandom), 8'(exponent), $urandom_range(3) == 0 ? 23'($urandom) : 23'd0};
+    end
+    // The carry sum of the sticky theme, with one unit exactly at the guard place
+    if (theme == THEME_CARRY) begin
+      exponent = int'(node_origin[30:23]);
+      position = power_of_two(exponent - 126) - (node_origin[31] ? -real_of(node_origin) : real_of(node_origin))
+               + power_of_two(exponent - 151);
+      return fp(node_origin[31] ? position : -position);
+    end
+    if (theme == THEME_TOP) begin
+      return $urandom_range(3) != 0 ? node_origin ^ 32'h8000_0000
+                                    : fp32_step(node_origin ^ 32'h8000_0000, int'($urandom_range(8)) - 4);
+    end
     if (theme == THEME_STICKY && node_origin[30:0] != 31'd0) begin
       exponent = int'(node_origin[30:23]);
       case ($urandom_range(3))
@@ -682,6 +710,11 @@ package rte_scene_pkg;
       end
       THEME_PLANES: if ($urandom_range(1) == 0) return fp32_draw(117, 137, 1'($urandom));
       THEME_STICKY: if ($urandom_range(3) != 0) return fp32_draw(100, 154, 1'($urandom));
+      THEME_FAR, THEME_CARRY: begin
+        if ($urandom_range(1) == 0) return {1'($urandom), 8'($urandom_range(147, 107)), 23'd0};
+        return fp32_draw(100, 154, 1'($urandom));
+      end
+      THEME_TOP: return fp32_draw(1, 127, 1'($urandom));
       default: ;
     endcase
     case ($urandom_range(9))
@@ -811,7 +844,7 @@ package rte_scene_pkg;
     int a;
     int other;
     entry = $urandom_range(1) == 0;
-    c = (theme == THEME_PRODUCT || theme == THEME_STICKY) ? 0 : $urandom_range(3);
+    c = (theme == THEME_PRODUCT || theme == THEME_STICKY || theme == THEME_FAR || theme == THEME_CARRY) ? 0 : $urandom_range(3);
     a = (plain + 1 + $urandom_range(1)) % 3;
     other = 3 - plain - a;
     origin[a] = probe_ray_origin(node, a, theme);
@@ -853,6 +886,149 @@ package rte_scene_pkg;
       tmax = FP_POS_INF;
     end
     return ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], tmax, id);
+  endfunction
+
+  // ===================================================================
+  // Slab sums with a sticky plane distance
+  // ===================================================================
+
+  // Far planes whose 12-bit significand has an even number of trailing
+  // zeros t (at most 10) with the two bits above its lowest one clear. Set
+  // t + 3 binades below the offset, such a distance keeps its lowest bit
+  // one place below the 14-bit window of the sum and nothing in the
+  // window's last two places, so the sticky bit alone makes the exit
+  // inexact.
+  function automatic logic sticky_plane(logic [7:0] plane, output int trailing, output int top);
+    /* verilator no_inline_task */
+    logic [11:0] significand;
+    top = 7;
+    while (!plane[top]) begin
+      top = top - 1;
+    end
+    significand = 12'(plane) << (11 - top);
+    trailing = 0;
+    while (!significand[trailing]) begin
+      trailing = trailing + 1;
+    end
+    return trailing % 2 == 0 && trailing <= 10 && !significand[trailing + 1] && !significand[trailing + 2];
+  endfunction
+
+  function automatic logic [7:0] draw_sticky_plane();
+    /* verilator no_inline_task */
+    logic [7:0] plane;
+    int trailing;
+    int top;
+    do begin
+      plane = 8'($urandom_range(255, 1));
+    end while (!sticky_plane(plane, trailing, top));
+    return plane;
+  endfunction
+
+  // Node at the origin with unit scale: every child spans [0, 255] on the
+  // plain and the third axis and ends at a sticky plane on the probe axis
+  function automatic logic [31:0] build_sticky_node(int axis);
+    logic [31:0] pointer;
+    node_t node;
+    plane_set_t low;
+    plane_set_t high;
+    pointer = new_pointer();
+    node = empty_node(32'd0, 32'd0, 32'd0, 8'd127);
+    for (int c = 0; c < 4; c++) begin
+      low = '0;
+      high = {8'd255, 8'd255, 8'd255};
+      high[axis] = draw_sticky_plane();
+      set_child(node, c, LEAF, new_leaf(), low, high);
+    end
+    node_memory[pointer] = node_word(node);
+    return pointer;
+  endfunction
+
+  // Exit probe of the probe axis: its offset is an RP value t + 3 binades
+  // above the far plane's distance, and the plain axis enters at the
+  // model's exit or one RP step after it
+  function automatic logic [255:0] sticky_ray(logic [511:0] node, int axis, int plain, logic [27:0] id);
+    /* verilator no_inline_task */
+    logic [31:0] origin [3];
+    logic [31:0] inverse [3];
+    logic [7:0] plane;
+    int trailing;
+    int top;
+    int shift;
+    int third;
+    int c;
+    rp_t offset;
+    rp_t tn;
+    rp_t tf;
+    rp_t target;
+    logic [255:0] ray;
+    c = $urandom_range(3);
+    third = 3 - axis - plain;
+    plane = node[144 + 48*c + 8*axis +: 8];
+    void'(sticky_plane(plane, trailing, top));
+    shift = $urandom_range(6) - 3;
+    offset = {1'b0, 8'(127 + top + trailing + 3), 11'($urandom)};
+    origin[axis] = fp32_of_rp(offset) | 32'h8000_0000;
+    inverse[axis] = {1'b0, 8'(127 + shift), 23'd0};
+    origin[third] = inside_slab(node, c, third);
+    inverse[third] = infinite_encoding();
+    origin[plain] = inside_slab(node, c, plain);
+    inverse[plain] = infinite_encoding();
+    ray = ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], FP_POS_INF, id);
+    ray_slab(ray, node, c, axis, tn, tf);
+    target = ($urandom_range(1) || !rp_positive_finite(tf) || tf == RP_MAXF) ? tf : tf + 20'd1;
+    origin[plain] = fp32_of_rp(target) | 32'h8000_0000;
+    inverse[plain] = FP_ONE;
+    return ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], FP_POS_INF, id);
+  endfunction
+
+  // ===================================================================
+  // Entry against exit across a binade boundary of the order keys
+  // ===================================================================
+
+  // Scale 2^35 on every axis. Child 0 spans planes 0 to 32 on every axis,
+  // and child 1 + a has its planes 33 and 32 the wrong way round on axis a.
+  function automatic logic [31:0] build_compare_node();
+    logic [31:0] pointer;
+    node_t node;
+    plane_set_t low;
+    plane_set_t high;
+    pointer = new_pointer();
+    node = empty_node(32'd0, 32'd0, 32'd0, 8'd162);
+    set_child(node, 0, LEAF, new_leaf(), '0, {8'd32, 8'd32, 8'd32});
+    for (int a = 0; a < 3; a++) begin
+      low = '0;
+      high = {8'd32, 8'd32, 8'd32};
+      low[a] = 8'd33;
+      set_child(node, 1 + a, LEAF, new_leaf(), low, high);
+    end
+    node_memory[pointer] = node_word(node);
+    return pointer;
+  endfunction
+
+  // One ordered pair (entry axis, exit axis) a ray. The entry is near 2^35
+  // and the exit 2^29, exponent fields 162 and 156, which differ first in
+  // bit 5 under equal upper bits, and the ray misses by that comparison
+  // alone: for two axes with child 0, for one axis with child 1 + a, whose
+  // offset -(2^40 - 2^29) cancels most of the plane distances.
+  function automatic logic [255:0] compare_ray(int pair, logic [27:0] id);
+    /* verilator no_inline_task */
+    logic [31:0] origin [3];
+    logic [31:0] inverse [3];
+    int entry_axis;
+    int exit_axis;
+    entry_axis = pair / 3;
+    exit_axis = pair % 3;
+    for (int a = 0; a < 3; a++) begin
+      origin[a] = 32'h5300_0000;
+      inverse[a] = infinite_encoding();
+    end
+    origin[exit_axis] = 32'h537F_E000;
+    inverse[exit_axis] = FP_ONE;
+    if (entry_axis != exit_axis) begin
+      origin[entry_axis] = 32'hD100_0000;
+      inverse[entry_axis] = FP_ONE;
+    end
+    return ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], FP_POS_INF, id);
   endfunction
 
 endpackage

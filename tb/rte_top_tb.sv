@@ -504,6 +504,8 @@ module rte_top_tb;
   // Sustained coherent workload
   // ===================================================================
 
+  localparam int WORKLOAD_FLOOR = 1650;
+
   task automatic run_workload();
     logic [31:0] root;
     logic [255:0] rays [$];
@@ -528,6 +530,12 @@ module rte_top_tb;
     sb.check(sb.measured_tests > 0, "workload measured no ray-node tests");
     sb.check(rate <= 2000 * box_units, $sformatf("%0d tests per 1,000 cycles is above the peak of %0d box-test units", rate,
                                                 box_units));
+    // Regression floor, set below the 1,720 that the design gives on this
+    // workload. The specification's goal of 1,800 is judged by sign-off's
+    // goals check, not here. A ray register that frees a cycle late, or a
+    // partition that takes one node at a time, falls below the floor.
+    sb.check(rate >= WORKLOAD_FLOOR * box_units, $sformatf("%0d tests per 1,000 cycles is below the floor of %0d", rate,
+                                                          WORKLOAD_FLOOR * box_units));
     sb.check(ratio <= 1.0 / 3.6, "workload has more than one leaf record for every 3.6 ray-node tests");
   endtask
 
@@ -550,11 +558,13 @@ module rte_top_tb;
     send_rays(rays);
     send_one(batch_end());
 
-    // every partition on every list to depth 16, with few rays a list
+    // every partition on every list to depth 16, with few rays a list; two
+    // root groups give the same lists as four at half the visits
     send_one(register_write(8'h00, root));
     rays.delete();
-    unit_rays(rays, 2048, take_ids(2048), 96);
+    unit_rays(rays, 1024, take_ids(1024), 96);
     send_rays(rays);
+    send_one(batch_end());
 
     // side children 1 and 2, or 1 and 3, alone, so some banks fill while others stay free
     send_one(register_write(8'h00, build_spine(4, 16, children == 4 ? 4'b0110 : 4'b1010)));
@@ -566,7 +576,7 @@ module rte_top_tb;
   endtask
 
   // ===================================================================
-  // Stride-8 ray order, and batch end right after a full batch
+  // Stride-8 ray order, and batch end right after a batch filled to BATCH_SIZE
   // ===================================================================
 
   task automatic run_stride8();
@@ -577,8 +587,9 @@ module rte_top_tb;
     set_cache(4, 8, 0, 0);
     root = build_quadtree(6, 10, 128.0);
     send_one(register_write(8'h00, root));
+    send_one(register_write(8'h01, 32'd1024));
     sb.measuring = 1'b1;
-    stride8_rays(rays, 2048, 40.0, 30.0, take_ids(2048));
+    stride8_rays(rays, 1024, 40.0, 30.0, take_ids(1024));
     send_rays(rays);
     send_one(batch_end());
     requests_before = sb.requests_seen;
@@ -603,11 +614,12 @@ module rte_top_tb;
     wide = build_quadtree(4, 0, 128.0);
     deep = build_spine(2, 17);
     send_one(register_write(8'h00, wide));
-    first = take_ids(2048);
-    for (int k = 0; k < 2048; k++) begin
+    first = take_ids(1024);
+    for (int k = 0; k < 1024; k++) begin
       rays.push_back(axis_ray(uniform(0.01, 127.99), uniform(0.01, 127.99), first + 28'(k)));
     end
     send_rays(rays);
+    send_one(batch_end());
     send_one(register_write(8'h00, deep));
     rays.delete();
     unit_rays(rays, 1100, take_ids(1100), 64);
@@ -666,7 +678,7 @@ module rte_top_tb;
     @(posedge clk);
     release_time = $realtime;
     rays.delete();
-    unit_rays(rays, 700, take_ids(700));
+    unit_rays(rays, 300, take_ids(300));
     send_record(rays[0], taken);
     after_release = int'((taken_at - release_time) / period_ns);
     sb.check(taken && after_release == 4, $sformatf("first ray after reset taken %0d cycles after release", after_release));
@@ -828,12 +840,13 @@ module rte_top_tb;
     // during traversal, slow cache
     set_cache(30, 60, 20, 30);
     rays.delete();
-    camera_rays(rays, 2048, 60.0, 20.0, 0.125, take_ids(2048));
+    camera_rays(rays, 1024, 60.0, 20.0, 0.125, take_ids(1024));
     send_rays(rays);
+    send_one(batch_end());
     wait (sb.first_request >= 0);
     idle(300);
     set_alarm(1'b1);
-    idle(ALARM_DRAIN_CYCLES + 2000);
+    idle(ALARM_DRAIN_CYCLES + 1000);
     leaves_before = sb.leaf_hits_seen;
     sb.check(sb.batches.size() == 1 && sb.leaves_left > 0, "batch ended under the alarm");
     set_alarm(1'b0);
@@ -844,7 +857,7 @@ module rte_top_tb;
     // during completion
     set_cache(4, 10, 0, 0);
     rays.delete();
-    camera_rays(rays, 1500, 90.0, 70.0, 0.125, take_ids(1500));
+    camera_rays(rays, 700, 90.0, 70.0, 0.125, take_ids(700));
     send_rays(rays);
     send_one(batch_end());
     wait_cycles = 0;
@@ -1033,6 +1046,11 @@ module rte_top_tb;
 
   localparam int PROBE_BATCHES = 24;
   localparam int PROBE_RAYS    = 512;
+  localparam int EDGE_BATCHES  = 6;
+
+  // Two plain axes for each theme, so that each axis is probed in one of them
+  localparam int EDGE_THEMES [3] = '{THEME_FAR, THEME_CARRY, THEME_TOP};
+  localparam int EDGE_PLAINS [6] = '{0, 2, 1, 2, 0, 1};
 
   task automatic run_planes();
     logic [31:0] root;
@@ -1135,6 +1153,50 @@ module rte_top_tb;
     end
     $display("planes: %0d of %0d probes at a finite slab bound", sharp_probes, PROBE_BATCHES * PROBE_RAYS);
     sb.check(sharp_probes > PROBE_BATCHES * PROBE_RAYS / 4, "too few probes at a finite slab bound");
+
+    // far, carry and top themes
+    sharp_probes = 0;
+    for (int b = 0; b < EDGE_BATCHES; b++) begin
+      theme = EDGE_THEMES[b / 2];
+      probe_root = build_probe_node(EDGE_PLAINS[b], theme);
+      node = node_memory[probe_root];
+      first = take_ids(PROBE_RAYS);
+      rays.delete();
+      for (int k = 0; k < PROBE_RAYS; k++) begin
+        rays.push_back(probe_ray(node, EDGE_PLAINS[b], theme, first + 28'(k), sharp));
+        sharp_probes = sharp_probes + int'(sharp);
+      end
+      send_one(register_write(8'h00, probe_root));
+      send_rays(rays);
+      send_one(batch_end());
+    end
+    $display("planes: %0d of %0d edge probes at a finite slab bound", sharp_probes, EDGE_BATCHES * PROBE_RAYS);
+    sb.check(sharp_probes > EDGE_BATCHES * PROBE_RAYS / 4, "too few edge probes at a finite slab bound");
+
+    // exits with a sticky plane distance, on x and then on y and z
+    for (int axis = 0; axis < 3; axis++) begin
+      probe_root = build_sticky_node(axis);
+      node = node_memory[probe_root];
+      first = take_ids(axis == 0 ? PROBE_RAYS : PROBE_RAYS / 4);
+      rays.delete();
+      for (int k = 0; k < (axis == 0 ? PROBE_RAYS : PROBE_RAYS / 4); k++) begin
+        rays.push_back(sticky_ray(node, axis, (axis + 1 + k % 2) % 3, first + 28'(k)));
+      end
+      send_one(register_write(8'h00, probe_root));
+      send_rays(rays);
+      send_one(batch_end());
+    end
+
+    // every ordered pair of entry and exit axes
+    probe_root = build_compare_node();
+    first = take_ids(PROBE_RAYS);
+    rays.delete();
+    for (int k = 0; k < PROBE_RAYS; k++) begin
+      rays.push_back(compare_ray(k % 9, first + 28'(k)));
+    end
+    send_one(register_write(8'h00, probe_root));
+    send_rays(rays);
+    send_one(batch_end());
     drain("planes");
   endtask
 
