@@ -198,3 +198,12 @@ routing.
      - 357,130
      - not routed
      - --
+   * - Top placement 8 (top-place-8.rst)
+     - 708c711 RTL, views of partition route 2
+     - detailed placement and setup repair
+     - +0.1
+     - 0
+     - -1.1
+     - not run
+     - not routed
+     - 5,633
