@@ -15,29 +15,28 @@ The design is **not signed off**. The partition has been through every
 stage to GDS on its current RTL (partition route 2: 0 routing and 0
 antenna violations) and its whole sign-off has run twice; on route 2
 every check passes except hold at input pins (by up to 9.7 ps), port
-skew (95 ps against 50), mutants and the record (partition sign-off 2).
-The top is placed on the partition's views (top placement 6, setup
-214 ps short at SS); its clock tree is not usable yet (top clock tree 1),
-and it has no routing, GDS or whole sign-off run.
+skew (95 ps against 50) and the record (partition sign-off 2, with the
+mutant score of this commit's bench). The top places with setup met at
+SS (top placement 8, +0.1 ps); its clock tree, routing, GDS and whole
+sign-off are the first full pass, recorded in `runs/` as they complete.
 
-**RTL freeze** is declared for the partition's RTL at commit 0d752b5,
-the RTL of the routed partition. The top's RTL is not frozen: the ray
-intake's port registers must move to the pins (top placement 6).
-After freeze, an RTL change needs a reason from a report, a review or a
+**RTL freeze** is declared at commit 708c711 for both levels: the
+partition's RTL has not changed since commit 0d752b5, the RTL of the
+routed partition, and the top's RTL is that of top placement 8. After
+freeze, an RTL change needs a reason from a report, a review or a
 failing test, recorded with it. Misses stand in `signoff/pending`.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records partition sign-off 2;
-the routed partition is the
-RTL of commit 0d752b5 and the placed top that of commit 8c51cde, on the
-views of partition route 1 (RTL of commit c5a42f6).
+The table stands as of the commit that records top placement 8; the
+routed partition is the RTL of commit 0d752b5 and the placed top that of
+commit 708c711, on the views of partition route 2.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
-| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -213.7 ps (TNS -7.9 ns), not met | top placement 6 |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | +0.1 ps (TNS 0) | top placement 8 |
 | Setup at SS after global route, partition | >= 0 | -4.4 ps in the flow's own timing (84 endpoints, scan-enable pins that sign-off's modes hold constant) | partition route 2, global route |
 | Hold after global route, partition | >= 0 | +7.2 ps in the flow's own timing | partition route 2, global route |
 | Setup and hold after routing, partition (sign-off) | >= 0 | setup +12.5 ps; hold -9.7 ps at FF (33 input pins) and -6.6 ps at SS (4), not met | partition sign-off 2 |
@@ -47,7 +46,7 @@ views of partition route 1 (RTL of commit c5a42f6).
 | Global route overflow, partition | 0 | 0 | partition route 2 |
 | Global route overflow, top | 0 | 356,923 (trial on top placement 4), not met | top placement 5 record |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
-| Top's own cells | 32,000 planned ceiling | 28,857 after synthesis | top placement 6 |
+| Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
 | Partition utilization | 53% | 55.2% after global route, not met | `scripts/targets`, partition clock tree 3 |
 | Channels between partitions | at most 12 um | 12.000 um | `scripts/targets`, top placement 4 |
 | SLVT share | at most 32% a level | partition 1.8%, top 12.3% | `scripts/targets`, partition clock tree 3 and top placement 4 |
@@ -56,10 +55,10 @@ views of partition route 1 (RTL of commit c5a42f6).
 | List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
 | Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.45% VSS and 0.50% VDD; top not run | partition sign-off 2 |
 | Sensor interface, both modes, SS and FF | met | not run on this placement | -- |
-| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,724 (`BOX_UNITS` = 1), not met | bench `test=workload` |
+| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,720 (`BOX_UNITS` = 1), not met | bench `test=workload` |
 | Bench | every run passes | 15 of 15 items | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Mutants | 85% over all modules, 70% in control | top 80% and 95%, partition 76.7% and 80%, not met | `signoff run --only mutants` on this commit's RTL |
+| Mutants | 85% over all modules, 70% in control | top 90% and 95%, partition 86.7% and 85% | `signoff run --only mutants` on the RTL of commit 708c711 |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
