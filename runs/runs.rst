@@ -207,3 +207,12 @@ routing.
      - not run
      - not routed
      - 5,633
+   * - Partition ECO 1, stopped (part-eco-1.rst)
+     - partition route 2, sign-off 2 parasitics
+     - hold repair, stopped
+     - not timed
+     - not timed
+     - -31.0 (shift, after moves)
+     - --
+     - --
+     - --
