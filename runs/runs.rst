@@ -216,3 +216,12 @@ routing.
      - --
      - --
      - --
+   * - Top clock tree 2 (top-cts-2.rst)
+     - top placement 8
+     - clock tree, setup-only repair
+     - -353.2
+     - -546,307
+     - -398.7
+     - --
+     - --
+     - --
