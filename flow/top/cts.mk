@@ -7,13 +7,15 @@
 # Clock tree
 # ---------------------------------------------------------------------
 
-# The tree builder reads each partition's insertion delay from its
-# Liberty (max_clock_tree_path) and balances its clock pin to it.
+# The hooks group the sinks onto taps ahead of the tree and build the
+# trunk from the port to the taps and the partitions after it.
+# clock_taps.tcl adds the taps' and clock gates' nets to CTS_ARGS as
+# -clk_nets. Without -no_obstruction_aware the builder moved the local
+# trees' buffers to the edges of the sensor's keep-out, up to 100 um
+# from their registers. A buffer at least every 60 um, and three sizes
+# for the levels.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_setup.tcl
-
-# A buffer at least every 60 um, since the tree's wires cross the
-# partitions between channels; three sizes for the levels
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -balance_levels \
+export CTS_ARGS    = -sink_clustering_enable -no_obstruction_aware \
     -distance_between_buffers 60 \
     -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L}
 

@@ -64,15 +64,29 @@ utl::info FLW 401 "[llength $trunk_nets] clock nets under a non-default rule: [l
 # Repair
 # ---------------------------------------------------------------------
 
-# The register tree still spreads over several hundred picoseconds, and
-# an unbounded repair did not converge in half an hour on it, so this
-# pass bounds the hold buffers at a tenth of the cells. Reaching the
-# bound ends the repair with RSZ-0060, which is reported and passed.
+# Repair swapped 25 of the tree's buffers to SLVT, which moved the
+# registers' mean by 36 ps and left three partitions 35 ps off it, so
+# the tree is held as built
+foreach inst [$block getInsts] {
+    if {[regexp {(^|/)(clkbuf|clktrunk|clkline|clkdelay|clkport|clkpart|clktap)} [$inst getName]]} {
+        $inst setDoNotTouch 1
+    }
+}
+
+# With the 5% derate on some 850 ps of clock latency, most of it past
+# the point where two taps' paths part, the ray and node inputs (held
+# from the registers' mean arrival) keep hold misses that repair does
+# not close, so this pass bounds the hold buffers at a tenth of the
+# cells. Reaching the bound ends the repair with RSZ-0060, which is
+# reported and passed.
 if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_percent 10} message]} {
     utl::warn FLW 409 "repair after the tree stopped: $message"
 }
 detailed_placement
 check_placement -verbose
+
+estimate_parasitics -placement
+report_partition_clocks $register_pins $part_clock_pins $insertion
 
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -1,6 +1,6 @@
 # =====================================================================
 # cts_setup.tcl
-# Clock wire parasitics for the tree builder
+# Clock wires, partitions and taps ahead of the tree
 # =====================================================================
 
 # The platform estimates clock wires at 51 ohm/um, while the tree's
@@ -25,12 +25,12 @@ foreach pin [get_lib_pins rte_part/clk] {
 # Left on the clock net, the eight partitions and the clock gates formed
 # the builder's macro tree, and balancing it against the register tree
 # inserted 3,662 delay buffers, for 5.9 to 14.4 ns of latency. The
-# partitions' clock pins therefore leave the net here, and
-# flow/top/cts_repair.tcl hangs each on the register tree where the
-# arrival is the registers' mean less the partition's insertion delay.
+# partitions' clock pins therefore leave the net here, and the trunk of
+# flow/top/clock_trunk.tcl feeds them after the tree.
 global part_clock_pins
+set block [ord::get_db_block]
 set part_clock_pins {}
-foreach inst [[ord::get_db_block] getInsts] {
+foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "rte_part"} {
         continue
     }
@@ -42,3 +42,16 @@ foreach inst [[ord::get_db_block] getInsts] {
     $clock_pin disconnect
 }
 utl::info FLW 404 "[llength $part_clock_pins] partition clock pins held out of the tree"
+
+# ---------------------------------------------------------------------
+# Local trees
+# ---------------------------------------------------------------------
+
+# With the stock tree the registers spread over 780 ps: the clock gates
+# sat in the macro tree and the register tree was delayed behind them as
+# a whole, and the H-tree's buffers, moved off the partitions, ran from
+# the channels to the band along the notch. The builder here builds
+# only the local trees under the taps and the clock gates, named in
+# CTS_ARGS, and the trunk above the taps is built after it.
+source [file join [file dirname [info script]] clock_taps.tcl]
+set ::env(CTS_ARGS) [concat $::env(CTS_ARGS) [list -clk_nets [join $tap_nets " "]]]

@@ -65,7 +65,7 @@ $(TOP_STAMPS)/place.sig: STAMP_FILES = $(TOP_STAMPS)/floorplan.sig \
 
 $(TOP_STAMPS)/cts.sig: $(TOP_STAMPS)/place.sig
 $(TOP_STAMPS)/cts.sig: STAMP_FILES = $(TOP_STAMPS)/place.sig flow/top/cts.mk \
-    flow/top/cts_setup.tcl flow/top/cts_repair.tcl flow/top/clock_branches.tcl
+    flow/top/cts_setup.tcl flow/top/cts_repair.tcl flow/top/clock_taps.tcl flow/top/clock_trunk.tcl
 
 $(TOP_STAMPS)/route.sig: $(TOP_STAMPS)/cts.sig
 $(TOP_STAMPS)/route.sig: STAMP_FILES = $(TOP_STAMPS)/cts.sig flow/top/route.mk
