@@ -6,7 +6,7 @@
 global part_clock_pins
 
 # ---------------------------------------------------------------------
-# Trunk
+# Partition clock branches
 # ---------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -20,9 +20,9 @@ if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]
 }
 close $view
 
-# The taps' registers and each partition's clock pin plus its insertion
-# delay reach one time, through buffers placed along the channels
-source [file join [file dirname [info script]] clock_trunk.tcl]
+# Each partition's clock pin arrives at the registers' mean less the
+# insertion delay, through buffers placed along the channels
+source [file join [file dirname [info script]] clock_branches.tcl]
 
 # ---------------------------------------------------------------------
 # Constraints on the built tree
@@ -42,15 +42,7 @@ estimate_parasitics -placement
 
 report_clock_skew -setup
 report_clock_skew -hold
-report_clock_skew -setup -include_internal_latency
 report_clock_latency -include_internal_latency
-
-# The registers' spread alone, without clock gates and partitions
-set arrivals [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]]
-set count [llength $arrivals]
-utl::info FLW 416 [format "%d registers: arrival %.1f to %.1f ps, 5th to 95th percentile %.1f to %.1f ps" \
-    $count [lindex $arrivals 0] [lindex $arrivals end] \
-    [lindex $arrivals [expr {$count / 20}]] [lindex $arrivals [expr {$count * 19 / 20}]]]
 
 set trunk_nets {}
 foreach net [[ord::get_db_block] getNets] {
