@@ -56,12 +56,13 @@ utl::info FLW 401 "[llength $trunk_nets] clock nets under a non-default rule: [l
 # Repair
 # ---------------------------------------------------------------------
 
-# The register tree still spreads over several hundred picoseconds, and
-# an unbounded repair did not converge in half an hour on it, so this
-# pass bounds the hold buffers at a tenth of the cells. Reaching the
-# bound ends the repair with RSZ-0060, which is reported and passed.
-if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_percent 10} message]} {
-    utl::warn FLW 409 "repair after the tree stopped: $message"
+# The register tree still spreads over several hundred picoseconds. An
+# unbounded repair did not converge in half an hour on it, and hold
+# repair on top placement 8 added 600 buffers in ten minutes against
+# 240 ps of skew-driven shift hold, so this pass repairs setup only and
+# leaves hold to a later tree.
+if {[catch {repair_timing -setup -setup_margin 0 -max_passes 40 -verbose} message]} {
+    utl::warn FLW 409 "setup repair after the tree stopped: $message"
 }
 detailed_placement
 check_placement -verbose
