@@ -36,7 +36,10 @@ mean less the partition's insertion delay. Three runs were made at
        unchanged
    * - Placement 8
      - setup only, at most 40 passes
-     - completed; this is the tree that goes on to routing
+     - completed; its global route (10 congestion iterations, then a
+       second round after GRT-0273 took the non-default rules off 25
+       clock nets) was stopped after 25 minutes, unfinished, once the
+       trunk of section 3 was ready
 
 2. Result on placement 8
 ========================
@@ -71,5 +74,5 @@ The builder gives the 112 clock gates a macro tree of their own and
 delays the whole register tree behind them, and the local trees under
 gates in ``level_sched`` (64 pointer-row gates) come out deepest. The
 fix under way builds local trees under taps and gates only
-(``-clk_nets``) and a trunk to the taps and partitions afterwards; it
-is not in this pass. Hold is not repaired in this pass.
+(``-clk_nets``) and a trunk to the taps and partitions afterwards
+(commit b4ffa08, top clock tree 3). Hold is not repaired in this pass.
