@@ -225,3 +225,12 @@ routing.
      - --
      - --
      - --
+   * - Top clock tree 3 (top-cts-3.rst)
+     - top placement 8, b4ffa08 hooks
+     - clock tree, repair bounded
+     - -228.0
+     - -73,008
+     - -215.9
+     - --
+     - --
+     - --
