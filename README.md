@@ -17,8 +17,10 @@ antenna violations) and its whole sign-off has run twice; on route 2
 every check passes except hold at input pins (by up to 9.7 ps), port
 skew (95 ps against 50) and the record (partition sign-off 2, with the
 mutant score of this commit's bench). The top places with setup met at
-SS (top placement 8, +0.1 ps); its clock tree, routing, GDS and whole
-sign-off are the first full pass, recorded in `runs/` as they complete.
+SS (top placement 8, +0.1 ps). Its clock tree balances the registers
+within 25 ps but leaves setup 228 ps and hold 216 ps short (top clock
+tree 3), and the top has no completed route, GDS or whole sign-off run
+yet.
 
 **RTL freeze** is declared at commit 708c711 for both levels: the
 partition's RTL has not changed since commit 0d752b5, the RTL of the
@@ -29,7 +31,7 @@ failing test, recorded with it. Misses stand in `signoff/pending`.
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records top placement 8; the
+The table stands as of the commit that records top clock tree 3; the
 routed partition is the RTL of commit 0d752b5 and the placed top that of
 commit 708c711, on the views of partition route 2.
 
@@ -44,7 +46,8 @@ commit 708c711, on the views of partition route 2.
 | Whole sign-off, partition | SIGNOFF PASS | 20 checks pass; slack (hold), clocks (port skew 95 ps), mutants and record open; four failed only on pending rows with nothing left under them, since removed | partition sign-off 2 |
 | Partition power | -- | 45.7 mW on the workload | partition sign-off 2 |
 | Global route overflow, partition | 0 | 0 | partition route 2 |
-| Global route overflow, top | 0 | 356,923 (trial on top placement 4), not met | top placement 5 record |
+| Global route overflow, top | 0 | 357,130 (trial on top placement 6), not met; placement 8 not yet routed | top placement 7 record |
+| Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers within 25 ps (5th to 95th percentile), partition pins 515 to 527 ps; setup -228.0 ps and hold -215.9 ps after the tree, not met | top clock tree 3 |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
 | Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
 | Partition utilization | 53% | 55.2% after global route, not met | `scripts/targets`, partition clock tree 3 |
@@ -56,7 +59,7 @@ commit 708c711, on the views of partition route 2.
 | Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.45% VSS and 0.50% VDD; top not run | partition sign-off 2 |
 | Sensor interface, both modes, SS and FF | met | not run on this placement | -- |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,720 (`BOX_UNITS` = 1), not met | bench `test=workload` |
-| Bench | every run passes | 15 of 15 items | `signoff run --only bench` |
+| Bench | every run passes, under 40 s together | 15 of 15 items, 34.8 s | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
 | Mutants | 85% over all modules, 70% in control | top 90% and 95%, partition 86.7% and 85% | `signoff run --only mutants` on the RTL of commit 708c711 |
 
@@ -83,8 +86,8 @@ and then the project's own checks: `make scan-shift-part`,
 `make four-state` (Icarus from an unknown start through reset; Icarus
 does not read the RTL as written, so it simulates the RTL as Yosys
 elaborates it) and `make targets` (the targets that `signoff` does not
-measure, and flat timing across both levels). The top's stages after
-placement have not completed a run, so `make signoff` does not yet reach
+measure, and flat timing across both levels). The top's routing has
+not completed a run, so `make signoff` does not yet reach
 the top's GDS.
 
 Other targets: `make part` (partition to GDS), `make part-place`,
