@@ -90,7 +90,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - minor
      - A batch end right after the 2,048th ray starts an empty batch.
      - A batch end with no rays gives a zero-count batch-done and no traversal.
-     - Bench run ``test=stride8``
+     - Bench run ``test=stride8`` (a full batch at ``BATCH_SIZE`` = 1,024, then a batch end)
    * - B1
      - serious
      - A branch register on the node path makes the box test start in cycle 5 or 6.
