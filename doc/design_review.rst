@@ -144,6 +144,12 @@ S3 is open. Entries and chunks reserved for leaf and empty children are
 held until the visit completes. Releasing them when the node arrives
 would let more visits into flight on branching trees.
 
+The partitions take the batch start through the column load registers,
+a cycle after ``level_sched``. The scheduler's first offer comes at
+least three cycles after its own batch start, so a partition still sees
+its root flush before the offer, with one cycle to spare where there
+were two. The bench passes, but no assertion or proof holds this order.
+
 The refusal path of O3 and L4 cannot be reached from the ports and is not
 tested. Cancels and repeated offers are exercised by the partition's own
 smoke bench, which drives the partition's pins directly.
