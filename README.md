@@ -43,7 +43,7 @@ commit 708c711, on the views of partition route 2.
 | Hold after global route, partition | >= 0 | +7.2 ps in the flow's own timing | partition route 2, global route |
 | Setup and hold after routing, partition (sign-off) | >= 0 | setup +12.5 ps; hold -9.7 ps at FF (33 input pins) and -6.6 ps at SS (4), not met | partition sign-off 2 |
 | Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC passes in the 58 windows that the deck ran | partition route 2, partition sign-off 2 |
-| Whole sign-off, partition | SIGNOFF PASS | 20 checks pass; slack (hold), clocks (port skew 95 ps), mutants and record open; four failed only on pending rows with nothing left under them, since removed | partition sign-off 2 |
+| Whole sign-off, partition | SIGNOFF PASS | 20 checks pass; slack (hold), clocks (port skew 95 ps) and record open; mutants failed there and pass since on the sharper bench; four failed only on pending rows with nothing left under them, since removed | partition sign-off 2, `signoff run --only mutants` |
 | Partition power | -- | 45.7 mW on the workload | partition sign-off 2 |
 | Global route overflow, partition | 0 | 0 | partition route 2 |
 | Global route overflow, top | 0 | 357,130 (trial on top placement 6), not met; placement 8 not yet routed | top placement 7 record |
