@@ -77,3 +77,14 @@ don't-touch through repair.
   stopped at 10% of the cells (5,805 hold buffers).
 - 21 clock gate copies change the netlist; equivalence and scan checks
   have not yet run on it.
+
+3. Global route
+===============
+
+``make top-route NUM_CORES=8`` started on this tree at 19:23 with the
+settings of ``flow/top/route.mk`` (10 congestion iterations, no repair
+on global-route parasitics). After ten extra iterations the router took
+the non-default rules off 23 clock nets (GRT-0273) and began a second
+round; it was stopped in that round's fifth iteration, 43 minutes in,
+without a congestion report. The clock tree's database
+(``4_cts.odb``) is kept for the next route.
