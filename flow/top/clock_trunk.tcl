@@ -307,12 +307,29 @@ foreach pin [concat $register_pins $sensor_pins] {
     }
 }
 
+# A clock pin that the clock reaches on no rising edge reads an infinite
+# arrival (clock tree 3 on placement 8 had one); it is left out of the
+# mean and counted.
 proc mean_arrival {pins} {
     set total 0.0
+    set count 0
+    set skipped 0
     foreach pin $pins {
-        set total [expr {$total + [get_property $pin arrival_max_rise]}]
+        set arrival [get_property $pin arrival_max_rise]
+        if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+            incr skipped
+            continue
+        }
+        set total [expr {$total + $arrival}]
+        incr count
     }
-    return [expr {$total / max(1, [llength $pins])}]
+    if {$skipped > 0} {
+        utl::warn FLW 417 "$skipped of [llength $pins] clock pins have no finite rising arrival and are left out of the mean"
+    }
+    if {$count == 0} {
+        utl::error FLW 418 "no clock pin of [llength $pins] has a finite rising arrival"
+    }
+    return [expr {$total / $count}]
 }
 
 proc leaf_time {leaf} {

@@ -68,8 +68,10 @@ add_pdn_connect -grid top -layers {M5 M8} -split_cuts {M6 0.256 M7 0.256} -ongri
 # Each partition's supply pins are M6 straps. M8 straps of 1.6 um run
 # over every other VDD strap and the VSS strap of the pair between, so
 # that the M6-M7-M8 stacks land along their whole length. The stacks are
-# split into single cuts 0.64 um apart, which keeps the M7 tracks over
-# the partition open for the top's vertical wires.
+# split into single cuts 2.56 um apart. At 0.64 um their M7 pads, some
+# 7,500 over each partition in rows 5.4 um apart, left the global router
+# too few M7 tracks across each row: a test net from the south strip to
+# the north strip went round the partitions until the pads were removed.
 proc strap_centres {inst net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set base [[$inst getBBox] yMin]
@@ -106,7 +108,7 @@ foreach inst [$block getInsts] {
         -pitch [expr {2 * $strap_pitch}] -offset $power_offset
     add_pdn_stripe -grid $name -layer M8 -width $mesh_width -nets VSS \
         -pitch [expr {2 * $strap_pitch}] -offset $ground_offset
-    add_pdn_connect -grid $name -layers {M6 M8} -split_cuts {M7 0.64} -ongrid {M7}
+    add_pdn_connect -grid $name -layers {M6 M8} -split_cuts {M7 2.56} -ongrid {M7}
     add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
 

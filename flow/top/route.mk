@@ -17,9 +17,15 @@ export MAX_ROUTING_LAYER = M7
 # parasitics is left out, since it would chase every overflowed net, and
 # detailed routing stops after three iterations with whatever
 # violations remain.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 \
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 \
     -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR      = 1
+
+# The global router closes the top layer of its range over a macro that
+# obstructs the layer below it, so M8 joins the range, fully obstructed,
+# for global routing only (see flow/top/grt_layers.tcl)
+export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW)/grt_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW)/grt_restore.tcl
 export DETAILED_ROUTE_END_ITERATION = 3
 
 # ---------------------------------------------------------------------

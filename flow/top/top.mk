@@ -68,7 +68,8 @@ $(TOP_STAMPS)/cts.sig: STAMP_FILES = $(TOP_STAMPS)/place.sig flow/top/cts.mk \
     flow/top/cts_setup.tcl flow/top/cts_repair.tcl flow/top/clock_taps.tcl flow/top/clock_trunk.tcl
 
 $(TOP_STAMPS)/route.sig: $(TOP_STAMPS)/cts.sig
-$(TOP_STAMPS)/route.sig: STAMP_FILES = $(TOP_STAMPS)/cts.sig flow/top/route.mk
+$(TOP_STAMPS)/route.sig: STAMP_FILES = $(TOP_STAMPS)/cts.sig flow/top/route.mk \
+    flow/top/grt_layers.tcl flow/top/grt_restore.tcl
 
 $(TOP_STAMPS)/final.sig: $(TOP_STAMPS)/route.sig
 $(TOP_STAMPS)/final.sig: STAMP_FILES = $(TOP_STAMPS)/route.sig \
@@ -103,8 +104,13 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sig $(TOP_RESULTS)/3_place.odb | $(T
 	$(TOP_ORFS) do-cts
 	$(call TOP_REPORT,4_cts)
 
-$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sig $(TOP_RESULTS)/4_cts.odb | $(TOP_PART_LIBS)
-	$(TOP_ORFS) do-route
+# Global routing keeps its own database, so that detailed routing
+# restarts from it
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/route.sig $(TOP_RESULTS)/4_cts.odb | $(TOP_PART_LIBS)
+	$(TOP_ORFS) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route.sig $(TOP_RESULTS)/5_1_grt.odb | $(TOP_PART_LIBS)
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	$(call TOP_REPORT,5_route)
 
 # The final database, netlist, SPEF and the top's own GDS, in which the
@@ -124,11 +130,12 @@ $(TOP_RESULTS)/6_final_merged.gds: $(TOP_STAMPS)/merged.sig $(TOP_FINAL)
 	    GDS_ALLOW_EMPTY=rte_sensor \
 	    GDS_MERGED_FILE=$(abspath $@)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-gds-merged top
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-gds-merged top
 top-synth: $(TOP_RESULTS)/1_synth.odb
 top-floorplan: $(TOP_RESULTS)/2_floorplan.odb
 top-place: $(TOP_RESULTS)/3_place.odb
 top-cts: $(TOP_RESULTS)/4_cts.odb
+top-grt: $(TOP_RESULTS)/5_1_grt.odb
 top-route: $(TOP_RESULTS)/5_route.odb
 top-final: $(TOP_FINAL)
 top-gds-merged: $(TOP_RESULTS)/6_final_merged.gds
@@ -148,3 +155,12 @@ top-early: $(TOP_RESULTS)/3_place.odb
 	    --out $(TOP_WORK)/early
 
 TOP_TARGETS := top-final
+
+# A trial global route of the placement, with its overflow by region
+TRIAL_GRT := $(TOP_WORK)/trial_grt
+.PHONY: top-trial-grt
+top-trial-grt: $(TOP_RESULTS)/3_place.odb
+	@mkdir -p $(TRIAL_GRT)
+	TRIAL_DB=$< TRIAL_OUT=$(TRIAL_GRT) TRIAL_ITERATIONS=5 \
+	    openroad -exit -no_init -threads $(NUM_CORES) flow/top/trial_grt.tcl \
+	    | tee $(TRIAL_GRT)/grt.log

@@ -1,0 +1,23 @@
+# =====================================================================
+# grt_layers.tcl
+# Global-route layer range that keeps M7 open over the partitions
+# =====================================================================
+
+# The global router blocks the top layer of its range over a macro that
+# obstructs the layer below it. The partitions obstruct M1 to M6, so
+# with M2 to M7 the router closes M7 over all eight of them and every
+# vertical wire takes a channel (trial route of top placement 8: 440,613
+# overflow, and a test net between the strips detoured through channel
+# V2). M8 therefore joins the range for global routing only, under an
+# obstruction over the whole die that leaves it no capacity; M7 is then
+# not the top layer and stays open over the partitions. grt_restore.tcl
+# removes the obstruction and the range after the route.
+
+set grt_block [ord::get_db_block]
+set grt_die [$grt_block getDieArea]
+set ::grt_m8_obstruction [odb::dbObstruction_create $grt_block \
+    [[ord::get_db_tech] findLayer M8] \
+    [$grt_die xMin] [$grt_die yMin] [$grt_die xMax] [$grt_die yMax]]
+set_routing_layers -signal M2-M8 -clock M4-M8
+set_global_routing_layer_adjustment M2-M7 0.25
+utl::info FLW 447 "global route on M2-M8 with M8 obstructed over the die"
