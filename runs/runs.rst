@@ -234,3 +234,30 @@ routing.
      - --
      - --
      - --
+   * - Partition route 3 and sign-off 3 (signoff-part-3.rst)
+     - 0d752b5 RTL, clean rebuild at 974162a
+     - whole sign-off
+     - +12.5
+     - 0
+     - -9.7
+     - 0
+     - 0 (router); DRC passes
+     - 9,712
+   * - Top on the partition's global-placement views, trial global routes (top-grt-1.rst)
+     - 708c711 RTL, 2f28209 hooks
+     - global route, 5 iterations
+     - +0.1 (placement)
+     - 0
+     - -1.1
+     - 440,613; 175,025 with M7 open
+     - not routed
+     - --
+   * - Top placement 9, trial global route (top-grt-1.rst)
+     - 708c711 RTL, 974162a flow, views of partition route 3
+     - global route, 5 iterations
+     - +0.1 (placement)
+     - 0
+     - -1.1
+     - 161,351
+     - not routed
+     - 5,633

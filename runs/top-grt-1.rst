@@ -135,3 +135,29 @@ stand. The blockages are not in the flow: global placement must first
 keep cells off the partitions (or legalization must start from a
 placement without that spill), and the band needs room of its own. Both
 are the next step.
+
+5. Top placement 9 on the final views
+=====================================
+
+With the partition rebuilt (runs/signoff-part-3.rst), ``make top-place
+top-trial-grt NUM_CORES=6`` placed the top of commit 974162a on its
+final views: the same figures as top placement 8 (setup +0.1 ps at SS,
+TNS 0, hold -1.1 ps at FF, 34,573 cells, 12.0% SLVT), with the partition
+grid's stacks every 2.56 um. Its trial global route, with M7 open over
+the partitions:
+
+.. code-block:: text
+
+   M2             3308039        403535           12.20%             6 /  1 / 17466
+   M3             4266979        556012           13.03%             1 / 10 / 2414
+   M4             3223755        487786           15.13%             6 /  1 / 7127
+   M5             3159474        370202           11.72%             1 /  6 / 2687
+   M6             2153254        377027           17.51%             8 /  1 / 122848
+   M7             4104743        407710            9.93%             2 /  9 / 8809
+   Total         20216244       2602272           12.87%            24 / 28 / 161351
+   over u_part1  5127 edges, 598 nets;  over u_part4  5021 edges, 625 nets
+   channel V2    1191 edges;            channel H1     531 edges
+
+M7's overflow fell from 34,422 to 8,809 with a quarter of the stacks;
+the horizontal overflow on M6 beside channels H1 and V2 is what remains,
+and the channel trials of section 4 show the way down from it.

@@ -12,14 +12,17 @@ level that also holds the analog team's droop and thermal sensor.
 ![Routed partition](runs/part_final.png) ![Placed top](runs/top_place.png)
 
 The design is **not signed off**. The partition has been through every
-stage to GDS on its current RTL (partition route 2: 0 routing and 0
-antenna violations) and its whole sign-off has run twice; on route 2
+stage to GDS on its current RTL, and a rebuild from a clean checkout
+repeats it exactly (partition route 3: 0 routing and 0 antenna
+violations). Its whole sign-off has run three times; on routes 2 and 3
 every check passes except hold at input pins (by up to 9.7 ps), port
-skew (95 ps against 50) and the record (partition sign-off 2, with the
-mutant score of this commit's bench). The top places with setup met at
-SS (top placement 8, +0.1 ps). Its clock tree balances the registers
+skew (95 ps against 50) and the record (partition sign-off 3). The top
+places with setup met at SS (top placements 8 and 9, +0.1 ps). Its trial
+global route still overflows (161,351 on top placement 9, mostly M6
+beside channels H1 and V2), after the flow stopped closing M7 over the
+partitions (runs/top-grt-1.rst). Its clock tree balances the registers
 within 25 ps but leaves setup 228 ps and hold 216 ps short (top clock
-tree 3), and the top has no completed route, GDS or whole sign-off run
+tree 3), and the top has no detailed route, GDS or whole sign-off run
 yet.
 
 **RTL freeze** is declared at commit 708c711 for both levels: the
@@ -31,9 +34,10 @@ failing test, recorded with it. Misses stand in `signoff/pending`.
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records top clock tree 3; the
-routed partition is the RTL of commit 0d752b5 and the placed top that of
-commit 708c711, on the views of partition route 2.
+The table stands as of the commit that records top placement 9 and
+partition sign-off 3; the routed partition is the RTL of commit 0d752b5
+and the placed top that of commit 708c711, on the views of partition
+route 3 (the same as route 2's).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -41,12 +45,12 @@ commit 708c711, on the views of partition route 2.
 | Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | +0.1 ps (TNS 0) | top placement 8 |
 | Setup at SS after global route, partition | >= 0 | -4.4 ps in the flow's own timing (84 endpoints, scan-enable pins that sign-off's modes hold constant) | partition route 2, global route |
 | Hold after global route, partition | >= 0 | +7.2 ps in the flow's own timing | partition route 2, global route |
-| Setup and hold after routing, partition (sign-off) | >= 0 | setup +12.5 ps; hold -9.7 ps at FF (33 input pins) and -6.6 ps at SS (4), not met | partition sign-off 2 |
-| Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC passes in the 58 windows that the deck ran | partition route 2, partition sign-off 2 |
-| Whole sign-off, partition | SIGNOFF PASS | 20 checks pass; slack (hold), clocks (port skew 95 ps) and record open; mutants failed there and pass since on the sharper bench; four failed only on pending rows with nothing left under them, since removed | partition sign-off 2, `signoff run --only mutants` |
-| Partition power | -- | 45.7 mW on the workload | partition sign-off 2 |
+| Setup and hold after routing, partition (sign-off) | >= 0 | setup +12.5 ps; hold -9.7 ps at FF (33 input pins) and -6.6 ps at SS (4), not met | partition sign-off 2 and 3 |
+| Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC passes in the 58 windows that the deck ran | partition routes 2 and 3, partition sign-off 2 |
+| Whole sign-off, partition | SIGNOFF PASS | 25 checks pass; slack (hold), clocks (port skew 95 ps) and record open | partition sign-off 3 |
+| Partition power | -- | 45.7 mW on the workload | partition sign-off 3 |
 | Global route overflow, partition | 0 | 0 | partition route 2 |
-| Global route overflow, top | 0 | 357,130 (trial on top placement 6), not met; placement 8 not yet routed | top placement 7 record |
+| Global route overflow, top | 0 | 161,351 (trial on top placement 9), not met; 440,613 on the same floorplan before M7 was opened over the partitions | top placement 9, runs/top-grt-1.rst |
 | Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers within 25 ps (5th to 95th percentile), partition pins 515 to 527 ps; setup -228.0 ps and hold -215.9 ps after the tree, not met | top clock tree 3 |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
 | Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
@@ -93,7 +97,10 @@ the top's GDS.
 Other targets: `make part` (partition to GDS), `make part-place`,
 `make part-cts`, `make part-grt`, `make part-route`, `make
 part-abstract` (timing views, one corner a session), `make
-part-handoff`, `make top-place`, `make check-floorplan-part`, `make
+part-handoff`, `make top-place`, `make top-trial-grt` (a trial global
+route of the placed top, its overflow counted by region), `make
+top-cts`, `make top-grt` (the flow's global route, saved as its own
+stage), `make top-route`, `make check-floorplan-part`, `make
 check-floorplan-top`. Stages redo themselves when the content of their
 inputs changes.
 
