@@ -261,3 +261,12 @@ routing.
      - 161,351
      - not routed
      - 5,633
+   * - Top clock tree 4 (top-cts-4.rst)
+     - top placement 9, 974162a hooks
+     - clock tree, repair bounded
+     - -228.0
+     - -73,008
+     - -215.9
+     - --
+     - --
+     - --

@@ -79,7 +79,12 @@ foreach inst [$block getInsts] {
 # not close, so this pass bounds the hold buffers at a tenth of the
 # cells. Reaching the bound ends the repair with RSZ-0060, which is
 # reported and passed.
-if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_percent 10} message]} {
+#
+# Gate cloning stays off here: on top clock tree 4 it cloned clock gates
+# (clone_1_u_ray_intake/u_load_gate/u_icg and others) with their CLK pin
+# left unconnected, and the 162 registers under the clones had no clock.
+if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_percent 10 \
+                -skip_gate_cloning} message]} {
     utl::warn FLW 409 "repair after the tree stopped: $message"
 }
 detailed_placement

@@ -21,9 +21,11 @@ places with setup met at SS (top placements 8 and 9, +0.1 ps). Its trial
 global route still overflows (161,351 on top placement 9, mostly M6
 beside channels H1 and V2), after the flow stopped closing M7 over the
 partitions (runs/top-grt-1.rst). Its clock tree balances the registers
-within 25 ps but leaves setup 228 ps and hold 216 ps short (top clock
-tree 3), and the top has no detailed route, GDS or whole sign-off run
-yet.
+within 25 ps but leaves setup 228 ps and hold 216 ps short, and the
+repair after it cloned clock gates without a clock input, leaving 162
+registers unclocked (top clock tree 4; the repair now skips gate
+cloning, not yet run). The top has no detailed route, GDS or whole
+sign-off run yet.
 
 **RTL freeze** is declared at commit 708c711 for both levels: the
 partition's RTL has not changed since commit 0d752b5, the RTL of the
@@ -51,7 +53,7 @@ route 3 (the same as route 2's).
 | Partition power | -- | 45.7 mW on the workload | partition sign-off 3 |
 | Global route overflow, partition | 0 | 0 | partition route 2 |
 | Global route overflow, top | 0 | 161,351 (trial on top placement 9), not met; 440,613 on the same floorplan before M7 was opened over the partitions | top placement 9, runs/top-grt-1.rst |
-| Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers within 25 ps (5th to 95th percentile), partition pins 515 to 527 ps; setup -228.0 ps and hold -215.9 ps after the tree, not met | top clock tree 3 |
+| Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers within 25 ps (5th to 95th percentile), partition pins within -9.5 to +2.5 ps of the 524.5 ps target; setup -228.0 ps and hold -215.9 ps after the tree, and 162 registers under cloned gates unclocked, not met | top clock tree 4 |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
 | Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
 | Partition utilization | 53% | 55.2% after global route, not met | `scripts/targets`, partition clock tree 3 |
