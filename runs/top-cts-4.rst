@@ -53,3 +53,14 @@ leaving out clock pins with no finite rising arrival.
   clock tree 3.
 - Fix, not yet run: ``flow/top/cts_repair.tcl`` now calls the repair with
   ``-skip_gate_cloning``.
+
+3. Global route
+===============
+
+``make top-grt NUM_CORES=8`` started on this tree at 02:23 with the
+hooks of commit 974162a (M7 open over the partitions, five congestion
+iterations). After its first five extra iterations the router took the
+non-default rule off 50 clock nets (GRT-0273) and began a second round; it
+was still in that round at 02:52, when the run was stopped, and gave no
+congestion figure. The trial route of the same placement (section 5 of
+runs/top-grt-1.rst) stands for it: 161,351.
