@@ -15,11 +15,26 @@
 # response and ray intake gates, up to 400 um), and the tree under one
 # gate then spreads over 200 ps. A gate whose registers span more than
 # 100 um gets a copy, with the same enables, in each tap square that
-# holds at least eight of them; the rest stay with the gate in its
-# largest square.
+# holds at least eight of them; the gate itself moves to the centre of
+# its largest square, and the registers of the squares with fewer than
+# eight join the nearest of the gate and its copies. Left spread out, the
+# tree builder cloned such gates itself and left the clones' clock
+# inputs open (top clock trees 3 and 4: 162 registers without a clock).
 set dbu      [$block getDbUnitsPerMicron]
 set tap_size 80.0
 set copies   0
+
+proc centre_of {iterms} {
+    set total_x 0
+    set total_y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] x y
+        incr total_x $x
+        incr total_y $y
+    }
+    return [list [expr {$total_x / [llength $iterms]}] [expr {$total_y / [llength $iterms]}]]
+}
+
 foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
         continue
@@ -38,9 +53,15 @@ foreach inst [$block getInsts] {
         dict lappend squares [expr {int($x / $dbu / $tap_size)}]_[expr {int($y / $dbu / $tap_size)}] $iterm
     }
     set squares [lsort -stride 2 -index 1 -command {apply {{a b} {expr {[llength $b] - [llength $a]}}}} $squares]
+    # Gates (the original first) with their nets and centres
+    lassign [centre_of [lindex $squares 1]] x y
+    $inst setLocation $x $y
+    set gates [list [list $x $y $gated_net]]
+    set stragglers {}
     set index 0
     foreach {square iterms} [lrange $squares 2 end] {
         if {[llength $iterms] < 8} {
+            lappend stragglers {*}$iterms
             continue
         }
         incr index
@@ -51,18 +72,31 @@ foreach inst [$block getInsts] {
             [$copy findITerm $pin] connect [[$inst findITerm $pin] getNet]
         }
         [$copy findITerm GCLK] connect $copy_net
-        set total_x 0
-        set total_y 0
         foreach iterm $iterms {
-            lassign [[$iterm getInst] getLocation] x y
-            incr total_x $x
-            incr total_y $y
             $iterm disconnect
             $iterm connect $copy_net
         }
-        $copy setLocation [expr {$total_x / [llength $iterms]}] [expr {$total_y / [llength $iterms]}]
+        lassign [centre_of $iterms] x y
+        $copy setLocation $x $y
         $copy setPlacementStatus PLACED
+        lappend gates [list $x $y $copy_net]
         incr copies
+    }
+    foreach iterm $stragglers {
+        lassign [[$iterm getInst] getLocation] x y
+        set best ""
+        foreach gate $gates {
+            lassign $gate gate_x gate_y gate_net
+            set distance [expr {abs($gate_x - $x) + abs($gate_y - $y)}]
+            if {$best eq "" || $distance < $best_distance} {
+                set best $gate_net
+                set best_distance $distance
+            }
+        }
+        if {$best ne $gated_net} {
+            $iterm disconnect
+            $iterm connect $best
+        }
     }
 }
 utl::info FLW 411 "$copies clock gate copies for registers far from their gate"

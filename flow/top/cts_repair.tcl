@@ -13,6 +13,48 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# The tree builder may clone a clock gate whose registers lie in
+# separate clusters, and leaves the clone's clock input open when the
+# gate's own clock net is not one that it builds (top clock trees 3 and
+# 4: four clones, 162 registers without a clock). Each such clone joins
+# the clock net of the nearest copy of its gate.
+set clones 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [[$inst findITerm CLK] getNet] ne "NULL"} {
+        continue
+    }
+    if {![regexp {^clone_[0-9]+_(.*)$} [$inst getName] -> original]} {
+        utl::error FLW 423 "clock gate [$inst getName] has no clock input"
+    }
+    lassign [$inst getLocation] x y
+    set best "NULL"
+    foreach other [$block getInsts] {
+        set name [$other getName]
+        if {$name ne $original && ![string match ${original}_copy* $name]} {
+            continue
+        }
+        set net [[$other findITerm CLK] getNet]
+        if {$net eq "NULL"} {
+            continue
+        }
+        lassign [$other getLocation] other_x other_y
+        set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+        if {$best eq "NULL" || $distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        utl::error FLW 424 "no clocked copy of $original for its clone [$inst getName]"
+    }
+    [$inst findITerm CLK] connect $best
+    incr clones
+}
+if {$clones > 0} {
+    utl::warn FLW 425 "$clones clock gate clones of the tree builder had no clock input and joined their gate's nearest copy"
+    estimate_parasitics -placement
+}
+
 # The partition's insertion delay at SS, from its timing view
 set view [open $::env(PART_LIBS)/rte_part_slow.lib]
 if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion]} {
