@@ -21,3 +21,17 @@ set ::grt_m8_obstruction [odb::dbObstruction_create $grt_block \
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M7 0.25
 utl::info FLW 447 "global route on M2-M8 with M8 obstructed over the die"
+
+# The tree's root nets carry the tree builder's non-default rule. With
+# the top's overflow, the router gave up the rule on a few of them in
+# each round and began the round again (GRT-0273): on top clock tree 6,
+# 62 of 330 nets in four rounds of some eight minutes each. The rule is
+# taken off every net before the route instead.
+set grt_ndr_nets 0
+foreach net [$grt_block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+        $net setNonDefaultRule NULL
+        incr grt_ndr_nets
+    }
+}
+utl::info FLW 450 "non-default rule taken off $grt_ndr_nets clock nets before the global route"
