@@ -270,3 +270,39 @@ routing.
      - --
      - --
      - --
+   * - Top clock tree 5 (top-cts-5.rst)
+     - top placement 9, 4b388bd hooks
+     - clock tree, repair bounded
+     - -228.0
+     - -76,576
+     - -215.9
+     - --
+     - --
+     - --
+   * - Top clock tree 6 and its global route (top-cts-5.rst)
+     - top placement 9, 448da0d hooks; route 61faeba
+     - global route (stage stopped by its incremental route)
+     - -225.4 (tree)
+     - -68,767 (tree)
+     - -167.6 (tree)
+     - 175,386
+     - --
+     - 6,767
+   * - Top placement trial 10, channels closed (top-place-10.rst)
+     - scratch, from 4b388bd
+     - placement, repair stopped
+     - -1,272 (repair stopped)
+     - --
+     - --
+     - 441,672
+     - not routed
+     - --
+   * - Top placement trial 11, channels at 10%, density 0.35 (top-place-10.rst)
+     - scratch, from 4b388bd
+     - placement
+     - -900.0
+     - -241,204
+     - -1.2
+     - 100,711
+     - not routed
+     - --
