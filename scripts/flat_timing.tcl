@@ -23,8 +23,8 @@ if {$mode ni {func shift}} {
 # leaves those nets without parasitics.
 set top_netlist [setting TOP_NETLIST build/top/results/asap7/rte_top/base/6_final.v]
 set part_netlist [setting PART_NETLIST build/part/results/asap7/rte_part/base/6_final.v]
-set top_spef [setting TOP_SPEF build/signoff/rte_top/parasitics/$corner.spef]
-set part_spef [setting PART_SPEF build/signoff/rte_part/parasitics/$corner.spef]
+set top_spef [setting TOP_SPEF build/signoff/rte_top/parasitics/[spef_corner $corner].spef]
+set part_spef [setting PART_SPEF build/signoff/rte_part/parasitics/[spef_corner $corner].spef]
 foreach spef [list $top_spef $part_spef] {
     if {$spef ne "none"} {
         need_file $spef "parasitics"

@@ -16,7 +16,7 @@ if {$mode ni {func shift}} {
 }
 
 set top_netlist [setting TOP_NETLIST build/top/results/asap7/rte_top/base/6_final.v]
-set top_spef [setting TOP_SPEF build/signoff/rte_top/parasitics/$corner.spef]
+set top_spef [setting TOP_SPEF build/signoff/rte_top/parasitics/[spef_corner $corner].spef]
 set part_views [setting PART_VIEWS build/part/results/asap7/rte_part/base]
 set clocks [setting TIMING_CLOCKS propagated]
 set sensor [setting SENSOR_INSTANCE u_sensor]

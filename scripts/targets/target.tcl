@@ -11,6 +11,17 @@ proc setting {name default} {
     return $default
 }
 
+# Sign-off names its parasitics after the process corner (SS.spef,
+# FF.spef), the scripts their corners slow and fast
+proc spef_corner {corner} {
+    switch -- $corner {
+        slow {return SS}
+        fast {return FF}
+    }
+    puts "ERROR corner '$corner' is neither slow nor fast"
+    exit 2
+}
+
 # An input that cannot be read stops the script with exit status 2
 proc need_file {path what} {
     if {![file readable $path]} {
