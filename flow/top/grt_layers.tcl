@@ -36,23 +36,16 @@ foreach net [$grt_block getNets] {
 }
 utl::info FLW 450 "non-default rule taken off $grt_ndr_nets clock nets before the global route"
 
-# The flow's global-route stage ends with an incremental route around its
-# power recovery, which is off here (RECOVER_POWER = 0), so nothing
-# changes between its start and its end. On the congested top that route
-# first stopped the stage (GRT-0116, without -allow_congestion); with the
-# flag added it left the router without routes, the antenna check after
-# it found no net, and the stage stopped at the parasitics estimate
-# (EST-0005). Within this stage both ends of the incremental route are
-# therefore left out.
-if {[info exists ::env(RECOVER_POWER)] && $::env(RECOVER_POWER) != 0} {
-    utl::error FLW 451 "the incremental global route is left out, but RECOVER_POWER is $::env(RECOVER_POWER)"
-}
+# The flow's global-route stage ends with an incremental route (around
+# its power recovery) that it calls without -allow_congestion, so while
+# the top still overflows that route stopped the stage (GRT-0116 on top
+# clock tree 6). Within this stage the incremental route allows the
+# congestion as the first one does.
 if {[info commands ::grt_global_route_stock] eq ""} {
     rename ::global_route ::grt_global_route_stock
     proc ::global_route {args} {
-        if {"-start_incremental" in $args || "-end_incremental" in $args} {
-            utl::info FLW 452 "incremental global route left out: global_route $args"
-            return
+        if {"-end_incremental" in $args && "-allow_congestion" ni $args} {
+            lappend args -allow_congestion
         }
         uplevel 1 [list ::grt_global_route_stock {*}$args]
     }

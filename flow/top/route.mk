@@ -20,6 +20,11 @@ export MAX_ROUTING_LAYER = M7
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 5 -congestion_report_iter_step 5 \
     -verbose -allow_congestion
 export SKIP_INCREMENTAL_REPAIR      = 1
+# The platform has no antenna diode (GRT-0246), so the stage's antenna
+# repair can insert nothing; on the top it left the router without routes
+# and the stage stopped at its parasitics estimate (EST-0005, top clock
+# tree 6)
+export SKIP_ANTENNA_REPAIR          = 1
 
 # The global router closes the top layer of its range over a macro that
 # obstructs the layer below it, so M8 joins the range, fully obstructed,
