@@ -48,7 +48,70 @@ set_clock_latency -source 0 [all_clocks]
 # ---------------------------------------------------------------------
 
 write_timing_model $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_$::env(VIEW_NAME).lib
+
+# The abstract closes every layer that the partition uses, except M6. The
+# top has no other horizontal layer over a partition (M8 and M9 carry
+# power), and with M6 closed all its horizontal wiring crowded into the
+# channels: M6 gave 132,091 of the 175,386 overflow of the top's global
+# route on top clock tree 6. The routed partition's own M6 (its wires and
+# via pads) covers about 37% of its area, and the abstract carries those
+# shapes, so that the top's M6 runs between them.
+proc obstruction_lines {file} {
+    set stream [open $file]
+    set lines [split [read $stream] "\n"]
+    close $stream
+    set first [lsearch -exact $lines "  OBS"]
+    if {$first < 0} {
+        utl::error FLW 943 "no OBS section in $file"
+    }
+    set last [expr {$first + [lsearch -exact [lrange $lines $first end] "  END"]}]
+    return [list $lines $first $last]
+}
+
+proc layer_shapes {lines first last layer} {
+    set shapes {}
+    set inside 0
+    foreach line [lrange $lines [expr {$first + 1}] [expr {$last - 1}]] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set inside [expr {$name eq $layer}]
+        }
+        if {$inside} {
+            lappend shapes $line
+        }
+    }
+    return $shapes
+}
+
+proc open_layer {lef exact layer} {
+    lassign [obstruction_lines $exact] exact_lines exact_first exact_last
+    set shapes [layer_shapes $exact_lines $exact_first $exact_last $layer]
+    lassign [obstruction_lines $lef] lines first last
+    if {[llength [layer_shapes $lines $first $last $layer]] == 0} {
+        utl::error FLW 944 "the abstract $lef does not close $layer"
+    }
+    set kept {}
+    set inside 0
+    foreach line [lrange $lines [expr {$first + 1}] [expr {$last - 1}]] {
+        if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+            set inside [expr {$name eq $layer}]
+        }
+        if {!$inside} {
+            lappend kept $line
+        }
+    }
+    set lines [concat [lrange $lines 0 $first] $kept $shapes [lrange $lines $last end]]
+    set stream [open $lef w]
+    puts -nonewline $stream [join $lines "\n"]
+    close $stream
+    utl::info FLW 945 "$layer of the abstract carries [expr {max(0, [llength $shapes] - 1)}] lines of the partition's own shapes"
+}
+
 if {$::env(VIEW_NAME) eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+    set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
+    set exact $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_shapes.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+    write_abstract_lef $exact
+    open_layer $lef $exact M6
+    file delete $exact
 }
 utl::info FLW 942 "wrote the $::env(VIEW_NAME) view from $source_stage"
