@@ -306,3 +306,12 @@ routing.
      - 100,711
      - not routed
      - --
+   * - Top placement 12, M6 open over the partitions, trial global route (top-place-12.rst)
+     - 3481048
+     - global route, 5 iterations
+     - +1.3 (placement)
+     - 0
+     - -1.0
+     - 21,364
+     - not routed
+     - 5,726
