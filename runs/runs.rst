@@ -315,3 +315,12 @@ routing.
      - 21,364
      - not routed
      - 5,726
+   * - Top clock tree 7 and its global route (top-cts-7.rst)
+     - top placement 12, 17f6990 hooks
+     - global route; detailed route started
+     - -321.2 (tree)
+     - -37,090 (tree)
+     - -221.0 (tree)
+     - 24,350
+     - --
+     - 6,645

@@ -17,15 +17,17 @@ repeats it exactly (partition route 3: 0 routing and 0 antenna
 violations). Its whole sign-off has run three times; on routes 2 and 3
 every check passes except hold at input pins (by up to 9.7 ps), port
 skew (95 ps against 50) and the record (partition sign-off 3). The top
-places with setup met at SS (top placements 8 and 9, +0.1 ps). Its trial
-global route still overflows (161,351 on top placement 9, mostly M6
-beside channels H1 and V2), after the flow stopped closing M7 over the
-partitions (runs/top-grt-1.rst). Its clock tree balances the registers
-within 25 ps but leaves setup 228 ps and hold 216 ps short, and the
-repair after it cloned clock gates without a clock input, leaving 162
-registers unclocked (top clock tree 4; the repair now skips gate
-cloning, not yet run). The top has no detailed route, GDS or whole
-sign-off run yet.
+places with setup met at SS (top placement 12, +1.3 ps). Its global
+route overflowed because the partitions' abstract closed M6, the top's
+only horizontal layer over them; with the partitions' own M6 shapes in
+the abstract (commit 3481048) the flow's global route on top clock tree 7
+overflows by 24,350, against 175,386 on the same flow with M6 closed
+(runs/top-place-12.rst, runs/top-cts-5.rst). Its clock tree clocks every
+register now that the tree builder's clones of clock gates get a clock
+input (top clock tree 6), and holds the partition pins within 8 ps of
+their target, but leaves setup 321 ps and hold 221 ps short (top clock
+tree 7). The top has no finished detailed route, GDS or whole sign-off
+run yet.
 
 **RTL freeze** is declared at commit 708c711 for both levels: the
 partition's RTL has not changed since commit 0d752b5, the RTL of the
@@ -36,15 +38,15 @@ failing test, recorded with it. Misses stand in `signoff/pending`.
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records top placement 9 and
+The table stands as of the commit that records top clock tree 7 and
 partition sign-off 3; the routed partition is the RTL of commit 0d752b5
 and the placed top that of commit 708c711, on the views of partition
-route 3 (the same as route 2's).
+route 3 (the same as route 2's) with M6 open in the abstract.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
-| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | +0.1 ps (TNS 0) | top placement 8 |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | +1.3 ps (TNS 0) | top placement 12 |
 | Setup at SS after global route, partition | >= 0 | -4.4 ps in the flow's own timing (84 endpoints, scan-enable pins that sign-off's modes hold constant) | partition route 2, global route |
 | Hold after global route, partition | >= 0 | +7.2 ps in the flow's own timing | partition route 2, global route |
 | Setup and hold after routing, partition (sign-off) | >= 0 | setup +12.5 ps; hold -9.7 ps at FF (33 input pins) and -6.6 ps at SS (4), not met | partition sign-off 2 and 3 |
@@ -52,8 +54,8 @@ route 3 (the same as route 2's).
 | Whole sign-off, partition | SIGNOFF PASS | 25 checks pass; slack (hold), clocks (port skew 95 ps) and record open | partition sign-off 3 |
 | Partition power | -- | 45.7 mW on the workload | partition sign-off 3 |
 | Global route overflow, partition | 0 | 0 | partition route 2 |
-| Global route overflow, top | 0 | 161,351 (trial on top placement 9), not met; 440,613 on the same floorplan before M7 was opened over the partitions | top placement 9, runs/top-grt-1.rst |
-| Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers within 25 ps (5th to 95th percentile), partition pins within -9.5 to +2.5 ps of the 524.5 ps target; setup -228.0 ps and hold -215.9 ps after the tree, and 162 registers under cloned gates unclocked, not met | top clock tree 4 |
+| Global route overflow, top | 0 | 24,350 in the flow's global route, not met (trial route of the placement: 21,364); 175,386 on top clock tree 6 with M6 closed over the partitions | top clock tree 7, runs/top-place-12.rst |
+| Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
 | Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
 | Partition utilization | 53% | 55.2% after global route, not met | `scripts/targets`, partition clock tree 3 |
