@@ -66,4 +66,7 @@ figure of it stands here.
 
 The new check in ``flow/part/write_views.tcl`` was seen to fail once: on
 the partition's earlier abstract with its M6 obstruction removed,
-``open_layer`` stopped with FLW-0944.
+``open_layer`` stopped with FLW-0944. So was the clock-input check of
+``flow/top/cts_repair.tcl``: on this tree's database with the clock pin
+of ``u_node_fetch/u_response_gate/u_icg_copy2`` disconnected, it stopped
+with FLW-0423.
