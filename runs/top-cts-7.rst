@@ -61,8 +61,9 @@ rule taken off 322 clock nets, no guide on M8, and congestion allowed:
 
 Detailed routing (``make top-route``, three iterations) started on this
 global route. Its first iteration reported 809 violations at 10% after
-2 min 29 s; the run had not ended when this record was written, and no
-figure of it stands here.
+2 min 29 s and 34,757 at 50% after about 24 minutes. The run had not
+ended when this record was written; it gives no finished figure, and it
+ends with the session.
 
 The new check in ``flow/part/write_views.tcl`` was seen to fail once: on
 the partition's earlier abstract with its M6 obstruction removed,
