@@ -13,7 +13,8 @@
 # -clk_nets. Without -no_obstruction_aware the builder moved the local
 # trees' buffers to the edges of the sensor's keep-out, up to 100 um
 # from their registers. A buffer at least every 60 um, and three sizes
-# for the levels.
+# for the levels. CTS_ARGS replaces the stock arguments, -repair_clock_nets
+# among them, which flow/top/cts_repair.tcl runs after the trunk instead.
 export PRE_CTS_TCL = $(TOP_FLOW)/cts_setup.tcl
 export CTS_ARGS    = -sink_clustering_enable -no_obstruction_aware \
     -distance_between_buffers 60 \

@@ -66,6 +66,16 @@ close $view
 # delay reach one time, through buffers placed along the channels
 source [file join [file dirname [info script]] clock_trunk.tcl]
 
+# A register far from the rest of its gate's registers joins the nearest
+# copy (flow/top/clock_taps.tcl), and the tree builder left one such leaf
+# wire of top clock tree 7 unbuffered: u_ray_intake/load_data[189], 220 um
+# from its copy, had 393 ps of clock slew. Clock wires over 100 um get
+# buffers here. The stock -repair_clock_nets of the tree builder cannot
+# serve instead: it buffers the taps' nets before the trunk exists, and
+# the trunk then found 5 leaves instead of 63 (registers 153 to 766 ps).
+# The trunk's own nets stay under 70 um (FLW 412), so this leaves them.
+repair_clock_nets -max_wire_length 100
+
 # ---------------------------------------------------------------------
 # Constraints on the built tree
 # ---------------------------------------------------------------------
@@ -115,18 +125,30 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The clock gates' copies take their enables and scan enables after the
+# placement's own repair: on top clock tree 7 those nets were unbuffered
+# (scan enable at 2,062 ps of slew at the farthest copy, enables at up
+# to 885 ps), and the first setup miss after the tree was a copy's
+# enable at -687 ps. Slew, load and fanout are therefore repaired first.
+repair_design_helper
+estimate_parasitics -placement
+
 # With the 5% derate on some 850 ps of clock latency, most of it past
 # the point where two taps' paths part, the ray and node inputs (held
 # from the registers' mean arrival) keep hold misses that repair does
-# not close, so this pass bounds the hold buffers at a tenth of the
-# cells. Reaching the bound ends the repair with RSZ-0060, which is
-# reported and passed.
+# not close, so this pass bounds the hold buffers at a fifth of the
+# cells (a tenth left 1,330 hold misses on top clock tree 7). Reaching
+# the bound ends the repair with RSZ-0060, which is reported and passed.
+#
+# Buffer removal stays off: on top clock tree 7 it took out the buffer
+# that split node_data[225] between three partitions, leaving a 128 fF
+# net with 2,142 ps of slew and the worst setup path (-364.6 ps).
 #
 # Gate cloning stays off here: on top clock tree 4 it cloned clock gates
 # (clone_1_u_ray_intake/u_load_gate/u_icg and others) with their CLK pin
 # left unconnected, and the 162 registers under the clones had no clock.
-if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_percent 10 \
-                -skip_gate_cloning} message]} {
+if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_percent 20 \
+                -skip_gate_cloning -skip_buffer_removal} message]} {
     utl::warn FLW 409 "repair after the tree stopped: $message"
 }
 detailed_placement

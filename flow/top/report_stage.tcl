@@ -48,6 +48,8 @@ source $platform/setRC.tcl
 # them, so that the port budgets count from the registers' mean clock
 # arrival.
 if {$stage in {3_place 4_cts}} {
+    # The tree's wires run on M5, as flow/top/cts_setup.tcl estimates them
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 } else {
     set spef $results/6_final.spef
@@ -65,6 +67,12 @@ if {$stage ne "3_place"} {
     set ::clock_tree_built 1
 }
 source flow/top/rte_top.sdc
+# Placement is judged with the partition pins clocked as the tree will
+# clock them (flow/top/ideal_latency.tcl)
+if {$stage eq "3_place"} {
+    source flow/top/ideal_latency.tcl
+    ideal_latency_apply
+}
 
 # ---------------------------------------------------------------------
 # Slack

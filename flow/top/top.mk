@@ -61,7 +61,8 @@ $(TOP_STAMPS)/floorplan.sig: STAMP_FILES = $(TOP_STAMPS)/synth.sig \
 $(TOP_STAMPS)/place.sig: $(TOP_STAMPS)/floorplan.sig
 $(TOP_STAMPS)/place.sig: STAMP_FILES = $(TOP_STAMPS)/floorplan.sig \
     flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/pin_stage.tcl \
-    flow/top/pin_stage_release.tcl flow/top/place_repair.tcl views/sensor/rte_sensor_ff.lib
+    flow/top/pin_stage_release.tcl flow/top/place_repair.tcl flow/top/ideal_latency.tcl \
+    views/sensor/rte_sensor_ff.lib
 
 $(TOP_STAMPS)/cts.sig: $(TOP_STAMPS)/place.sig
 $(TOP_STAMPS)/cts.sig: STAMP_FILES = $(TOP_STAMPS)/place.sig flow/top/cts.mk \
