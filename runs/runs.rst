@@ -324,3 +324,21 @@ routing.
      - 24,350
      - --
      - 6,645
+   * - Top clock tree 7, detailed route (top-cts-7.rst)
+     - top placement 12, 17f6990 hooks
+     - detailed route; final stage stopped (ODB-1111)
+     - -335.8 (route)
+     - -140,638 (route)
+     - -104.0 (route)
+     - 24,350
+     - 14,742
+     - --
+   * - Top placement 13 and clock tree 8, trial F2 (top-place-13.rst)
+     - top placement 12's legalized cells, cf82ad9 hooks
+     - global route
+     - -427.1 (placement), -311.8 (tree)
+     - -45,879 (placement), -50,179 (tree)
+     - -106.9 (tree)
+     - 37,187
+     - --
+     - --

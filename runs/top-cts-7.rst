@@ -59,11 +59,40 @@ rule taken off 322 clock nets, no guide on M8, and congestion allowed:
 3. Detailed route
 =================
 
-Detailed routing (``make top-route``, three iterations) started on this
-global route. Its first iteration reported 809 violations at 10% after
-2 min 29 s and 34,757 at 50% after about 24 minutes. The run had not
-ended when this record was written; it gives no finished figure, and it
-ends with the session.
+``make top-route NUM_CORES=12`` (``DETAILED_ROUTE_END_ITERATION = 3``)
+ran again from this global route and ended after four iterations
+(0 to 3) in 9,729 s:
+
+.. code-block:: text
+
+   [INFO DRT-0195] Start 0th optimization iteration.
+   [INFO DRT-0199]   Number of violations = 81229.
+   [INFO DRT-0199]   Number of violations = 23143.
+   [INFO DRT-0199]   Number of violations = 30272.
+   [INFO DRT-0199]   Number of violations = 14742.
+   [INFO DRT-0267] cpu time = 26:11:07, elapsed time = 02:35:21, memory = 15069.31 (MB), peak = 19852.32 (MB)
+   STAGE 5_route
+   SETUP_SS -335.8 ps
+   TNS_SS -140638.1 ps
+   HOLD_FF -104.0 ps
+   HOLD_SS -119.4 ps
+   CELLS 42646
+   FLAVOUR SL   5452  12.8%
+
+The route leaves 14,742 violations. Timing is read on the route's own
+extraction (``flow/top/report_stage.tcl``). The final stage
+(``make top-final``) then stopped in the flow's own report script, after
+it had written ``6_final.odb`` and before the DEF, netlist, SPEF and
+GDS:
+
+.. code-block:: text
+
+   [ERROR ODB-1111] You cannot delete a system created obstruction (isSystemReserved).
+   Error: final_report.tcl, 16 ODB-1111
+
+Line 16 is the stock ``deleteRoutingObstructions``. Which obstruction is
+system-reserved has not been looked into. The top therefore still has
+no GDS, merged GDS or whole sign-off run.
 
 The new check in ``flow/part/write_views.tcl`` was seen to fail once: on
 the partition's earlier abstract with its M6 obstruction removed,

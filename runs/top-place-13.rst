@@ -153,7 +153,7 @@ Setup at placement (report)   +1.3 ps (false) -427.1 ps
 Setup after the tree          -321.2 ps       -311.8 ps
 TNS after the tree            -37.1 ns        -50.2 ns
 Hold FF after the tree        -221.0 ps       -106.9 ps
-Worst clock slew at a flop    393.6 ps        not over 320
+Worst clock slew at a flop    393.6 ps        not measured
 Cells after the tree          42,646          49,803
 Global route overflow         24,350          37,187
 ============================  ==============  ==============

@@ -26,8 +26,15 @@ overflows by 24,350, against 175,386 on the same flow with M6 closed
 register now that the tree builder's clones of clock gates get a clock
 input (top clock tree 6), and holds the partition pins within 8 ps of
 their target, but leaves setup 321 ps and hold 221 ps short (top clock
-tree 7). The top has no finished detailed route, GDS or whole sign-off
-run yet.
+tree 7). Top clock tree 7's detailed route ended with 14,742 router
+violations, and its final stage stopped in the flow's report script
+(ODB-1111), so the top has no GDS or whole sign-off run yet
+(runs/top-cts-7.rst). The flow at commit cf82ad9 times the placement
+with the partitions clocked as the tree will clock them, buffers long
+wires, and repairs slew and hold after the tree: its trial tree 8 mends
+hold to -106.9 ps, but setup stays at -311.8 ps, bound by the node bus
+into the farthest partitions, and global route overflow rises to 37,187
+(runs/top-place-13.rst).
 
 **RTL freeze** is declared at commit 708c711 for both levels: the
 partition's RTL has not changed since commit 0d752b5, the RTL of the
@@ -38,8 +45,8 @@ failing test, recorded with it. Misses stand in `signoff/pending`.
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records top clock tree 7 and
-partition sign-off 3; the routed partition is the RTL of commit 0d752b5
+The table stands as of the commit that records top clock tree 7's
+detailed route, trial tree 8 and partition sign-off 3; the routed partition is the RTL of commit 0d752b5
 and the placed top that of commit 708c711, on the views of partition
 route 3 (the same as route 2's) with M6 open in the abstract.
 
@@ -56,6 +63,8 @@ route 3 (the same as route 2's) with M6 open in the abstract.
 | Global route overflow, partition | 0 | 0 | partition route 2 |
 | Global route overflow, top | 0 | 24,350 in the flow's global route, not met (trial route of the placement: 21,364); 175,386 on top clock tree 6 with M6 closed over the partitions | top clock tree 7, runs/top-place-12.rst |
 | Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
+| Clock tree, top, trial | the same | registers 871.8 to 890.5 ps, partition pins within -5.8 to +9.0 ps of 531.2 ps; setup -311.8 ps and hold -106.9 ps after the tree, not met | top clock tree 8 (trial F2) |
+| Detailed route, top | clean | 14,742 router violations after four iterations; setup -335.8 ps and hold -104.0 ps on the route's extraction; final stage stopped (ODB-1111) | top clock tree 7, detailed route |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
 | Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
 | Partition utilization | 53% | 55.2% after global route, not met | `scripts/targets`, partition clock tree 3 |
@@ -94,8 +103,8 @@ and then the project's own checks: `make scan-shift-part`,
 `make four-state` (Icarus from an unknown start through reset; Icarus
 does not read the RTL as written, so it simulates the RTL as Yosys
 elaborates it) and `make targets` (the targets that `signoff` does not
-measure, and flat timing across both levels). The top's routing has
-not completed a run, so `make signoff` does not yet reach
+measure, and flat timing across both levels). The top's final stage
+stops in the flow's report script (ODB-1111), so `make signoff` does not yet reach
 the top's GDS.
 
 Other targets: `make part` (partition to GDS), `make part-place`,
