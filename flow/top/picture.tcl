@@ -41,7 +41,11 @@ set colours {
     u_cfg_regs    #8c564b
 }
 
-set svg [open build/top/rte_top_place.svg w]
+set picture build/top/rte_top_place.svg
+if {[info exists ::env(TOP_PICTURE)]} {
+    set picture $::env(TOP_PICTURE)
+}
+set svg [open $picture w]
 puts $svg "<svg xmlns='http://www.w3.org/2000/svg' width='[x_of [$die xMax]]' height='[format %.1f $height]'>"
 puts $svg "<rect width='100%' height='100%' fill='white'/>"
 

@@ -62,7 +62,8 @@ $(TOP_STAMPS)/floorplan.sig: STAMP_FILES = $(TOP_STAMPS)/synth.sig \
 $(TOP_STAMPS)/place.sig: $(TOP_STAMPS)/floorplan.sig
 $(TOP_STAMPS)/place.sig: STAMP_FILES = $(TOP_STAMPS)/floorplan.sig \
     flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/pin_stage.tcl \
-    flow/top/pin_stage_release.tcl flow/top/place_repair.tcl flow/top/ideal_latency.tcl \
+    flow/top/pin_stage_release.tcl flow/top/unit_areas.tcl flow/top/place_repair.tcl \
+    flow/top/ideal_latency.tcl \
     views/sensor/rte_sensor_ff.lib
 
 $(TOP_STAMPS)/cts.sig: $(TOP_STAMPS)/place.sig
@@ -92,14 +93,15 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan.sig $(TOP_RESULTS)/1_syn
 
 # Each stage ends with its slack, cells and flavours from
 # flow/top/report_stage.tcl, and the placement with a picture.
-TOP_REPORT = PART_LIBS=$(TOP_VIEWS) TOP_STAGE=$(1) \
+TOP_REPORT = PART_LIBS=$(TOP_VIEWS) TOP_RESULTS=$(TOP_RESULTS) TOP_STAGE=$(1) \
     openroad -exit -no_init -threads $(NUM_CORES) flow/top/report_stage.tcl \
     | tee $(TOP_LOGS)/report_$(1).log
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place.sig $(TOP_RESULTS)/2_floorplan.odb | $(TOP_PART_LIBS)
 	$(TOP_ORFS) do-place
 	$(call TOP_REPORT,3_place)
-	openroad -exit -no_init flow/top/picture.tcl
+	TOP_RESULTS=$(TOP_RESULTS) TOP_PICTURE=$(TOP_WORK)/rte_top_place.svg \
+	    openroad -exit -no_init flow/top/picture.tcl
 	convert $(TOP_WORK)/rte_top_place.svg $(TOP_WORK)/rte_top_place.png
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts.sig $(TOP_RESULTS)/3_place.odb | $(TOP_PART_LIBS)
