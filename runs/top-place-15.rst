@@ -10,9 +10,9 @@ Top placement 15: units out of the channels, worse everywhere
 An experiment on the placement of top placement 14's netlist (the same
 synthesis, the views of partition route 3), run by ``make top-place
 TOP_WORK=build/top_r NUM_CORES=6`` in a work folder of its own, with
-``flow/top/unit_areas.tcl`` in the commit that adds this record. Its
-result is rejected, and the next commit takes the change out of the
-flow again.
+``flow/top/unit_areas.tcl`` as of commit 4615ab6. Its result is
+rejected, and the commit after it took the change out of the flow
+again.
 
 1. Cause looked at
 ==================

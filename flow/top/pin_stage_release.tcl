@@ -14,6 +14,3 @@ if {$released == 0} {
     utl::error FLW 444 "no pin-stage cell held through global placement"
 }
 utl::info FLW 445 "pin stage: $released cells released"
-
-# The top's units leave the channels for their areas (unit_areas.tcl)
-source $::env(TOP_FLOW)/unit_areas.tcl

@@ -70,17 +70,16 @@ place_row $south_face notch_south $corner_y [expr {$corner_x + $face_start}]
 # Ray input on the south edge, leaf output on the west edge
 # ---------------------------------------------------------------------
 
-# The ray row is centred on the partition array, whose ray pins the
-# intake in the south strip serves. The leaf row is centred on the north
-# strip, where the leaf arbiter's region lies (regions.tcl).
+# Both rows are centred on the partition array, whose ray and leaf pins
+# the top's intake and arbiter serve.
 set array_middle_x [expr {$west_strip + 1.5 * $part_size + $channel}]
-set north_strip_middle_y [expr {($south_strip + 3 * $part_size + 2 * $channel + $die_height) / 2.0}]
+set array_middle_y [expr {$south_strip + 1.5 * $part_size + $channel}]
 
 set ray_pins [port_names {ray_in_*}]
 place_row $ray_pins south 0.0 [expr {$array_middle_x - 0.096 * [llength $ray_pins]}]
 
 set leaf_pins [port_names {leaf_out_*}]
-place_row $leaf_pins west 0.0 [expr {$north_strip_middle_y - 0.096 * [llength $leaf_pins]}]
+place_row $leaf_pins west 0.0 [expr {$array_middle_y - 0.096 * [llength $leaf_pins]}]
 
 # Clock, reset and scan pins are left to the pin placer, which puts them
 # where their wires are shortest.
