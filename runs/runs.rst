@@ -387,3 +387,12 @@ routing.
      - --
      - 795,180 at 30% of the first iteration
      - --
+   * - Top placement 15, units out of the channels (top-place-15.rst)
+     - 4615ab6, rejected and taken out at 2294844
+     - detailed placement and trial global route
+     - -780.9 (placement)
+     - -501,992 (placement)
+     - -143.4 (placement)
+     - 171,261 (trial)
+     - not routed
+     - 8,348
