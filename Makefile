@@ -75,11 +75,11 @@ $(PART_STAMPS)/grt.sig: STAMP_FILES = $(PART_STAMPS)/cts.sig flow/part/route.mk
 $(PART_STAMPS)/route.sig: $(PART_STAMPS)/grt.sig
 $(PART_STAMPS)/route.sig: STAMP_FILES = $(PART_STAMPS)/grt.sig
 
-$(PART_STAMPS)/final.sig: $(PART_STAMPS)/route.sig
-$(PART_STAMPS)/final.sig: STAMP_FILES = $(PART_STAMPS)/route.sig
-
 $(PART_STAMPS)/eco.sig: $(PART_STAMPS)/route.sig
 $(PART_STAMPS)/eco.sig: STAMP_FILES = $(PART_STAMPS)/route.sig flow/part/eco.tcl flow/part/rte_part.sdc
+
+$(PART_STAMPS)/final.sig: $(PART_STAMPS)/eco.sig
+$(PART_STAMPS)/final.sig: STAMP_FILES = $(PART_STAMPS)/eco.sig
 
 # ---------------------------------------------------------------------
 # Stages
@@ -112,15 +112,29 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_STAMPS)/grt.sig $(PART_RESULTS)/4_cts.odb
 $(PART_RESULTS)/5_route.odb: $(PART_STAMPS)/route.sig $(PART_RESULTS)/5_1_grt.odb
 	$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds &: $(PART_STAMPS)/final.sig $(PART_RESULTS)/5_route.odb
-	$(PART_ORFS) do-finish
-	$(PART_ORFS) do-gds
+# The ECO stage edits the routed database (flow/part/eco.tcl) and writes
+# the edited placement, without wires, as the clock tree stage of the
+# flow variant eco, which routes it again from the start. The variant's
+# final database, GDS, netlist and parasitics are copied to the base
+# results, where the views, the hand-off and sign-off read them.
+PART_ECO_RESULTS := $(PART_WORK)/results/asap7/rte_part/eco
+PART_ORFS_ECO = $(PART_ORFS) FLOW_VARIANT=eco
+PART_FINAL_FILES := odb gds v spef sdc def
 
-# The ECO writes a database of its own, so that 5_route.odb stays as the
-# router left it. The final stage does not read it yet, because its
-# detailed route has not finished (runs/part-eco-2.rst).
-$(PART_RESULTS)/5_4_eco.odb: $(PART_STAMPS)/eco.sig $(PART_RESULTS)/5_route.odb
-	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+$(PART_ECO_RESULTS)/4_cts.odb: $(PART_STAMPS)/eco.sig $(PART_RESULTS)/5_route.odb
+	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
+	    ECO_RESULTS=$(CURDIR)/$(PART_ECO_RESULTS)
+
+$(PART_ECO_RESULTS)/5_1_grt.odb: $(PART_ECO_RESULTS)/4_cts.odb
+	$(PART_ORFS_ECO) do-5_1_grt
+
+$(PART_ECO_RESULTS)/5_route.odb: $(PART_ECO_RESULTS)/5_1_grt.odb
+	$(PART_ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds &: $(PART_STAMPS)/final.sig $(PART_ECO_RESULTS)/5_route.odb
+	$(PART_ORFS_ECO) do-finish
+	$(PART_ORFS_ECO) do-gds
+	cp $(addprefix $(PART_ECO_RESULTS)/6_final.,$(PART_FINAL_FILES)) $(PART_RESULTS)/
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-cts part-grt part-route part-eco part-final part
 part-synth: $(PART_RESULTS)/1_synth.odb
@@ -130,7 +144,7 @@ part-place: $(PART_RESULTS)/3_place.odb
 part-cts: $(PART_RESULTS)/4_cts.odb
 part-grt: $(PART_RESULTS)/5_1_grt.odb
 part-route: $(PART_RESULTS)/5_route.odb
-part-eco: $(PART_RESULTS)/5_4_eco.odb
+part-eco: $(PART_ECO_RESULTS)/5_route.odb
 part-final: $(PART_RESULTS)/6_final.gds
 part: part-final
 
