@@ -78,8 +78,11 @@ $(PART_STAMPS)/route.sig: STAMP_FILES = $(PART_STAMPS)/grt.sig
 $(PART_STAMPS)/eco.sig: $(PART_STAMPS)/route.sig
 $(PART_STAMPS)/eco.sig: STAMP_FILES = $(PART_STAMPS)/route.sig flow/part/eco.tcl flow/part/rte_part.sdc
 
-$(PART_STAMPS)/final.sig: $(PART_STAMPS)/eco.sig
-$(PART_STAMPS)/final.sig: STAMP_FILES = $(PART_STAMPS)/eco.sig
+$(PART_STAMPS)/vt.sig: $(PART_STAMPS)/eco.sig
+$(PART_STAMPS)/vt.sig: STAMP_FILES = $(PART_STAMPS)/eco.sig flow/part/vt_eco.tcl
+
+$(PART_STAMPS)/final.sig: $(PART_STAMPS)/vt.sig
+$(PART_STAMPS)/final.sig: STAMP_FILES = $(PART_STAMPS)/vt.sig
 
 # ---------------------------------------------------------------------
 # Stages
@@ -128,8 +131,14 @@ $(PART_ECO_RESULTS)/4_cts.odb: $(PART_STAMPS)/eco.sig $(PART_RESULTS)/5_route.od
 $(PART_ECO_RESULTS)/5_1_grt.odb: $(PART_ECO_RESULTS)/4_cts.odb
 	$(PART_ORFS_ECO) do-5_1_grt
 
-$(PART_ECO_RESULTS)/5_route.odb: $(PART_ECO_RESULTS)/5_1_grt.odb
-	$(PART_ORFS_ECO) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(PART_ECO_RESULTS)/5_3_fillcell.odb: $(PART_ECO_RESULTS)/5_1_grt.odb
+	$(PART_ORFS_ECO) do-5_2_route do-5_3_fillcell
+
+# Setup paths that the route left short are mended by faster flavours of
+# their cells, which keep every wire (flow/part/vt_eco.tcl); the result
+# is the variant's 5_route.odb
+$(PART_ECO_RESULTS)/5_route.odb: $(PART_STAMPS)/vt.sig $(PART_ECO_RESULTS)/5_3_fillcell.odb
+	$(PART_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/part/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco
 
 $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds &: $(PART_STAMPS)/final.sig $(PART_ECO_RESULTS)/5_route.odb
 	$(PART_ORFS_ECO) do-finish
