@@ -139,6 +139,7 @@ $(PART_ECO_RESULTS)/5_3_fillcell.odb: $(PART_ECO_RESULTS)/5_1_grt.odb
 # is the variant's 5_route.odb
 $(PART_ECO_RESULTS)/5_route.odb: $(PART_STAMPS)/vt.sig $(PART_ECO_RESULTS)/5_3_fillcell.odb
 	$(PART_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/part/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco
+	$(PART_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/part/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_apply VT_APPLY=1
 
 $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds &: $(PART_STAMPS)/final.sig $(PART_ECO_RESULTS)/5_route.odb
 	$(PART_ORFS_ECO) do-finish

@@ -65,8 +65,10 @@ over the sensor.
 5. Known limits of this revision
 ================================
 
-The design is not signed off. The open items stand in ``signoff/pending``
-and in the README's targets table. Setup at SS is not yet closed at
-either level, the partition holds about 65,000 cells against the plan's
-28,000, and the sustained workload reaches 1,728 ray-node tests a
-kcycle for one box unit against the goal of 1,800.
+The design is not signed off. The partition passes its whole sign-off
+(partition sign-off 6); the top does not, and has not been rebuilt on
+the partition views of that run. The open items stand in
+``signoff/pending`` and in the README's targets table. Setup at SS is
+not yet closed at the top, the partition holds about 65,000 cells
+against the plan's 28,000, and the sustained workload reaches 1,720
+ray-node tests a kcycle for one box unit against the goal of 1,800.

@@ -396,3 +396,21 @@ routing.
      - 171,261 (trial)
      - not routed
      - 8,348
+   * - Partition ECO 3 and partition sign-off 4 (part-eco-3.rst)
+     - 4252b5b
+     - ECO edits routed again from the start, GDS, whole sign-off
+     - -16.8 (sign-off, SS)
+     - -141.6 (sign-off, SS)
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0
+     - 9,824
+   * - Partition threshold-voltage ECO and partition sign-off 6 (part-eco-3.rst)
+     - the commit that records it
+     - GDS, whole sign-off
+     - +5.3 (sign-off, SS)
+     - 0
+     - +10.3 (sign-off, FF)
+     - 0
+     - 0
+     - 9,824

@@ -12,11 +12,26 @@
 # setup target is worked on: this stage's timing, with both corners
 # loaded, read setup 9.8 ps better than sign-off on the route of
 # partition ECO 3 (-7.0 against -16.8 ps), so the target leaves that
-# much and more. Writes the variant's 5_route.odb and 5_route.sdc.
+# much and more.
+#
+# Extraction re-encodes the routed wires in the database, and a database
+# written after it lost shapes of the router's (11 wires of the database
+# were missing from the GDS in sign-off's gds/wires, partition ECO 3).
+# The stage therefore runs twice: the first session times, chooses the
+# swaps and writes them to 5_5_vt_swaps.txt, and the SDC to 5_route.sdc;
+# the second (VT_APPLY=1) reads the routed database afresh, makes the
+# swaps and writes 5_route.odb.
 
-# Setup target at SS and hold margin at FF, in ps
+# Setup target at SS and hold margin at FF, in ps; VT_SETUP_TARGET and
+# VT_HOLD_MARGIN override them, to see the stage's checks fail
 set setup_target 15.0
 set hold_margin 5.0
+if {[info exists ::env(VT_SETUP_TARGET)]} {
+    set setup_target $::env(VT_SETUP_TARGET)
+}
+if {[info exists ::env(VT_HOLD_MARGIN)]} {
+    set hold_margin $::env(VT_HOLD_MARGIN)
+}
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -31,6 +46,37 @@ proc stop_unless {condition number message} {
         utl::error FLW $number $message
     }
 }
+
+set swaps_file $::env(RESULTS_DIR)/5_5_vt_swaps.txt
+
+# ---------------------------------------------------------------------
+# Second session: the chosen swaps on the routed database as read
+# ---------------------------------------------------------------------
+
+if {[info exists ::env(VT_APPLY)]} {
+    set stream [open $swaps_file]
+    set lines [split [string trim [read $stream]] "\n"]
+    close $stream
+    set applied 0
+    foreach line $lines {
+        if {$line eq ""} {
+            continue
+        }
+        lassign $line name old new
+        set inst [[ord::get_db_block] findInst $name]
+        stop_unless {$inst ne "NULL" && [[$inst getMaster] getName] eq $old} 977 \
+            "$name is not a $old in the routed database"
+        replace_cell $name $new
+        incr applied
+    }
+    utl::info FLW 978 "$applied swaps applied to the routed database"
+    write_db $::env(RESULTS_DIR)/5_route.odb
+    exit
+}
+
+# ---------------------------------------------------------------------
+# First session: timing and the choice of swaps
+# ---------------------------------------------------------------------
 
 # Each corner reads the same extraction, as in the ECO stage
 define_process_corner -ext_model_index 0 X
@@ -176,5 +222,9 @@ lassign [slack_figures] setup_after hold_after
 stop_unless {$setup_after >= $setup_before} 974 "setup at SS fell from $setup_before to $setup_after"
 stop_unless {$hold_after >= 0} 975 "hold at FF is $hold_after after the swaps"
 
+set stream [open $swaps_file w]
+dict for {name masters} $swapped {
+    puts $stream [list $name {*}$masters]
+}
+close $stream
 write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
-write_db $::env(RESULTS_DIR)/5_route.odb

@@ -9,19 +9,19 @@ for each leaf hit. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, under a top
 level that also holds the analog team's droop and thermal sensor.
 
-![Routed partition](runs/part_final.png) ![Routed top, clock tree 7](runs/top_final.png)
+![Routed partition, route 3 before its ECOs](runs/part_final.png) ![Routed top, clock tree 7](runs/top_final.png)
 
-The design is **not signed off**. The partition has been through every
-stage to GDS on its current RTL, and a rebuild from a clean checkout
-repeats it exactly (partition route 3: 0 routing and 0 antenna
-violations). Its whole sign-off has run three times; on routes 2 and 3
-every check passes except hold at input pins (by up to 9.7 ps), port
-skew (95 ps against 50) and the record (partition sign-off 3). A
-scripted ECO stage (`make part-eco`) buffers the SRAM clock pins, sizes
-the late clock branches and repairs input hold; in its own timing it
-brings port skew to 44.8 ps and hold to +6.9 ps, but its detailed route
-has not yet finished, so the final stage still takes the route's
-database (runs/part-eco-2.rst).
+The design is **not signed off**: the partition is, the top is not.
+The partition `rte_part` passes its whole sign-off (partition sign-off 6:
+SIGNOFF PASS, 27 checks; setup +5.3 ps at SS, hold +10.3 ps at FF, port
+skew 41.7 ps; runs/part-eco-3.rst, figures recorded in
+`runs/signoff.csv`). It is partition route 3 (RTL of commit 0d752b5)
+after two scripted ECOs: `flow/part/eco.tcl` resizes five late clock
+branches and repairs input hold on the routed database, whose edits the
+flow then routes again from the start (flow variant `eco`, 0 router and
+0 antenna violations), and `flow/part/vt_eco.tcl` swaps 59 cells on
+short setup paths to faster flavours without touching a wire. The top
+has not yet been rebuilt on the partition views that these ECOs changed.
 
 The top reaches its GDS and merged GDS. Top clock tree 7, routed with
 14,742 router violations, went through the project's own final stage,
@@ -44,7 +44,10 @@ detail. The node bus into the far partitions binds the top's setup,
 and its 448 bits, which reach pins on the partitions' top and bottom
 edges through the 12 um horizontal channels, cause most of the M6
 overflow over the partitions. Flat timing of both levels on tree 7
-gives setup -576.6 ps and hold -127.3 ps (runs/flat-timing-1.rst).
+gives setup -576.6 ps and hold -127.3 ps (runs/flat-timing-1.rst). Moving the top's units out of
+the channels after global placement was tried and rejected: the trial
+route's overflow rose to 171,261 and setup to -780.9 ps
+(runs/top-place-15.rst).
 
 **RTL freeze** is declared at commit 708c711 for both levels: the
 partition's RTL has not changed since commit 0d752b5, the RTL of the
@@ -55,8 +58,9 @@ failing test, recorded with it. Misses stand in `signoff/pending`.
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records partition ECO 2
-(runs/part-eco-2.rst). The routed partition is the RTL of commit 0d752b5
+The table stands as of the commit that records partition ECO 3 and
+partition sign-off 6 (runs/part-eco-3.rst). The routed partition is the
+RTL of commit 0d752b5
 and the routed top (clock tree 7) that of commit 708c711. Top clock
 tree 9, placed from the synthesis of commit 0698c56 by the flow of
 commit 93ca481, reaches global route only. Both tops use the views of
@@ -68,10 +72,10 @@ partition route 3 with M6 open in the abstract.
 | Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -135.9 ps (TNS -9.5 ns), not met; placement 12's +1.3 ps was a false credit of the ideal clock at the partition pins | top placement 14 (runs/top-place-14.rst) |
 | Setup at SS after global route, partition | >= 0 | -4.4 ps in the flow's own timing (84 endpoints, scan-enable pins that sign-off's modes hold constant) | partition route 2, global route |
 | Hold after global route, partition | >= 0 | +7.2 ps in the flow's own timing | partition route 2, global route |
-| Setup and hold after routing, partition (sign-off) | >= 0 | setup +12.5 ps; hold -9.7 ps at FF (33 input pins) and -6.6 ps at SS (4), not met | partition sign-off 2 and 3 |
-| Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC passes in the 58 windows that the deck ran | partition routes 2 and 3, partition sign-off 2 |
-| Whole sign-off, partition | SIGNOFF PASS | 25 checks pass; slack (hold), clocks (port skew 95 ps) and record open | partition sign-off 3 |
-| Partition power | -- | 45.7 mW on the workload | partition sign-off 3 |
+| Setup and hold after routing, partition (sign-off) | >= 0 | setup +5.3 ps at SS, hold +10.3 ps at FF | partition sign-off 6 (runs/part-eco-3.rst) |
+| Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC, LVS and routing checks pass | partition ECO 3, partition sign-off 6 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | partition sign-off 6 |
+| Partition power | -- | 45.7 mW on the workload | partition sign-off 6 |
 | Global route overflow, partition | 0 | 0 | partition route 2 |
 | Global route overflow, top | 0 | 35,608 in the flow's global route (M6 20,322), not met; 24,350 on tree 7 | top clock tree 9 (runs/top-place-14.rst) |
 | Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
@@ -80,13 +84,13 @@ partition route 3 with M6 open in the abstract.
 | Whole sign-off, top | SIGNOFF PASS | run stopped in drc (36 of 794 windows); structure, grid and equiv pass when run again; slack, electrical, clocks, rtl, lvs and ir fail | top sign-off runs 1 to 3 on clock tree 7 |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
 | Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
-| Partition utilization | 53% | 54.6% on the final database, not met | `scripts/targets`, partition route 3 |
+| Partition utilization | 53% | 55.0% on the final database, not met | `scripts/targets`, partition ECO 3 |
 | Channels between partitions | at most 12 um | 12.000 um | `scripts/targets`, top clock tree 7 |
-| SLVT share | at most 32% a level | partition 2.3%, top 12.8% | `scripts/targets`, partition route 3 and top clock tree 7 |
+| SLVT share | at most 32% a level | partition 2.9%, top 14.0% | `scripts/targets`, partition ECO 3 and top clock tree 7 |
 | Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the final netlists of partition route 3 and top clock tree 7 |
 | Droop alarm to stalled issue | at most 4 cycles | 4 | the same |
 | List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
-| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.45% VSS and 0.50% VDD; top 3.60% VDD and 2.99% VSS, not met; sensor pins 0.63% | partition sign-off 2; top sign-off run 3 and `scripts/targets` on clock tree 7 |
+| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.57% VDD and 0.55% VSS (sign-off 6); top 3.60% VDD and 2.99% VSS, not met; sensor pins 0.63% | partition sign-off 2; top sign-off run 3 and `scripts/targets` on clock tree 7 |
 | Sensor interface, both modes, SS and FF | met | func 66.1 ps (SS) and 15.9 ps (FF), shift 113.8 and 129.2 ps | `scripts/targets/sensor_slack.tcl`, top clock tree 7 |
 | Flat timing across both levels | met, within the partition port budgets | setup -576.6 ps at SS (offer link into `u_part0`, 604.9 ps over its budget), hold -127.3 ps at FF (ray pin stage), not met | `scripts/flat_timing.tcl`, top clock tree 7 (runs/flat-timing-1.rst) |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,720 (`BOX_UNITS` = 1), not met | bench `test=workload` |
@@ -150,7 +154,9 @@ whole sign-off takes far longer than the rest on a layout that still
 has router violations (section Targets).
 
 Other targets: `make part` (partition to GDS), `make part-place`,
-`make part-cts`, `make part-grt`, `make part-route`, `make
+`make part-cts`, `make part-grt`, `make part-route`, `make part-eco` (the
+clock and hold ECO on the routed partition, its new route in the flow
+variant `eco`, and the threshold-voltage ECO after it), `make
 part-abstract` (timing views, one corner a session), `make
 part-handoff`, `make top-place`, `make top-trial-grt` (a trial global
 route of the placed top, its overflow counted by region), `make
