@@ -76,7 +76,8 @@ $(PART_STAMPS)/route.sig: $(PART_STAMPS)/grt.sig
 $(PART_STAMPS)/route.sig: STAMP_FILES = $(PART_STAMPS)/grt.sig
 
 $(PART_STAMPS)/eco.sig: $(PART_STAMPS)/route.sig
-$(PART_STAMPS)/eco.sig: STAMP_FILES = $(PART_STAMPS)/route.sig flow/part/eco.tcl flow/part/rte_part.sdc
+$(PART_STAMPS)/eco.sig: STAMP_FILES = $(PART_STAMPS)/route.sig flow/part/eco.tcl flow/part/eco_load.tcl \
+    flow/part/rte_part.sdc
 
 $(PART_STAMPS)/vt.sig: $(PART_STAMPS)/eco.sig
 $(PART_STAMPS)/vt.sig: STAMP_FILES = $(PART_STAMPS)/eco.sig flow/part/vt_eco.tcl

@@ -219,3 +219,8 @@ Partition sign-off 6, ``signoff run signoff/rte_part.toml -j 8
 - ``runs/part_final.png`` is still the picture of route 3.
 - The ECO stage's clock edits name tree buffers, so a rebuild that names
   the tree differently stops at FLW-0956.
+- After sign-off 6, the loading of libraries and database that
+  ``eco.tcl`` and ``vt_eco.tcl`` share moved into
+  ``flow/part/eco_load.tcl``. The second session of ``vt_eco.tcl`` was run
+  again with it (59 swaps applied); ``eco.tcl`` has not been run since,
+  so the next ``make`` redoes the ECO, its route and the final stage.

@@ -10,13 +10,8 @@
 # (runs/part-eco-2.rst). The stage writes the variant's 4_cts.odb and
 # 4_cts.sdc to ECO_RESULTS.
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-read_db $::env(RESULTS_DIR)/5_route.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
+set eco_database 5_route.odb
+source [file join [file dirname [info script]] eco_load.tcl]
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -24,12 +19,6 @@ set dbu [$block getDbUnitsPerMicron]
 # ---------------------------------------------------------------------
 # Procedures
 # ---------------------------------------------------------------------
-
-proc stop_unless {condition number message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        utl::error FLW $number $message
-    }
-}
 
 # Each corner reads the same extraction, as sign-off does. The nets that
 # the ECO changes keep placement estimates until they are routed.

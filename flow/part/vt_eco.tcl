@@ -33,19 +33,8 @@ if {[info exists ::env(VT_HOLD_MARGIN)]} {
     set hold_margin $::env(VT_HOLD_MARGIN)
 }
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source_env_var_if_exists PLATFORM_TCL
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-
-read_db $::env(RESULTS_DIR)/5_3_fillcell.odb
-source $::env(PLATFORM_DIR)/setRC.tcl
-set_dont_use $::env(DONT_USE_CELLS)
-
-proc stop_unless {condition number message} {
-    if {![uplevel 1 [list expr $condition]]} {
-        utl::error FLW $number $message
-    }
-}
+set eco_database 5_3_fillcell.odb
+source [file join [file dirname [info script]] eco_load.tcl]
 
 set swaps_file $::env(RESULTS_DIR)/5_5_vt_swaps.txt
 
