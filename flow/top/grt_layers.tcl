@@ -20,6 +20,14 @@ set ::grt_m8_obstruction [odb::dbObstruction_create $grt_block \
     [$grt_die xMin] [$grt_die yMin] [$grt_die xMax] [$grt_die yMax]]
 set_routing_layers -signal M2-M8 -clock M4-M8
 set_global_routing_layer_adjustment M2-M7 0.25
+# Over a partition a gcell edge on M6 or M7 holds only the few tracks that
+# the partition's own M6 and the grid's via stacks leave, and the
+# adjustment takes a whole track off each of them: on top placement 16,
+# trial routes of the same placement overflowed by 34,527 with M6 and M7
+# at 0.25, 24,127 at 0.10 and 10,454 at 0 (runs/top-route-10.rst). These
+# layers hold no pin of the top's standard cells, so they keep their full
+# capacity.
+set_global_routing_layer_adjustment M6-M7 0.0
 utl::info FLW 447 "global route on M2-M8 with M8 obstructed over the die"
 
 # The tree's root nets carry the tree builder's non-default rule. With
