@@ -229,6 +229,24 @@ part-handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
 	cp $(PART_VIEWS) $(HANDOFF)/rte_part/
 	cp flow/part/rte_part.sdc $(HANDOFF)/rte_part/
 
+# The top's own and merged GDS, netlist, SPEF, SDC, abstract, and a
+# timing view of each corner from a session of its own
+TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/write_views.tcl \
+    HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/rte_top TOP_SDC=$(CURDIR)/flow/top/rte_top.sdc
+
+.PHONY: top-handoff handoff
+top-handoff: $(TOP_FINAL) $(TOP_RESULTS)/6_final_merged.gds
+	mkdir -p $(HANDOFF)/rte_top
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rte_top/rte_top.gds
+	cp $(TOP_RESULTS)/6_final_merged.gds $(HANDOFF)/rte_top/rte_top_merged.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rte_top/rte_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rte_top/rte_top.spef
+	cp flow/top/rte_top.sdc $(HANDOFF)/rte_top/
+	$(TOP_VIEW_RUN) VIEW_NAME=slow CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(TOP_VIEW_RUN) VIEW_NAME=fast CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+
+handoff: part-handoff top-handoff
+
 # =====================================================================
 # Project checks beside sign-off
 # =====================================================================
@@ -317,4 +335,4 @@ test-flow: ci-part
 # =====================================================================
 
 .PHONY: all
-all: part $(TOP_TARGETS)
+all: part $(TOP_TARGETS) handoff

@@ -34,8 +34,13 @@ if {$mode eq "func"} {
     set_case_analysis 1 [get_ports scan_mode]
 }
 
-# Drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# Drivers and loads. The hand-off timing views leave the clock port
+# undriven: write_timing_model would count the driving cell into every arc.
+if {[info exists ::env(TOP_VIEW)]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+} else {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 [all_outputs]
 
 # On-chip variation
