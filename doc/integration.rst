@@ -66,8 +66,10 @@ over the sensor.
 ================================
 
 The design is not signed off. The partition passes its whole sign-off
-(partition sign-off 6); the top does not, and has been rebuilt on the
-partition views of that run through global route only. The open items stand in
+(partition sign-off 6); the top does not. It has been rebuilt and
+routed on the partition views of that run, with 18,315 router
+violations left, most of them at the notch's inside corner, and has
+not had a sign-off run since. The open items stand in
 ``signoff/pending`` and in the README's targets table. Setup at SS is
 not yet closed at the top, the partition holds about 65,000 cells
 against the plan's 28,000, and the sustained workload reaches 1,720

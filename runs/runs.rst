@@ -432,3 +432,21 @@ routing.
      - 20,115 (trial; 34,527 with the partition's own abstract)
      - not routed
      - --
+   * - Top route 10: clock tree 10 routed with M6 and M7 at full capacity (top-route-10.rst)
+     - d3511bf with f6e28ed
+     - GDS and merged GDS
+     - -191.3 (global route), -235.1 (routed)
+     - -35,511 (routed)
+     - -149.0 (routed)
+     - 12,905
+     - 18,315
+     - --
+   * - Top placement 17 and clock tree 11 from a clean checkout (top-route-10.rst)
+     - e7acc23
+     - global route
+     - -100.5 (placement), -147.0 (tree), -174.9 (global route)
+     - -7,479 (placement), -27,046 (tree)
+     - -59.2 (tree)
+     - 10,804
+     - not routed
+     - --

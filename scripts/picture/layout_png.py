@@ -3,7 +3,8 @@
 # Small PNG of a GDS, drawn with the kit's layer colours
 # =====================================================================
 
-# $PYTHON_EXE scripts/picture/layout_png.py LAYOUT PNG [WIDTH]
+# $PYTHON_EXE scripts/picture/layout_png.py LAYOUT PNG [WIDTH [X1 Y1 X2 Y2]]
+# The optional box, in um, draws that part of the layout only.
 # The picture shows every level of the hierarchy with the supply mesh
 # on M8 and M9 hidden, so that the signal routing below shows. It is
 # what the records under runs/ show as a level's layout.
@@ -11,14 +12,16 @@
 import os
 import sys
 
+import klayout.db as db
 import klayout.lay as lay
 
 
 def main():
-    if len(sys.argv) < 3:
-        sys.exit("usage: layout_png.py LAYOUT PNG [WIDTH]")
+    if len(sys.argv) not in (3, 4, 8):
+        sys.exit("usage: layout_png.py LAYOUT PNG [WIDTH [X1 Y1 X2 Y2]]")
     layout, png = sys.argv[1], sys.argv[2]
     width = int(sys.argv[3]) if len(sys.argv) > 3 else 900
+    window = [float(value) for value in sys.argv[4:8]]
     if not os.path.isfile(layout):
         sys.exit(f"no layout {layout}")
     layers = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -41,7 +44,10 @@ def main():
             view.set_layer_properties(layer, properties)
         layer.next()
     view.max_hier()
-    view.zoom_fit()
+    if window:
+        view.zoom_box(db.DBox(*window))
+    else:
+        view.zoom_fit()
     box = view.box()
     height = max(1, round(width * box.height() / box.width()))
     view.save_image(png, width, height)

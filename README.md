@@ -21,8 +21,8 @@ branches and repairs input hold on the routed database, whose edits the
 flow then routes again from the start (flow variant `eco`, 0 router and
 0 antenna violations), and `flow/part/vt_eco.tcl` swaps 59 cells on
 short setup paths to faster flavours without touching a wire. The top
-has been rebuilt on this partition's views through global route only
-(clock tree 10, below).
+has been rebuilt and routed on this partition's views (clock tree 10,
+below).
 
 The top reaches its GDS and merged GDS. Top clock tree 7, routed with
 14,742 router violations, went through the project's own final stage,
@@ -35,25 +35,28 @@ the clock gates' copies, port skew, LVS shorts and the RTL comparison
 failed, and the grid, drop, structure and functional comparison
 failures were fixed and run again. The RTL comparison fails on flip-flop
 names of arrays that synthesis widened; the top synthesis of commit
-0698c56 passes it (runs/top-synth-1.rst), but no routed top has it yet.
-A second setup repair after legalization took the top to -135.9 ps at
-placement and -168.9 ps after the tree (clock tree 9, tree 8: -427.1 and
--311.8 ps; runs/top-place-14.rst). The flow at the head of the branch
-rebuilt the top from synthesis on the views of partition sign-off 6,
-with a grid that joins the partitions' M6 supply straps across the
-vertical channels (runs/top-ir-1.rst): clock tree 10 gives -69.3 ps at
-placement, -142.0 ps and hold -98.9 ps after the tree, and -277.1 ps
-with a global route overflow of 42,848 (runs/top-place-16.rst). Neither
-tree is routed in detail. The node bus into the far partitions binds
-the top's setup. It and the west column's ray and leaf links cross the
-middle column of partitions, on M6 over them and in channel H1, where
-most of the overflow lies. Moving the top's units out of the channels
-after global placement raised a trial route's overflow to 171,261 and
-setup to -780.9 ps (runs/top-place-15.rst); an abstract without the
-partition's M6 signal shapes lowered it from 34,527 to 20,115
-(runs/top-grt-2.rst). Neither is in the flow. Flat timing of both
-levels on tree 7 gives setup -576.6 ps and hold -127.3 ps
-(runs/flat-timing-1.rst).
+0698c56 passes it (runs/top-synth-1.rst).
+
+The top has since been rebuilt on the views of partition sign-off 6.
+Clock tree 10 (runs/top-place-16.rst) gives -69.3 ps at placement and
+-142.0 ps with hold -98.9 ps after the tree. Its global route
+overflowed by 42,848 until the flow stopped taking the layer
+adjustment off M6 and M7, whose gcell edges over a partition keep only
+the few tracks that the partition's straps leave (commit f6e28ed):
+routed again, tree 10 overflows by 12,905, and its detailed route ends
+with 18,315 violations, about 9,000 of them in one 10 um square at the
+notch's inside corner, where the sensor's routing blockage meets the
+node ports (runs/top-route-10.rst). It went on through the final stage
+to its GDS and merged GDS; after detailed route the flow's own timing
+reads setup -235.1 ps (the node bus into `u_part0`) and hold -149.0 ps
+(scan inputs in `u_ray_intake`). Sign-off has not run on it yet. The
+top built from a clean checkout of commit e7acc23 (clock tree 11) has
+the spacing-safe grid bridges and overflows by 10,804; it is not routed
+in detail. Earlier trials against the overflow, units moved out of the
+channels (runs/top-place-15.rst) and an abstract without the
+partition's M6 signal shapes (runs/top-grt-2.rst), are not in the flow.
+Flat timing of both levels on tree 7 gives setup -576.6 ps and hold
+-127.3 ps (runs/flat-timing-1.rst).
 
 **RTL freeze** is declared at commit 708c711 for both levels: the
 partition's RTL has not changed since commit 0d752b5, the RTL of the
@@ -64,12 +67,13 @@ failing test, recorded with it. Misses stand in `signoff/pending`.
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records top clock tree 10
-(runs/top-place-16.rst). The routed partition is the RTL of commit
-0d752b5 and the routed top (clock tree 7) that of commit 708c711, on
-the views of partition route 3. Top clock tree 10, built by the flow of
-commit 28291ea on the views of partition sign-off 6, reaches global
-route only. Both use the partition's abstract with M6 open.
+The table stands as of the commit that records top route 10
+(runs/top-route-10.rst). The routed partition is the RTL of commit
+0d752b5. Top clock tree 7 is the RTL of commit 708c711 on the views of
+partition route 3; top clock tree 10, built by the flow of commit
+28291ea on the views of partition sign-off 6 and routed from its global
+route on with commit f6e28ed, is the routed top now. Both use the
+partition's abstract with M6 open.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,22 +86,22 @@ route only. Both use the partition's abstract with M6 open.
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | partition sign-off 6 |
 | Partition power | -- | 45.7 mW on the workload | partition sign-off 6 |
 | Global route overflow, partition | 0 | 0 | partition route 2 |
-| Global route overflow, top | 0 | 42,848 in the flow's global route (M6 24,945), not met; 35,608 on tree 9, 24,350 on tree 7 | top clock tree 10 (runs/top-place-16.rst) |
+| Global route overflow, top | 0 | 12,905 in the flow's global route (M6 6,283, M7 3,086), not met; 42,848 before commit f6e28ed; 10,804 on clock tree 11 from a clean checkout | top route 10 (runs/top-route-10.rst) |
 | Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
 | Clock tree, top, latest | the same | registers 863.8 to 882.7 ps (5th to 95th percentile), partition pins within -7.7 to +2.8 ps of 590.4 ps; setup -142.0 ps and hold -98.9 ps after the tree, -277.1 ps setup after global route, not met | top clock tree 10 (runs/top-place-16.rst) |
-| Detailed route, top | clean | 14,742 router violations after four iterations (tree 7); 13,840 (tree 8, the flow at the head: setup -369.5 ps, hold -107.2 ps on its extraction) | top clock tree 7 and 8, detailed route |
+| Detailed route, top | clean | 18,315 router violations after three iterations, about 9,000 at the notch's inside corner (tree 10); 14,742 on tree 7 and 13,840 on tree 8 | top route 10 (runs/top-route-10.rst) |
 | Whole sign-off, top | SIGNOFF PASS | run stopped in drc (36 of 794 windows); structure, grid and equiv pass when run again; slack, electrical, clocks, rtl, lvs and ir fail | top sign-off runs 1 to 3 on clock tree 7 |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
 | Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
 | Partition utilization | 53% | 55.0% on the final database, not met | `scripts/targets`, partition ECO 3 |
-| Channels between partitions | at most 12 um | 12.000 um | `scripts/targets`, top clock tree 7 |
-| SLVT share | at most 32% a level | partition 2.9%, top 14.0% | `scripts/targets`, partition ECO 3 and top clock tree 7 |
-| Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the final netlists of partition route 3 and top clock tree 7 |
+| Channels between partitions | at most 12 um | 12.000 um | `scripts/targets`, top route 10 (runs/top-route-10.rst) |
+| SLVT share | at most 32% a level | partition 2.9%, top 14.5% | `scripts/targets`, partition ECO 3 and top route 10 |
+| Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the final netlists of partition ECO 3 and top route 10 |
 | Droop alarm to stalled issue | at most 4 cycles | 4 | the same |
 | List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
 | Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.57% VDD and 0.55% VSS (sign-off 6); top 3.60% VDD and 2.99% VSS, not met, on a grid since changed (runs/top-ir-1.rst) and not yet measured again; sensor pins 0.63% | partition sign-off 6; top sign-off run 3 and `scripts/targets` on clock tree 7 |
-| Sensor interface, both modes, SS and FF | met | func 66.1 ps (SS) and 15.9 ps (FF), shift 113.8 and 129.2 ps | `scripts/targets/sensor_slack.tcl`, top clock tree 7 |
-| Flat timing across both levels | met, within the partition port budgets | setup -576.6 ps at SS (offer link into `u_part0`, 604.9 ps over its budget), hold -127.3 ps at FF (ray pin stage), not met | `scripts/flat_timing.tcl`, top clock tree 7 (runs/flat-timing-1.rst) |
+| Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top | `scripts/targets/sensor_slack.tcl`, top route 10 |
+| Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps) | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,720 (`BOX_UNITS` = 1), not met | bench `test=workload` |
 | Bench | every run passes, under 40 s together | 15 of 15 items, 34.8 s | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
@@ -180,13 +184,27 @@ measure, and flat timing across both levels). The top's DRC in the
 whole sign-off takes far longer than the rest on a layout that still
 has router violations (section Targets).
 
-`make signoff` has not yet run to its end from a clean checkout. A run
-of `make signoff NUM_CORES=8` in a fresh clone of commit 52fa3ef with an
-empty build folder rebuilt the partition in 5 hours 24 minutes to the
-same final netlist, DEF and SPEF as the build that partition sign-off 6
-passed, and to the same GDS but for the dates in its library and
-structure records. It was stopped while it wrote the partition's timing
-views, before the partition's sign-off and the top.
+`make signoff` has not yet run to its end from a clean checkout. In a
+fresh clone with an empty build folder, kept between sessions, the
+partition was rebuilt by `make signoff NUM_CORES=8` at commit 52fa3ef in
+5 hours 24 minutes to the same final netlist, DEF and SPEF as the build
+that partition sign-off 6 passed, and to the same GDS but for the dates
+in its library and structure records. Pulled to commit 4a79b64, the
+clone's `make signoff-part NUM_CORES=4` wrote timing views and abstract
+identical to the signed-off ones and passed the partition's whole
+sign-off (SIGNOFF PASS, 27 checks, with the same setup, hold and power
+figures) in 68 minutes. Pulled to commit e7acc23, its `make top-grt
+NUM_CORES=4` built the top through global route (clock tree 11,
+runs/top-route-10.rst). The top's detailed route, final stage and
+sign-off, and the project's checks, have not run there.
+
+`make handoff` copies each level's hand-off views into
+`build/handoff`: the partition's GDS, netlist, SPEF, SDC, abstract and
+timing views, and the top's own and merged GDS, netlist, SPEF, SDC,
+abstract and slow and fast timing views, each view written in a session
+of its own from the SDC with an undriven clock port. The top's part was
+run by hand on the final database of top clock tree 8 only (the targets
+in the Makefile were not run on tree 10).
 
 Other targets: `make part` (partition to GDS), `make part-place`,
 `make part-cts`, `make part-grt`, `make part-route`, `make part-eco` (the
