@@ -9,7 +9,7 @@ for each leaf hit. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, under a top
 level that also holds the analog team's droop and thermal sensor.
 
-![Routed partition, sign-off 6](runs/part_final.png) ![Routed top, clock tree 7](runs/top_final.png)
+![Routed partition, sign-off 6](runs/part_final.png) ![Routed top, route 10](runs/top_route10.png)
 
 The design is **not signed off**: the partition is, the top is not.
 The partition `rte_part` passes its whole sign-off (partition sign-off 6:
