@@ -279,10 +279,42 @@ commit that adds it, the signatures of the top's synthesis (its SDC)
 and floorplan (the grid bridges) no longer match tree 10, so it would
 rebuild the top.
 
-7. Not done
+7. Sign-off of timing on tree 10
+================================
+
+``signoff run signoff/rte_top.toml --only parasitics,slack,clocks,electrical
+-j 12`` on tree 10 (partition views of sign-off 6), 21 minutes:
+
+.. code-block:: text
+
+   PASS  parasitics   3 of 3 items passed, 354 s
+   OPEN  electrical   7 of 13 items passed, 354 s
+   OPEN  slack        21 of 30 items passed, 355 s
+   OPEN  clocks       5 of 10 items passed, 1277 s
+   figures: period_ns=1 setup_slack_ns=-0.23507 hold_slack_ns=-0.15693
+   SIGNOFF PARTIAL rte_top (not signed off): 1 passed; open: slack, clocks, electrical; ...
+
+   fail setup/func/SS: -0.23507 ns (at least 0), u_node_fetch/node_data[271]$_DFF_P_/QN to u_part0/node_data[271]; 889 of 22910 endpoints miss
+   fail setup/func/TT: -0.040429 ns (at least 0), u_node_fetch/node_data[267]$_DFF_P_/QN to u_part0/node_data[267]; 2 of 22910 endpoints miss
+   fail output_setup/func/SS: -0.010646 ns (at least 0), u_leaf_port/leaf_out_data[15]$_DFFE_PP_/QN to leaf_out_data[15]; 1 of 108 endpoints miss
+   fail hold/func/SS: -0.15693 ns (at least 0), u_node_fetch/node_data[45]$_DFF_P_/QN to u_ray_intake/load_data[177]$_DFF_P_/SI; 812 of 22910 endpoints miss
+   fail hold/func/FF: -0.14897 ns (at least 0), u_node_fetch/node_data[45]$_DFF_P_/QN to u_ray_intake/load_data[177]$_DFF_P_/SI; 1145 of 22910 endpoints miss
+   fail slew/func/SS: 196 pins over; worst u_ray_intake/wire36669/A 0.503 ns (at most 0.32)
+   fail port_skew/func/FF/clk: 0.063294 ns (at most 0.05), u_ray_intake/load_data[159]$_DFF_P_/CLK at 0.6061, mean 0.5428; 377 of 1031 port registers over
+   fail slew/func/TT: 118.65 ps (at most 60), u_ray_intake/load_data[223]$_DFF_P_/CLK; 73 of 8362 pins over
+
+(the same items fail in shift mode; each line is shortened here by the
+pending row that the tool appends). Sign-off's setup and hold agree
+with the flow's report on the routed database (-235.1 and -149.0 ps).
+The worst hold path is a scan stitch, from ``u_node_fetch``'s scan
+output to a scan input of ``u_ray_intake``. The other checks, DRC among
+them, have not run on tree 10.
+
+8. Not done
 ===========
 
-- The whole sign-off has not run on tree 10. The top's DRC alone was
+- The whole sign-off has not run on tree 10 (section 7 ran four of its
+  checks). The top's DRC alone was
   estimated at about 22 hours at three jobs (runs/top-final-7.rst),
   some five to six hours at twelve if it scales.
 - The notch corner's violations point at the node ports' place on the
