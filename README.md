@@ -49,7 +49,9 @@ notch's inside corner, where the sensor's routing blockage meets the
 node ports (runs/top-route-10.rst). It went on through the final stage
 to its GDS and merged GDS; after detailed route the flow's own timing
 reads setup -235.1 ps (the node bus into `u_part0`) and hold -149.0 ps
-(scan inputs in `u_ray_intake`). Sign-off has not run on it yet. The
+(scan inputs in `u_ray_intake`), and sign-off's slack, clocks and
+electrical checks, run on it alone, agree (setup -235.1 ps, hold
+-156.9 ps at SS); its whole sign-off has not run. The
 top built from a clean checkout of commit e7acc23 (clock tree 11) has
 the spacing-safe grid bridges and overflows by 10,804; it is not routed
 in detail. Earlier trials against the overflow, units moved out of the
