@@ -55,6 +55,31 @@ if {$clones > 0} {
     estimate_parasitics -placement
 }
 
+# The tree builder names a clone after its gate's flat name with the
+# divider unescaped (clone_1_u_ray_intake/u_load_gate/u_icg_copy3,
+# clonenet_1_u_ray_intake/load_clock_copy3), and a reader of the SPEF
+# finds no such net or instance: top route 10's final timing lost the
+# parasitics of two clone nets and their gates (176 STA-1650 warnings).
+# The same SPEF, with those names escaped in it and in the database,
+# read back without a warning. Escape the divider in the clones' names;
+# other flat names read back as they are and keep their names.
+proc escape_divider {name} {
+    return [regsub -all {(^|[^\\])/} [regsub -all {(^|[^\\])/} $name {\1\\/}] {\1\\/}]
+}
+set renamed 0
+foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    if {![regexp {^clone(net)?_[0-9]+_} $name]} {
+        continue
+    }
+    set escaped [escape_divider $name]
+    if {$escaped ne $name} {
+        $object rename $escaped
+        incr renamed
+    }
+}
+utl::info FLW 426 "$renamed clone names of the tree builder had their divider escaped"
+
 # The partition's insertion delay at SS, from its timing view
 set view [open $::env(PART_LIBS)/rte_part_slow.lib]
 if {![regexp {max_clock_tree_path;\s*cell_rise\(scalar\)\s*\{\s*values\("([0-9.]+)"\)} [read $view] -> insertion]} {
