@@ -111,13 +111,21 @@ module list_queue #(
   end
 
   // The checks act once this unit has seen its reset: from a random
-  // start state the registers hold nothing of the design yet.
-  // The flag has no load outside the checks, so synthesis, which drops
-  // the checks, drops it too.
-  logic checks_armed = 1'b0;
+  // start state the registers hold nothing of the design yet. The
+  // partition's reset leaves the top's three-stage reset pipeline, whose
+  // values at the first three edges after power-up are random, so a low
+  // among them can end before the top itself is reset. Only a reset seen
+  // at three edges in a row arms the checks: a power-up run of lows that
+  // ends at one of those three edges is at most two long, and the top
+  // bench holds its start-up reset for eight edges or more.
+  // The flags have no load outside the checks, so synthesis, which drops
+  // the checks, drops them too.
+  logic [1:0] reset_run = 2'd0;
+  logic       checks_armed = 1'b0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    reset_run <= rst_n ? 2'd0 : reset_run + 2'(reset_run != 2'd3);
+    if (!rst_n && reset_run == 2'd2) begin
       checks_armed <= 1'b1;
     end
   end
