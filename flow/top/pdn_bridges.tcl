@@ -231,3 +231,6 @@ foreach net_name {VDD VSS} {
         utl::error FLW 484 "no $net_name bridge could be made"
     }
 }
+
+# The stacked vias' M7 pads, drawn once the grid is whole
+source [file join [file dirname [info script]] pdn_stack_pads.tcl]
