@@ -450,3 +450,12 @@ routing.
      - 10,804
      - not routed
      - --
+   * - Top sign-off 10: the whole sign-off of top route 10 (top-signoff-10.rst)
+     - b94c2f4; 06408b4 and later for the runs after the fix
+     - sign-off, SIGNOFF FAIL (gatesim, since fixed; rtl on a stale row; routing)
+     - -235.1 (sign-off, SS)
+     - -34,890 (sign-off, SS)
+     - -148.97 (sign-off, FF)
+     - --
+     - 18,688 (sign-off's checker)
+     - --

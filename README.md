@@ -20,57 +20,64 @@ after two scripted ECOs: `flow/part/eco.tcl` resizes five late clock
 branches and repairs input hold on the routed database, whose edits the
 flow then routes again from the start (flow variant `eco`, 0 router and
 0 antenna violations), and `flow/part/vt_eco.tcl` swaps 59 cells on
-short setup paths to faster flavours without touching a wire. The top
+short setup paths to faster flavours without touching a wire. At
+commit 06408b4 (the partitions' check arming) the same layout passes
+again, with the same figures (partition sign-off 7,
+runs/top-signoff-10.rst). The top
 has been rebuilt and routed on this partition's views (clock tree 10,
 below).
 
-The top reaches its GDS and merged GDS. Top clock tree 7, routed with
-14,742 router violations, went through the project's own final stage,
-which keeps the L outline's notch obstructions that stopped the stock
-one (ODB-1111), and had its first whole sign-off run
-(runs/top-final-7.rst). That run was stopped in DRC, whose 794 windows
-would take about 22 hours at three jobs; of the checks that reported,
-setup (-335.8 ps at SS), hold (-116.8 ps at the ray inputs), slew at
-the clock gates' copies, port skew, LVS shorts and the RTL comparison
-failed, and the grid, drop, structure and functional comparison
-failures were fixed and run again. The RTL comparison fails on flip-flop
-names of arrays that synthesis widened; the top synthesis of commit
-0698c56 passes it (runs/top-synth-1.rst).
+The top reaches its GDS and merged GDS, and has had its whole sign-off
+on one layout: top route 10, clock tree 10 routed again with M6 and M7
+at full capacity (runs/top-route-10.rst), judged by `signoff run
+signoff/rte_top.toml` in 92 minutes at 14 jobs (top sign-off 10,
+runs/top-signoff-10.rst). Every check has a figure there. Run again
+at commit 538174b with the fix below, 20 pass, among them rtl, equiv,
+grid, bench, coverage, mutants, gatesim, parasitics and sdc, and
+levels passes once the partition's sign-off is rerun into its default
+folder. Open under `signoff/pending`: setup -235.1 ps at SS (the node bus into `u_part0`)
+and hold -156.9 ps (a scan stitch into `u_ray_intake`); slew, port skew
+and clock slew in `u_ray_intake`; the router's checker, 18,688
+violations, most of them on M6 and M7 (in the detailed route's own
+count, about 9,000 at the notch's inside corner over the sensor); LVS, 202 shorts and no opens; DRC,
+16,004 judged markers on the sampled fifth of the die, 12,299 of them
+at the supply mesh's stacked vias through M7; static drop 2.91% and
+2.95% against 1.5%, inside the middle column's partitions; the
+throughput goal; and the record row, which waits for a passing run.
+The run's gate-level simulation stopped on a partition assertion armed
+by the reset pipeline's random power-up values; commit 06408b4 arms the
+partitions' checks only on a reset of three edges (no logic changes),
+and gatesim then passes 24 of 24 on the same layout.
 
-The top has since been rebuilt on the views of partition sign-off 6.
-Clock tree 10 (runs/top-place-16.rst) gives -69.3 ps at placement and
--142.0 ps with hold -98.9 ps after the tree. Its global route
-overflowed by 42,848 until the flow stopped taking the layer
-adjustment off M6 and M7, whose gcell edges over a partition keep only
-the few tracks that the partition's straps leave (commit f6e28ed):
-routed again, tree 10 overflows by 12,905, and its detailed route ends
-with 18,315 violations, about 9,000 of them in one 10 um square at the
-notch's inside corner, where the sensor's routing blockage meets the
-node ports (runs/top-route-10.rst). It went on through the final stage
-to its GDS and merged GDS; after detailed route the flow's own timing
-reads setup -235.1 ps (the node bus into `u_part0`) and hold -149.0 ps
-(scan inputs in `u_ray_intake`), and sign-off's slack, clocks and
-electrical checks, run on it alone, agree (setup -235.1 ps, hold
--156.9 ps at SS); its whole sign-off has not run. The
-top built from a clean checkout of commit e7acc23 (clock tree 11) has
-the spacing-safe grid bridges and overflows by 10,804; it is not routed
-in detail. Earlier trials against the overflow, units moved out of the
-channels (runs/top-place-15.rst) and an abstract without the
-partition's M6 signal shapes (runs/top-grt-2.rst), are not in the flow.
-Flat timing of both levels on tree 7 gives setup -576.6 ps and hold
--127.3 ps (runs/flat-timing-1.rst).
+Commits after tree 10 change the top's flow for its next build: grid
+bridges kept off their own net's cuts (61438f0), the tree builder's
+clone names escaped so that the SPEF reads back whole (7b500d7), and
+the stacked vias' M7 pads drawn to the deck's size (aad88d7). Built
+with them to global route on the partition's present views, clock tree
+12 overflows by 10,970 (runs/top-signoff-10.rst); none of them has been
+through detailed route or sign-off. The top built from a clean
+checkout of commit e7acc23 (clock tree 11) overflows by 10,804 in
+global route (tree 10: 12,905) and is not routed in detail. Earlier
+trials against the overflow, units moved out of the channels
+(runs/top-place-15.rst) and an abstract without the partition's M6
+signal shapes (runs/top-grt-2.rst), are not in the flow.
 
-**RTL freeze** is declared at commit 708c711 for both levels: the
-partition's RTL has not changed since commit 0d752b5, the RTL of the
-routed partition, and the top's RTL is that of top placement 8. After
+**RTL freeze** stands at commit 06408b4 for both levels. It was
+declared at commit 708c711; the one RTL change since, which the top's
+whole sign-off called for, is the arming of the partitions' checks
+(commit 06408b4, simulation only: synthesis drops the checks, and the
+partition's netlist from that RTL differs from the signed-off one only
+in the numbering of its cells). The routed partition is the RTL of
+commit 0d752b5 and the routed top that of top placement 8; sign-off at
+commit 06408b4 compares both layouts with the RTL of that commit. After
 freeze, an RTL change needs a reason from a report, a review or a
 failing test, recorded with it. Misses stand in `signoff/pending`.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records top route 10
-(runs/top-route-10.rst). The routed partition is the RTL of commit
+The table stands as of the commit that records top sign-off 10
+(runs/top-signoff-10.rst). The routed partition is the RTL of commit
 0d752b5. Top clock tree 7 is the RTL of commit 708c711 on the views of
 partition route 3; top clock tree 10, built by the flow of commit
 28291ea on the views of partition sign-off 6 and routed from its global
@@ -85,14 +92,15 @@ partition's abstract with M6 open.
 | Hold after global route, partition | >= 0 | +7.2 ps in the flow's own timing | partition route 2, global route |
 | Setup and hold after routing, partition (sign-off) | >= 0 | setup +5.3 ps at SS, hold +10.3 ps at FF | partition sign-off 6 (runs/part-eco-3.rst) |
 | Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC, LVS and routing checks pass | partition ECO 3, partition sign-off 6 |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass | partition sign-off 6 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; at commit 06408b4 SIGNOFF PASS, 28 checks, the same figures | partition sign-off 6; partition sign-off 7 (runs/top-signoff-10.rst) |
 | Partition power | -- | 45.7 mW on the workload | partition sign-off 6 |
 | Global route overflow, partition | 0 | 0 | partition route 2 |
-| Global route overflow, top | 0 | 12,905 in the flow's global route (M6 6,283, M7 3,086), not met; 42,848 before commit f6e28ed; 10,804 on clock tree 11 from a clean checkout | top route 10 (runs/top-route-10.rst) |
+| Global route overflow, top | 0 | 12,905 in the flow's global route (M6 6,283, M7 3,086), not met; 42,848 before commit f6e28ed; 10,804 on clock tree 11 from a clean checkout; 10,970 on clock tree 12 (commit aad88d7) | top route 10 (runs/top-route-10.rst); top sign-off 10, section 5 |
 | Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
 | Clock tree, top, latest | the same | registers 863.8 to 882.7 ps (5th to 95th percentile), partition pins within -7.7 to +2.8 ps of 590.4 ps; setup -142.0 ps and hold -98.9 ps after the tree, -277.1 ps setup after global route, not met | top clock tree 10 (runs/top-place-16.rst) |
 | Detailed route, top | clean | 18,315 router violations after three iterations, about 9,000 at the notch's inside corner (tree 10); 14,742 on tree 7 and 13,840 on tree 8 | top route 10 (runs/top-route-10.rst) |
-| Whole sign-off, top | SIGNOFF PASS | run stopped in drc (36 of 794 windows); structure, grid and equiv pass when run again; slack, electrical, clocks, rtl, lvs and ir fail | top sign-off runs 1 to 3 on clock tree 7 |
+| Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL at commit b94c2f4: 19 checks pass; gatesim failed (fixed by commit 06408b4, then 24 of 24), rtl failed only on a pending row left without a failure, routing failed without a pending row. At commit 538174b: 20 pass, levels failed on the partition's stale report and passes once the partition's sign-off is run again into its own folder; ir, drc, lvs, routing, slack, clocks, electrical, goals and record open, not met | top sign-off 10 (runs/top-signoff-10.rst) |
+| Routing, DRC and LVS, top (sign-off) | clean | 18,688 router violations and 4,426 traced shorts; 16,004 DRC markers in 19 rules on 794 of 3,969 windows (V7.M7.EN.1 7,321 and M7.W.5 4,978 at the mesh's stacked vias); LVS 202 shorts, 0 opens; not met | top sign-off 10 |
 | Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
 | Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
 | Partition utilization | 53% | 55.0% on the final database, not met | `scripts/targets`, partition ECO 3 |
@@ -101,7 +109,7 @@ partition's abstract with M6 open.
 | Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the final netlists of partition ECO 3 and top route 10 |
 | Droop alarm to stalled issue | at most 4 cycles | 4 | the same |
 | List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
-| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.57% VDD and 0.55% VSS (sign-off 6); top 3.60% VDD and 2.99% VSS, not met, on a grid since changed (runs/top-ir-1.rst) and not yet measured again; sensor pins 0.63% | partition sign-off 6; top sign-off run 3 and `scripts/targets` on clock tree 7 |
+| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.57% VDD and 0.55% VSS (sign-off 6); top 2.91% VDD and 2.95% VSS inside the middle column's partitions, not met (tree 7: 3.60% and 2.99% in channel V2); sensor pins 0.65% (tree 7: 0.63%) | partition sign-off 6; top sign-off 10, and `scripts/targets/sensor_ir_drop.tcl` on its drop files |
 | Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top | `scripts/targets/sensor_slack.tcl`, top route 10 |
 | Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps) | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,720 (`BOX_UNITS` = 1), not met | bench `test=workload` |
@@ -182,9 +190,9 @@ and then the project's own checks: `make scan-shift-part`,
 `make four-state` (Icarus from an unknown start through reset; Icarus
 does not read the RTL as written, so it simulates the RTL as Yosys
 elaborates it) and `make targets` (the targets that `signoff` does not
-measure, and flat timing across both levels). The top's DRC in the
-whole sign-off takes far longer than the rest on a layout that still
-has router violations (section Targets).
+measure, and flat timing across both levels). The top's whole
+sign-off took 92 minutes at 14 jobs on top route 10, its DRC the
+last to finish.
 
 `make signoff` has not yet run to its end from a clean checkout. In a
 fresh clone with an empty build folder, kept between sessions, the
@@ -198,7 +206,11 @@ sign-off (SIGNOFF PASS, 27 checks, with the same setup, hold and power
 figures) in 68 minutes. Pulled to commit e7acc23, its `make top-grt
 NUM_CORES=4` built the top through global route (clock tree 11,
 runs/top-route-10.rst). The top's detailed route, final stage and
-sign-off, and the project's checks, have not run there.
+sign-off, and the project's checks, have not run there. From commit
+06408b4 on, the partition's synthesis gives a netlist whose cells are
+numbered differently from the signed-off one, so `make` at a later
+commit builds a new partition layout, and the top's flow changes after
+tree 10 (above) build a new top; neither has been built to its end.
 
 `make handoff` copies each level's hand-off views into
 `build/handoff`: the partition's GDS, netlist, SPEF, SDC, abstract and
