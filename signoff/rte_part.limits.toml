@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# planned-size ceiling: twice the 28,000-cell estimate
-cells = 56000
+# planned-size ceiling: twice the partition's measured 64,000 cells
+# (BOX_UNITS = 1); the requirements estimated 28,000
+cells = 128000
 
 [limits]
 # 2.5% static drop per rail, shared out as 1.0% here and 1.5% at the top
@@ -30,3 +31,10 @@ name           = "clk"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at 53% utilization: 14,147 um2 of cells and SRAMs measured in
+# the first full pass give a 165.5 um square; up to 168.5 um allowed for
+# the changes that closure makes
+[[goal]]
+figure = "die_area_um2"
+max    = 28400

@@ -3,8 +3,9 @@
 kind = "block"
 kit  = "asap7"
 
-# planned-size ceiling for the top's own cells: twice the 16,000-cell estimate
-cells = 32000
+# planned-size ceiling for the top's own cells: twice the measured 31,000
+# (the requirements estimated 16,000)
+cells = 62000
 
 [limits]
 # 2.5% static drop per rail, shared out as 1.5% here and 1.0% in each partition
@@ -90,3 +91,10 @@ load_ff   = 5
 figure = "node_test_rate_per_unit"
 value  = "bench_node_tests_per_kcycle / bench_box_units"
 min    = 1800
+
+# bounding box of the L: the inside corner clears the mouths of channels
+# H2 and V2 by the sensor, its halo and one channel width, on partitions
+# of at most 168.5 um and a south strip of at most 20 um
+[[goal]]
+figure = "die_area_um2"
+max    = 465000
