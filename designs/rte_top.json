@@ -28,6 +28,7 @@
   "rtl/top/leaf_port.sv",
   "rtl/top/level_sched.sv",
   "rtl/top/node_bcast.sv",
+  "rtl/top/node_copy.sv",
   "rtl/top/node_fetch.sv",
   "rtl/top/ray_column.sv",
   "rtl/top/ray_intake.sv",

@@ -1,27 +1,27 @@
 // =====================================================================
 // node_fetch.sv
-// Node requests, response register and child capture
+// Node requests, response copies and child capture
 // =====================================================================
 
 module node_fetch (
-  input  logic         clk,
-  input  logic         rst_n,
-  input  logic         reset_stage1,
-  input  logic         scan_en,
-  input  logic         commit_valid,
-  input  logic [31:0]  commit_pointer,
-  input  logic         complete,
-  input  logic [7:0]   done_valid,
-  output logic         node_req_valid,
-  input  logic         node_req_ready,
-  output logic [31:0]  node_req_addr,
-  input  logic         node_rsp_valid,
-  output logic         node_rsp_ready,
-  input  logic [511:0] node_rsp_data,
-  output logic [7:0]   node_valid,
-  output logic [447:0] node_data,
-  output logic [7:0]   head_child_types,
-  output logic [127:0] head_child_pointers
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               reset_stage1,
+  input  logic               scan_en,
+  input  logic               commit_valid,
+  input  logic [31:0]        commit_pointer,
+  input  logic               complete,
+  input  logic [7:0]         done_valid,
+  output logic               node_req_valid,
+  input  logic               node_req_ready,
+  output logic [31:0]        node_req_addr,
+  input  logic               node_rsp_valid,
+  output logic               node_rsp_ready,
+  input  logic [511:0]       node_rsp_data,
+  output logic [1:0]         copy_valid,
+  output logic [1:0][447:0]  copy_data,
+  output logic [7:0]         head_child_types,
+  output logic [127:0]       head_child_pointers
 );
 
   // Visits in commit order
@@ -108,15 +108,13 @@ module node_fetch (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_ready_q <= 1'b0;
-      node_valid       <= 8'd0;
       broadcast_index  <= 2'd0;
       for (int p = 0; p < 8; p++) begin
         nodes_held[p] <= 2'd0;
       end
     end else begin
       response_ready_q <= &partition_open;
-      node_valid       <= {8{response_taken}};
-      if (node_valid[0]) begin
+      if (copy_valid[0]) begin
         broadcast_index <= broadcast_index + 2'd1;
       end
       for (int p = 0; p < 8; p++) begin
@@ -125,26 +123,36 @@ module node_fetch (
     end
   end
 
-  logic response_clock;
-
-  clock_gate u_response_gate (
-    .clk         (clk),
-    .enable      (response_taken),
-    .test_enable (scan_en),
-    .gated_clk   (response_clock)
+  // One register copy for each partition group, so that the layout can
+  // place each copy between the ports and its own partitions. Copy 0
+  // drives column 1 and copy 1 columns 2 and 3 (node_bcast).
+  node_copy u_node_copy0 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .load       (response_taken),
+    .load_data  (node_rsp_data[447:0]),
+    .node_valid (copy_valid[0]),
+    .node_data  (copy_data[0])
   );
 
-  always_ff @(posedge response_clock) begin
-    node_data <= node_rsp_data[447:0];
-  end
+  node_copy u_node_copy1 (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .scan_en    (scan_en),
+    .load       (response_taken),
+    .load_data  (node_rsp_data[447:0]),
+    .node_valid (copy_valid[1]),
+    .node_data  (copy_data[1])
+  );
 
-  // Child capture at broadcast
+  // Child capture at broadcast, from copy 0, which drives fewer partitions
   logic [3:0] capture_write;
   logic [3:0] capture_clock;
 
   always_comb begin
     capture_write = 4'd0;
-    capture_write[broadcast_index] = node_valid[0];
+    capture_write[broadcast_index] = copy_valid[0];
   end
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_capture
@@ -158,7 +166,7 @@ module node_fetch (
     logic [135:0] capture;
 
     always_ff @(posedge capture_clock[slot]) begin
-      capture <= node_data[447:312];
+      capture <= copy_data[0][447:312];
     end
 
     assign child_types[slot]    = capture[7:0];

@@ -201,8 +201,9 @@ module rte_top (
   );
 
   // Node fetch and broadcast
-  logic [7:0]       node_valid;
-  logic [447:0]     node_data;
+  logic [1:0]        copy_valid;
+  logic [1:0][447:0] copy_data;
+  logic [7:0]        part_node_valid;
   logic [7:0][447:0] part_node_data;
 
   node_fetch u_node_fetch (
@@ -220,15 +221,17 @@ module rte_top (
     .node_rsp_valid      (node_rsp_valid),
     .node_rsp_ready      (node_rsp_ready),
     .node_rsp_data       (node_rsp_data),
-    .node_valid          (node_valid),
-    .node_data           (node_data),
+    .copy_valid          (copy_valid),
+    .copy_data           (copy_data),
     .head_child_types    (head_child_types),
     .head_child_pointers (head_child_pointers)
   );
 
   node_bcast u_node_bcast (
-    .node_data      (node_data),
-    .part_node_data (part_node_data)
+    .copy_valid      (copy_valid),
+    .copy_data       (copy_data),
+    .part_node_valid (part_node_valid),
+    .part_node_data  (part_node_data)
   );
 
   // Leaf arbiter
@@ -355,7 +358,7 @@ module rte_top (
     .decide_valid   (decide_valid),
     .decide_commit  (decide_commit),
     .decide_entry   (decide_entry),
-    .node_valid     (node_valid[0]),
+    .node_valid     (part_node_valid[0]),
     .node_data      (part_node_data[0]),
     .done_valid     (part_done_valid[0]),
     .done_mask      (part_done_mask[0]),
@@ -385,7 +388,7 @@ module rte_top (
     .decide_valid   (decide_valid),
     .decide_commit  (decide_commit),
     .decide_entry   (decide_entry),
-    .node_valid     (node_valid[1]),
+    .node_valid     (part_node_valid[1]),
     .node_data      (part_node_data[1]),
     .done_valid     (part_done_valid[1]),
     .done_mask      (part_done_mask[1]),
@@ -415,7 +418,7 @@ module rte_top (
     .decide_valid   (decide_valid),
     .decide_commit  (decide_commit),
     .decide_entry   (decide_entry),
-    .node_valid     (node_valid[2]),
+    .node_valid     (part_node_valid[2]),
     .node_data      (part_node_data[2]),
     .done_valid     (part_done_valid[2]),
     .done_mask      (part_done_mask[2]),
@@ -445,7 +448,7 @@ module rte_top (
     .decide_valid   (decide_valid),
     .decide_commit  (decide_commit),
     .decide_entry   (decide_entry),
-    .node_valid     (node_valid[3]),
+    .node_valid     (part_node_valid[3]),
     .node_data      (part_node_data[3]),
     .done_valid     (part_done_valid[3]),
     .done_mask      (part_done_mask[3]),
@@ -475,7 +478,7 @@ module rte_top (
     .decide_valid   (decide_valid),
     .decide_commit  (decide_commit),
     .decide_entry   (decide_entry),
-    .node_valid     (node_valid[4]),
+    .node_valid     (part_node_valid[4]),
     .node_data      (part_node_data[4]),
     .done_valid     (part_done_valid[4]),
     .done_mask      (part_done_mask[4]),
@@ -505,7 +508,7 @@ module rte_top (
     .decide_valid   (decide_valid),
     .decide_commit  (decide_commit),
     .decide_entry   (decide_entry),
-    .node_valid     (node_valid[5]),
+    .node_valid     (part_node_valid[5]),
     .node_data      (part_node_data[5]),
     .done_valid     (part_done_valid[5]),
     .done_mask      (part_done_mask[5]),
@@ -535,7 +538,7 @@ module rte_top (
     .decide_valid   (decide_valid),
     .decide_commit  (decide_commit),
     .decide_entry   (decide_entry),
-    .node_valid     (node_valid[6]),
+    .node_valid     (part_node_valid[6]),
     .node_data      (part_node_data[6]),
     .done_valid     (part_done_valid[6]),
     .done_mask      (part_done_mask[6]),
@@ -565,7 +568,7 @@ module rte_top (
     .decide_valid   (decide_valid),
     .decide_commit  (decide_commit),
     .decide_entry   (decide_entry),
-    .node_valid     (node_valid[7]),
+    .node_valid     (part_node_valid[7]),
     .node_data      (part_node_data[7]),
     .done_valid     (part_done_valid[7]),
     .done_mask      (part_done_mask[7]),
