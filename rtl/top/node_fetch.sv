@@ -199,11 +199,24 @@ module node_fetch (
     end
   end
 
+  // The copies' node fields have no reset, so they are compared from the
+  // first node that both have loaded. Like the flag above, this one has
+  // no load outside the checks.
+  logic copies_loaded = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (response_taken) begin
+      copies_loaded <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
       assert (port_outstanding <= 3'd3) else $error("node_fetch: more than three node requests outstanding");
       assert (!(response_taken && port_outstanding == 3'd0)) else $error("node_fetch: node response without a request");
       assert (!(commit_valid && unrequested + uncompleted == 3'd4)) else $error("node_fetch: fifth visit committed");
+      assert (copy_valid[0] == copy_valid[1]) else $error("node_fetch: node copies differ in valid");
+      assert (!copies_loaded || copy_data[0] == copy_data[1]) else $error("node_fetch: node copies differ in data");
       for (int p = 0; p < 8; p++) begin
         assert (!(done_valid[p] && nodes_held[p] == 2'd0)) else $error("node_fetch: completion without a node");
       end
