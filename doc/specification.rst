@@ -44,11 +44,14 @@ The top contains the units listed below.
 +------------------+-------------------------------------------------------------+
 | ``cfg_regs``     | Root pointer, batch size, visit throttle, sensor controls   |
 +------------------+-------------------------------------------------------------+
-| ``node_fetch``   | Request issue, request credit, response port register,      |
-|                  | capture of child types and pointers                         |
+| ``node_fetch``   | Request issue, request credit, response port register in    |
+|                  | two copies, capture of child types and pointers             |
 +------------------+-------------------------------------------------------------+
-| ``node_bcast``   | Buffer tree from the response port register to the node     |
-|                  | pins of every partition, with no register of its own        |
+| ``node_copy``    | Response port register of one partition group (two          |
+|                  | instances in ``node_fetch``)                                |
++------------------+-------------------------------------------------------------+
+| ``node_bcast``   | Buffer tree from each response register copy to the node    |
+|                  | pins of its partitions, with no register of its own         |
 +------------------+-------------------------------------------------------------+
 | ``level_sched``  | Pool of 64 visit entries with one linked queue per level,   |
 |                  | admission, offer and decision, completion collection        |
@@ -286,7 +289,7 @@ The node path has four register stages from the port to the box test.
 +-------+----------------------------------------------------+-----------+
 | Stage | Register                                           | Place     |
 +=======+====================================================+===========+
-| 1     | Response port register                             | Top       |
+| 1     | Response port register, one copy per group         | Top       |
 +-------+----------------------------------------------------+-----------+
 | 2     | ``node_buf`` entry, loaded straight from the pins  | Partition |
 +-------+----------------------------------------------------+-----------+
@@ -294,6 +297,33 @@ The node path has four register stages from the port to the box test.
 +-------+----------------------------------------------------+-----------+
 | 4     | Second ``box_setup`` register, read by the test    | Partition |
 +-------+----------------------------------------------------+-----------+
+
+The response port register of stage 1 is built twice, once for each
+group of partitions, so that each copy can stand between the node ports
+and its own partitions. The copies are listed below.
+
++----------------------------------+---------------------------+------------------------------+
+| Instance                         | Partitions                | Flops                        |
++==================================+===========================+==============================+
+| ``u_node_fetch/u_node_copy0``    | Column 1: ``u_part0``,    | ``node_valid``,              |
+|                                  | ``u_part3``, ``u_part6``  | ``node_data[447:0]``         |
++----------------------------------+---------------------------+------------------------------+
+| ``u_node_fetch/u_node_copy1``    | Columns 2 and 3:          | ``node_valid``,              |
+|                                  | ``u_part1``, ``u_part2``, | ``node_data[447:0]``         |
+|                                  | ``u_part4``, ``u_part5``, |                              |
+|                                  | ``u_part7``               |                              |
++----------------------------------+---------------------------+------------------------------+
+
+Both copies take the response's bits 447 to 0 at every accepted
+response, under the same enable, and ``node_valid`` of both is high in
+the cycle after it. Every partition therefore receives each node in the
+same cycle, and the node path keeps its four stages. Each copy has a
+clock gate of its own (``u_copy_gate``). The child capture of
+``node_fetch`` reads copy 0. The module ``node_copy`` is kept whole in
+synthesis, because flattened, the two copies' equal flops would be
+merged into one. An RTL assertion checks in every cycle after reset that
+both copies hold the same valid bit, and the same node once a node has
+been loaded.
 
 A node loaded into ``node_buf`` at edge k is used by the first ray of its
 visit at box setup from edge k, when that ray has been read, so the first
