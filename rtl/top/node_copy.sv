@@ -9,7 +9,6 @@
 module node_copy (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         scan_en,
   input  logic         load,
   input  logic [447:0] load_data,
   output logic         node_valid,
@@ -25,17 +24,10 @@ module node_copy (
     end
   end
 
-  // Node fields
-  logic copy_clock;
-
-  clock_gate u_copy_gate (
-    .clk         (clk),
-    .enable      (load),
-    .test_enable (scan_en),
-    .gated_clk   (copy_clock)
-  );
-
-  always_ff @(posedge copy_clock) begin
+  // Node fields, loaded in every cycle: a clock gate here would need the
+  // response handshake, which cannot reach the far copy's gate in time.
+  // node_valid marks the cycle that holds a node.
+  always_ff @(posedge clk) begin
     node_data <= load_data;
   end
 

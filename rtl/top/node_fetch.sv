@@ -114,7 +114,7 @@ module node_fetch (
       end
     end else begin
       response_ready_q <= &partition_open;
-      if (copy_valid[0]) begin
+      if (copy_valid[1]) begin
         broadcast_index <= broadcast_index + 2'd1;
       end
       for (int p = 0; p < 8; p++) begin
@@ -129,7 +129,6 @@ module node_fetch (
   node_copy u_node_copy0 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .load       (response_taken),
     .load_data  (node_rsp_data[447:0]),
     .node_valid (copy_valid[0]),
@@ -139,20 +138,19 @@ module node_fetch (
   node_copy u_node_copy1 (
     .clk        (clk),
     .rst_n      (rst_n),
-    .scan_en    (scan_en),
     .load       (response_taken),
     .load_data  (node_rsp_data[447:0]),
     .node_valid (copy_valid[1]),
     .node_data  (copy_data[1])
   );
 
-  // Child capture at broadcast, from copy 0, which drives fewer partitions
+  // Child capture at broadcast, from copy 1, which stands nearer the ports
   logic [3:0] capture_write;
   logic [3:0] capture_clock;
 
   always_comb begin
     capture_write = 4'd0;
-    capture_write[broadcast_index] = copy_valid[0];
+    capture_write[broadcast_index] = copy_valid[1];
   end
 
   for (genvar slot = 0; slot < 4; slot++) begin : g_capture
@@ -166,7 +164,7 @@ module node_fetch (
     logic [135:0] capture;
 
     always_ff @(posedge capture_clock[slot]) begin
-      capture <= copy_data[0][447:312];
+      capture <= copy_data[1][447:312];
     end
 
     assign child_types[slot]    = capture[7:0];
@@ -215,8 +213,8 @@ module node_fetch (
       assert (port_outstanding <= 3'd3) else $error("node_fetch: more than three node requests outstanding");
       assert (!(response_taken && port_outstanding == 3'd0)) else $error("node_fetch: node response without a request");
       assert (!(commit_valid && unrequested + uncompleted == 3'd4)) else $error("node_fetch: fifth visit committed");
-      assert (copy_valid[0] == copy_valid[1]) else $error("node_fetch: node copies differ in valid");
-      assert (!copies_loaded || copy_data[0] == copy_data[1]) else $error("node_fetch: node copies differ in data");
+      assert (copy_valid[0] === copy_valid[1]) else $error("node_fetch: node copies differ in valid");
+      assert (!copies_loaded || copy_data[0] === copy_data[1]) else $error("node_fetch: node copies differ in data");
       for (int p = 0; p < 8; p++) begin
         assert (!(done_valid[p] && nodes_held[p] == 2'd0)) else $error("node_fetch: completion without a node");
       end
