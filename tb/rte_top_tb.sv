@@ -530,7 +530,7 @@ module rte_top_tb;
     sb.check(sb.measured_tests > 0, "workload measured no ray-node tests");
     sb.check(rate <= 2000 * box_units, $sformatf("%0d tests per 1,000 cycles is above the peak of %0d box-test units", rate,
                                                 box_units));
-    // Regression floor, set below the 1,720 that the design gives on this
+    // Regression floor, set below the 1,820 that the design gives on this
     // workload. The specification's goal of 1,800 is judged by sign-off's
     // goals check, not here. A ray register that frees a cycle late, or a
     // partition that takes one node at a time, falls below the floor.

@@ -5,34 +5,35 @@
 
 module leaf_fifo #(
   parameter int BOX_UNITS = 2,
-  parameter int DEPTH     = 10
+  parameter int DEPTH     = 10,
+  parameter int COUNT_W   = $clog2(DEPTH + 1)
 ) (
-  input  logic                        clk,
-  input  logic                        rst_n,
-  input  logic                        scan_en,
-  input  logic [BOX_UNITS-1:0]        push,
-  input  logic [BOX_UNITS-1:0][59:0]  record,
-  input  logic                        leaf_credit,
-  output logic                        leaf_valid,
-  output logic [31:0]                 leaf_data,
-  output logic                        leaf_empty,
-  output logic [BOX_UNITS-1:0][4:0]   count
+  input  logic                               clk,
+  input  logic                               rst_n,
+  input  logic                               scan_en,
+  input  logic [BOX_UNITS-1:0]               push,
+  input  logic [BOX_UNITS-1:0][59:0]         record,
+  input  logic                               leaf_credit,
+  output logic                               leaf_valid,
+  output logic [31:0]                        leaf_data,
+  output logic                               leaf_empty,
+  output logic [BOX_UNITS-1:0][COUNT_W-1:0]  count
 );
 
   localparam int INDEX_W = $clog2(DEPTH);
 
-  logic [BOX_UNITS-1:0][4:0]   count_next;
-  logic [BOX_UNITS-1:0][59:0]  head;
-  logic [BOX_UNITS-1:0]        pop;
-  logic                        credit_q;
-  logic [2:0]                  credits;
-  logic                        second_pending;
-  logic [31:0]                 second_beat;
-  logic                        lane;
-  logic                        lane_next;
-  logic                        any_record;
-  logic                        send;
-  logic [59:0]                 pop_record;
+  logic [BOX_UNITS-1:0][COUNT_W-1:0]  count_next;
+  logic [BOX_UNITS-1:0][59:0]         head;
+  logic [BOX_UNITS-1:0]               pop;
+  logic                               credit_q;
+  logic [2:0]                         credits;
+  logic                               second_pending;
+  logic [31:0]                        second_beat;
+  logic                               lane;
+  logic                               lane_next;
+  logic                               any_record;
+  logic                               send;
+  logic [59:0]                        pop_record;
 
   // One lane for each box unit
   // Each unit hits at most one leaf child a cycle, so every lane has one
@@ -43,7 +44,7 @@ module leaf_fifo #(
     logic [INDEX_W-1:0]     write_pointer;
 
     assign head[unit] = entry[read_pointer];
-    assign count_next[unit] = count[unit] + 5'(push[unit]) - 5'(pop[unit]);
+    assign count_next[unit] = count[unit] + COUNT_W'(push[unit]) - COUNT_W'(pop[unit]);
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -88,10 +89,10 @@ module leaf_fifo #(
     lane_next = lane;
     any_record = 1'b0;
     for (int unit = 0; unit < BOX_UNITS; unit++) begin
-      any_record = any_record | (count[unit] != 5'd0);
+      any_record = any_record | (count[unit] != '0);
     end
     if (BOX_UNITS > 1) begin
-      if (count[lane] == 5'd0) begin
+      if (count[lane] == '0) begin
         lane_next = ~lane;
       end
     end else begin
@@ -166,7 +167,7 @@ module leaf_fifo #(
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
       for (int unit = 0; unit < BOX_UNITS; unit++) begin
-        assert (count_next[unit] <= 5'(DEPTH))
+        assert (count_next[unit] <= COUNT_W'(DEPTH))
           else $error("leaf FIFO lane %0d overflow", unit);
       end
       assert (!(credit_q && !send && (credits == 3'd4)))

@@ -8,6 +8,7 @@ module ray_issue #(
   parameter int SIDE_W      = 42,
   parameter int QUEUE_DEPTH = 7,
   parameter int LEAF_DEPTH  = 10,
+  parameter int LEAF_W      = $clog2(LEAF_DEPTH + 1),
   parameter int FLIGHT_MAX  = 4
 ) (
   input  logic                 clk,
@@ -47,7 +48,7 @@ module ray_issue #(
   input  logic [31:0]          read_data,
 
   input  logic [3:0][3:0]      queue_count,
-  input  logic [BOX_UNITS-1:0][4:0] leaf_count,
+  input  logic [BOX_UNITS-1:0][LEAF_W-1:0] leaf_count,
   input  logic                 retire,
 
   input  logic [1:0][447:0]    node_entry,
@@ -61,7 +62,8 @@ module ray_issue #(
   output logic [SIDE_W-1:0]    setup_side
 );
 
-  localparam int PHASES = 4 / BOX_UNITS;
+  localparam int PHASES   = 4 / BOX_UNITS;
+  localparam int CREDIT_W = $clog2(LEAF_DEPTH + PHASES * FLIGHT_MAX + 1);
 
   // =====================================================================
   // Port registers
@@ -326,7 +328,7 @@ module ray_issue #(
       end
     end
     for (int unit = 0; unit < BOX_UNITS; unit++) begin
-      if (6'(leaf_count[unit]) + 6'(PHASES * 32'(in_flight)) > 6'(LEAF_DEPTH - PHASES)) begin
+      if (CREDIT_W'(leaf_count[unit]) + CREDIT_W'(PHASES * 32'(in_flight)) > CREDIT_W'(LEAF_DEPTH - PHASES)) begin
         credit_ok = 1'b0;
       end
     end

@@ -41,13 +41,18 @@ module rte_part #(
   // when the next one issues at full rate. Each position queue holds one
   // word for each of them, the next ray and the flush, plus two of slack.
   // Each leaf lane holds one record a child for the same rays, plus one
-  // ray of slack.
+  // ray of slack and six rays of burst. Every partition tests the same
+  // node at once, so leaf children can make records eight times faster
+  // than the output port takes them, and the burst rays let the next
+  // visit issue while the records drain.
   localparam int PHASES      = 4 / BOX_UNITS;
   localparam int PIPE_CYCLES = box_pkg::BOX_SETUP_STAGES + box_pkg::BOX_TEST_STAGES + 1;
   localparam int FLIGHT_MAX  = (PIPE_CYCLES + PHASES - 1) / PHASES + 1;
   localparam int IN_FLIGHT   = FLIGHT_MAX - 1;
   localparam int QUEUE_DEPTH = IN_FLIGHT + 4;
-  localparam int LEAF_DEPTH  = PHASES * (IN_FLIGHT + 2);
+  localparam int LEAF_BURST  = 6;
+  localparam int LEAF_DEPTH  = PHASES * (IN_FLIGHT + 2 + LEAF_BURST);
+  localparam int LEAF_W      = $clog2(LEAF_DEPTH + 1);
   localparam int SIDE_W      = 42;
 
   // Scan chains are stitched in the layout
@@ -243,7 +248,7 @@ module rte_part #(
   // Ray issue
   // =====================================================================
 
-  logic [BOX_UNITS-1:0][4:0] leaf_count;
+  logic [BOX_UNITS-1:0][LEAF_W-1:0] leaf_count;
   logic               retire;
   logic               setup_valid;
   logic [95:0]        ray_origin;
@@ -258,6 +263,7 @@ module rte_part #(
     .SIDE_W      (SIDE_W),
     .QUEUE_DEPTH (QUEUE_DEPTH),
     .LEAF_DEPTH  (LEAF_DEPTH),
+    .LEAF_W      (LEAF_W),
     .FLIGHT_MAX  (FLIGHT_MAX)
   ) u_ray_issue (
     .clk              (clk),
@@ -453,7 +459,8 @@ module rte_part #(
 
   leaf_fifo #(
     .BOX_UNITS (BOX_UNITS),
-    .DEPTH     (LEAF_DEPTH)
+    .DEPTH     (LEAF_DEPTH),
+    .COUNT_W   (LEAF_W)
   ) u_leaf_fifo (
     .clk         (clk),
     .rst_n       (rst_n),
