@@ -72,5 +72,8 @@ violations left, most of them at the notch's inside corner, and has
 not had a sign-off run since. The open items stand in
 ``signoff/pending`` and in the README's targets table. Setup at SS is
 not yet closed at the top, the partition holds about 65,000 cells
-against the plan's 28,000, and the sustained workload reaches 1,720
-ray-node tests a kcycle for one box unit against the goal of 1,800.
+against the plan's 28,000. The sustained workload reaches 1,820
+ray-node tests a kcycle for one box unit against the goal of 1,800 on
+the RTL with 44-record leaf FIFO lanes. The routed databases still
+carry 20-record lanes (1,720), and the deeper lanes add about 1,440
+flip-flops to each partition that no synthesis has measured yet.
