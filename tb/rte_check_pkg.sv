@@ -64,6 +64,10 @@ package rte_check_pkg;
     longint measured_cycles  = 0;
     longint measured_leaves  = 0;
 
+    // Tests and cycles of every batch with rays, in completion order
+    longint batch_tests [$];
+    longint batch_cycles [$];
+
     // Register shadows as the engine should hold them
     logic [31:0] shadow_root       = 32'd0;
     int unsigned shadow_batch_size = 2048;
@@ -223,6 +227,8 @@ package rte_check_pkg;
             batches_done = batches_done + 1;
             if (batch.ray_count > 0) begin
               cycle_count = first_request < 0 ? 0 : cycle - first_request;
+              batch_tests.push_back(longint'(batch.tests));
+              batch_cycles.push_back(cycle_count);
               if (measuring) begin
                 measured_tests = measured_tests + longint'(batch.tests);
                 measured_cycles = measured_cycles + cycle_count;

@@ -543,10 +543,14 @@ module rte_top_tb;
   // Two or four internal children passed at every level to depth 16
   // ===================================================================
 
+  // With four children, the second batch is the branching workload: every
+  // visit of the 16-level spine passes its rays to all four children, and
+  // the three side children end in a leaf at the next level.
   task automatic run_fanout();
     logic [31:0] shallow;
     logic [31:0] root;
     logic [255:0] rays [$];
+    longint rate;
     start_up(10);
     set_cache(3, 9, 0, 0);
     shallow = build_spine(children, 5);
@@ -583,6 +587,12 @@ module rte_top_tb;
     send_rays(rays);
     drain("fanout");
     sb.check(sb.batches_done == 3, "fanout batches not all done");
+
+    // Branching throughput
+    if (children == 4 && sb.batch_cycles.size() == 3) begin
+      rate = sb.batch_cycles[1] > 0 ? sb.batch_tests[1] * 1000 / sb.batch_cycles[1] : 0;
+      $display("FIGURE branching_tests_per_kcycle %0d", rate);
+    end
   endtask
 
   // ===================================================================
