@@ -35,6 +35,11 @@ module list_mgr #(
   input  logic [3:0][5:0]  free_child_entry,
   input  logic [3:0][5:0]  free_child_chunk,
 
+  input  logic             drop_valid,
+  input  logic [3:0]       drop_child,
+  input  logic [3:0][5:0]  drop_child_entry,
+  input  logic [3:0][5:0]  drop_child_chunk,
+
   input  logic             root_append,
   input  logic [7:0]       root_slot,
   input  logic             root_flush,
@@ -208,6 +213,16 @@ module list_mgr #(
         end
       end
 
+      // Leaf and empty children at node arrival
+      if (drop_valid) begin
+        for (int child = 0; child < 4; child++) begin
+          if (drop_child[child]) begin
+            directory_valid[drop_child_entry[child]] <= 1'b0;
+            free_map[drop_child_chunk[child]] <= 1'b1;
+          end
+        end
+      end
+
       // Cancel
       if (release_chunks) begin
         held <= 1'b0;
@@ -365,12 +380,14 @@ module list_mgr #(
   // the checks, drops them too.
   logic [1:0] reset_run = 2'd0;
   logic       checks_armed = 1'b0;
+  logic       map_changed = 1'b0;
 
   always_ff @(posedge clk) begin
     reset_run <= rst_n ? 2'd0 : reset_run + 2'(reset_run != 2'd3);
     if (!rst_n && reset_run == 2'd2) begin
       checks_armed <= 1'b1;
     end
+    map_changed <= free_valid || drop_valid || release_chunks || install || reserve || root_flush;
   end
 
   always_ff @(posedge clk) begin
@@ -401,6 +418,35 @@ module list_mgr #(
     if (checks_armed && rst_n) begin
       assert (!(root_append && (|append)))
         else $error("root load and survivor append in one cycle");
+    end
+
+    // Every chunk is free, held by a reservation, or the chunk of exactly
+    // one valid list, and each release takes a list and a chunk in use.
+    if (checks_armed && rst_n && map_changed) begin
+      assert ($countones(~free_map) == $countones(directory_valid) + (held ? 4 : 0))
+        else $error("%0d chunks in use for %0d lists and %0d held", $countones(~free_map),
+                    $countones(directory_valid), held ? 4 : 0);
+    end
+    if (checks_armed && rst_n && free_valid) begin
+      assert (!free_own || (directory_valid[free_entry] && !free_map[free_chunk]))
+        else $error("list %0d or its chunk %0d freed twice", free_entry, free_chunk);
+      for (int child = 0; child < 4; child++) begin
+        assert (!free_child[child] || (directory_valid[free_child_entry[child]] && !free_map[free_child_chunk[child]]))
+          else $error("child list %0d or its chunk %0d freed twice", free_child_entry[child], free_child_chunk[child]);
+      end
+    end
+    if (checks_armed && rst_n && drop_valid) begin
+      for (int child = 0; child < 4; child++) begin
+        assert (!drop_child[child] || (directory_valid[drop_child_entry[child]] && !free_map[drop_child_chunk[child]]))
+          else $error("child list %0d or its chunk %0d freed twice at node arrival", drop_child_entry[child],
+                      drop_child_chunk[child]);
+      end
+    end
+
+    // Every list and chunk of the last batch has returned
+    if (checks_armed && rst_n && root_flush) begin
+      assert ((directory_valid == '0) && (free_map == '1) && !held)
+        else $error("lists or chunks of the previous batch still in use at batch start");
     end
   end
 

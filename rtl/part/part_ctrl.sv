@@ -18,6 +18,7 @@ module part_ctrl (
   input  logic [5:0]       decide_entry,
   input  logic             node_valid,
   input  logic             node_index,
+  input  logic [1:0][7:0]  node_child_types,
   output logic             done_valid,
   output logic [3:0]       done_mask,
 
@@ -43,6 +44,10 @@ module part_ctrl (
   output logic [3:0]       list_free_child,
   output logic [3:0][5:0]  list_free_child_entry,
   output logic [3:0][5:0]  list_free_child_chunk,
+  output logic             list_drop_valid,
+  output logic [3:0]       list_drop_child,
+  output logic [3:0][5:0]  list_drop_child_entry,
+  output logic [3:0][5:0]  list_drop_child_chunk,
   input  logic [3:0][3:0]  queue_count_next,
   input  logic [3:0]       queue_pop,
 
@@ -275,6 +280,53 @@ module part_ctrl (
   end
 
   // =====================================================================
+  // Chunk release at node arrival
+  // =====================================================================
+
+  // The node is in node_buf from the edge that ends node_valid, so its
+  // child types are read a cycle later. The chunks reserved for leaf and
+  // empty children are freed then, in the same cycle in which the top's
+  // entries for them return to its pool.
+  logic             arrive_q;
+  logic [1:0]       arrive_visit;
+  logic [7:0]       arrive_types;
+  logic [3:0]       arrive_internal;
+  logic [3:0][3:0]  visit_internal;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_q <= 1'b0;
+    end else begin
+      arrive_q <= node_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (node_valid) begin
+      arrive_visit <= node_visit;
+    end
+  end
+
+  assign arrive_types = node_child_types[visit_node_index[arrive_visit]];
+
+  always_comb begin
+    for (int child = 0; child < 4; child++) begin
+      arrive_internal[child] = (arrive_types[2 * child +: 2] == 2'd1);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrive_q) begin
+      visit_internal[arrive_visit] <= arrive_internal;
+    end
+  end
+
+  assign list_drop_valid = arrive_q && visit_reserved[arrive_visit];
+  assign list_drop_child = ~arrive_internal;
+  assign list_drop_child_entry = visit_child_entry[arrive_visit];
+  assign list_drop_child_chunk = visit_child_chunk[arrive_visit];
+
+  // =====================================================================
   // Chunk release at completion
   // =====================================================================
 
@@ -282,7 +334,7 @@ module part_ctrl (
   assign list_free_own = visit_has_rays[head];
   assign list_free_entry = visit_entry[head];
   assign list_free_chunk = visit_chunk[head];
-  assign list_free_child = visit_reserved[head] ? ~visit_mask[head] : 4'd0;
+  assign list_free_child = visit_reserved[head] ? (visit_internal[head] & ~visit_mask[head]) : 4'd0;
   assign list_free_child_entry = visit_child_entry[head];
   assign list_free_child_chunk = visit_child_chunk[head];
 

@@ -101,6 +101,10 @@ module rte_part #(
   logic [3:0]            list_free_child;
   logic [3:0][5:0]       list_free_child_entry;
   logic [3:0][5:0]       list_free_child_chunk;
+  logic                  list_drop_valid;
+  logic [3:0]            list_drop_child;
+  logic [3:0][5:0]       list_drop_child_entry;
+  logic [3:0][5:0]       list_drop_child_chunk;
   logic                  list_offer_lookup;
   logic [3:0][3:0]       queue_count;
   logic [3:0][3:0]       queue_count_next;
@@ -153,6 +157,7 @@ module rte_part #(
     .decide_entry           (decide_entry),
     .node_valid             (node_valid),
     .node_index             (node_index),
+    .node_child_types       ({node_entry[1][319:312], node_entry[0][319:312]}),
     .done_valid             (done_valid),
     .done_mask              (done_mask),
     .list_offer_lookup      (list_offer_lookup),
@@ -177,6 +182,10 @@ module rte_part #(
     .list_free_child        (list_free_child),
     .list_free_child_entry  (list_free_child_entry),
     .list_free_child_chunk  (list_free_child_chunk),
+    .list_drop_valid        (list_drop_valid),
+    .list_drop_child        (list_drop_child),
+    .list_drop_child_entry  (list_drop_child_entry),
+    .list_drop_child_chunk  (list_drop_child_chunk),
     .queue_count_next       (queue_count_next),
     .queue_pop              (queue_pop),
     .read_done_valid        (read_done_valid),
@@ -223,6 +232,10 @@ module rte_part #(
     .free_child         (list_free_child),
     .free_child_entry   (list_free_child_entry),
     .free_child_chunk   (list_free_child_chunk),
+    .drop_valid         (list_drop_valid),
+    .drop_child         (list_drop_child),
+    .drop_child_entry   (list_drop_child_entry),
+    .drop_child_chunk   (list_drop_child_chunk),
     .root_append        (root_append),
     .root_slot          (root_slot),
     .root_flush         (root_flush),

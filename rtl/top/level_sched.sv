@@ -30,6 +30,8 @@ module level_sched (
   output logic         complete,
   input  logic [7:0]   head_child_types,
   input  logic [127:0] head_child_pointers,
+  input  logic         arrive_valid,
+  input  logic [7:0]   arrive_types,
   output logic         error_valid,
   output logic [31:0]  error_pointer,
   input  logic         error_taken
@@ -404,9 +406,10 @@ module level_sched (
   // Completion of the oldest visit
   // =====================================================================
 
-  // The first cycle releases the visit's own entry and its children that
-  // no ray hit, and each later cycle queues one hit child, so the visit
-  // leaves flight with its last child queued.
+  // The first cycle releases the visit's own entry and its internal
+  // children that no ray hit, and each later cycle queues one hit child,
+  // so the visit leaves flight with its last child queued. Leaf and empty
+  // children left at the node's arrival.
   logic        head_ready;
   logic        finish_busy;
   logic [3:0]  finish_level;
@@ -489,7 +492,10 @@ module level_sched (
   logic [31:0] enqueue_pointer;
   logic [63:0] finish_release;
   logic [2:0]  finish_release_count;
+  logic [3:0]  head_unused;
   logic [63:0] cancel_release;
+
+  assign head_unused = head_internal & ~head_hits;
 
   always_comb begin
     finish_release       = 64'd0;
@@ -499,12 +505,44 @@ module level_sched (
       finish_release_count                      = 3'd1;
       if (flight_level[flight_head] != LEVEL_LAST) begin
         for (int c = 0; c < 4; c++) begin
-          if (!head_hits[c]) begin
+          if (head_unused[c]) begin
             finish_release[flight_children[flight_head][6*c +: 6]] = 1'b1;
           end
         end
-        finish_release_count = 3'd1 + 3'(!head_hits[0]) + 3'(!head_hits[1]) + 3'(!head_hits[2]) + 3'(!head_hits[3]);
+        finish_release_count = 3'd1 + 3'(head_unused[0]) + 3'(head_unused[1]) + 3'(head_unused[2]) + 3'(head_unused[3]);
       end
+    end
+  end
+
+  // Leaf and empty children at node arrival
+  // Nodes arrive in commit order, so each arrival belongs to the flight
+  // slot after that of the previous one. The entries of children that are
+  // not internal are released at once, which lets more visits pass the
+  // admission test while the visit's rays are tested.
+  logic [1:0]  arrive_index;
+  logic [3:0]  arrive_unused;
+  logic [63:0] arrive_release;
+  logic [2:0]  arrive_release_count;
+
+  always_comb begin
+    arrive_unused = 4'd0;
+    for (int c = 0; c < 4; c++) begin
+      arrive_unused[c] = arrive_valid && flight_level[arrive_index] != LEVEL_LAST && arrive_types[2*c +: 2] != 2'd1;
+    end
+    arrive_release = 64'd0;
+    for (int c = 0; c < 4; c++) begin
+      if (arrive_unused[c]) begin
+        arrive_release[flight_children[arrive_index][6*c +: 6]] = 1'b1;
+      end
+    end
+    arrive_release_count = 3'(arrive_unused[0]) + 3'(arrive_unused[1]) + 3'(arrive_unused[2]) + 3'(arrive_unused[3]);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrive_index <= 2'd0;
+    end else if (arrive_valid) begin
+      arrive_index <= arrive_index + 2'd1;
     end
   end
 
@@ -534,8 +572,8 @@ module level_sched (
     take          = 1'b0;
     take_quad     = 1'b0;
     take_entry    = {3'd0, root_index};
-    release_mask  = finish_release;
-    release_count = {1'b0, finish_release_count};
+    release_mask  = finish_release | arrive_release;
+    release_count = {1'b0, finish_release_count} + {1'b0, arrive_release_count};
     if (admit_state == ADMIT_INIT) begin
       take = 1'b1;
     end
@@ -876,7 +914,9 @@ module level_sched (
       end
       assert (!(answer_valid_q != 8'd0 && admit_state != ADMIT_WAIT)) else $error("level_sched: answer without an offer");
       assert ((answered_q & answer_valid_q) == 8'd0 || admit_state != ADMIT_WAIT) else $error("level_sched: second answer to one offer");
-      assert (!(batch_closed && free_count != POOL_SIZE)) else $error("level_sched: pool not empty at batch end");
+      assert ((finish_release & arrive_release) == 64'd0 && (!cancel || offered_last_q || ((finish_release | arrive_release) & cancel_release) == 64'd0))
+        else $error("level_sched: entry released twice in one cycle");
+      assert (!(batch_closed && (free_count != POOL_SIZE || free_map != {64{1'b1}}))) else $error("level_sched: pool not empty at batch end");
       assert (!(batch_start && (admit_state != ADMIT_IDLE || finish_busy))) else $error("level_sched: batch start while busy");
       assert (!(dequeue && (!queue_valid[offered_level_q] || queue_head[offered_level_q] != offered_entry_q)))
         else $error("level_sched: committed visit not at the head of its queue");

@@ -167,6 +167,8 @@ module rte_top (
   logic        error_valid;
   logic [31:0] error_pointer;
   logic        error_taken;
+  logic [1:0]        copy_valid;
+  logic [1:0][447:0] copy_data;
 
   level_sched u_level_sched (
     .clk                 (clk),
@@ -195,14 +197,14 @@ module rte_top (
     .complete            (complete),
     .head_child_types    (head_child_types),
     .head_child_pointers (head_child_pointers),
+    .arrive_valid        (copy_valid[1]),
+    .arrive_types        (copy_data[1][319:312]),
     .error_valid         (error_valid),
     .error_pointer       (error_pointer),
     .error_taken         (error_taken)
   );
 
   // Node fetch and broadcast
-  logic [1:0]        copy_valid;
-  logic [1:0][447:0] copy_data;
   logic [7:0]        part_node_valid;
   logic [7:0][447:0] part_node_data;
 
