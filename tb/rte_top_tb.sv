@@ -592,6 +592,9 @@ module rte_top_tb;
     if (children == 4 && sb.batch_cycles.size() == 3) begin
       rate = sb.batch_cycles[1] > 0 ? sb.batch_tests[1] * 1000 / sb.batch_cycles[1] : 0;
       $display("FIGURE branching_tests_per_kcycle %0d", rate);
+      // Entries held for leaf and empty children until completion gave
+      // 1,639 here.
+      sb.check(rate >= 1800, $sformatf("branching run gives %0d tests per 1,000 cycles, below 1,800", rate));
     end
   endtask
 
