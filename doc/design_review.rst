@@ -133,16 +133,22 @@ the test or run that covers it. Bench runs are named by their plusargs.
      - Bench run ``test=planes`` and the box datapath's unit test
    * - S3
      - serious
-     - With all four children hit, the reserve allows few visits in flight and a branching traversal runs at about 73% of peak.
-     - None yet. The goal is measured on the sustained workload, and a branching workload's rate is printed but not bound.
-     - Bench run ``test=fanout`` prints each batch's cycles; open (section 2)
+     - With all four children hit, the reserve allows few visits in flight. The 16-level spine of four internal children gives 1,639 ray-node tests a kcycle for one box unit (82% of peak), because each side visit holds the entries and chunks of its leaf and empty children until it completes.
+     - Entries and chunks of children that are not internal are released when the node arrives, and completion releases only internal children that no ray hit. The reserve argument is unchanged (specification, section 5). The spine then gives 1,991, and the workload stays at 1,820.
+     - Bench run ``test=fanout`` with ``children=4`` (``branching_tests_per_kcycle``, bound at 1,800), and RTL assertions in every run: no entry, list or chunk released twice, chunks matched to lists, pool full at batch end, no list or chunk left at batch start
 
 2. Open items
 =============
 
-S3 is open. Entries and chunks reserved for leaf and empty children are
-held until the visit completes. Releasing them when the node arrives
-would let more visits into flight on branching trees.
+S3 is closed. The branching figure comes from the second batch of the
+run with plusargs ``+test=fanout +children=4``, a spine of 16 levels in
+which every visit passes its rays to four internal children and each side
+child ends in a leaf at the next level. It rose from 1,639 to 1,991
+ray-node tests a kcycle for one box unit. The run with plusargs
+``+test=workload +box_units=1`` gives 1,820 before and after, because its
+visits are held back by leaf records on ``leaf_out`` rather than by the
+reserve. The branching figure rests on lists of about 12 rays for each
+partition, where the time a visit waits for admission weighs most.
 
 The partitions take the batch start through the column load registers,
 a cycle after ``level_sched``. The scheduler's first offer comes at

@@ -218,10 +218,16 @@ children are only recorded in the mask.
 The partition reports the visit done, in commit order, once every ray of
 the visit has been tested, every append has been written to the list
 SRAMs and every leaf record has entered the leaf FIFO. In the same cycle
-it frees the chunk of the visit's own list and the chunks of children
-that received no ray. ``done_mask`` bit c is set when some ray of the
-visit in this partition hit child c and child c is internal. A partition
-with no ray on the entry reports done as soon as the node has arrived.
+it frees the chunk of the visit's own list and the chunks of internal
+children that received no ray. ``done_mask`` bit c is set when some ray of
+the visit in this partition hit child c and child c is internal. A
+partition with no ray on the entry reports done as soon as the node has
+arrived.
+
+The chunks reserved for children that are not internal are freed earlier,
+in the cycle after the node's ``node_valid``, when its child types can be
+read from ``node_buf``. No append ever reaches them, because only
+survivors of internal children are appended.
 
 4.4 Leaf link
 -------------
@@ -253,17 +259,24 @@ with 20 records, 1,805 with 40 and 1,820 with 44.
 5. Admission
 ============
 
-Each visit holds its own pool entry while pending and in flight, and an
-admitted visit below level 15 also holds four entries for its children
-until it completes. A completed visit releases its own entry and the
-entries of children that no ray hit or that are not internal.
+Each visit holds its own pool entry while pending and in flight. An
+admitted visit below level 15 also holds four entries for its children,
+because their types are not known before its node arrives. In the cycle
+in which the node leaves the response port register, the top releases the
+entries of the children that are not internal, and each partition frees
+their chunks a cycle later (section 4.3). Both take effect at the same
+edge. A completed visit releases its own entry and the entries of
+internal children that no ray hit.
 
 The engine never admits a visit that could leave a depth-first traversal
 without entries. A pure depth-first traversal that starts from a pending
 visit at level L reserves four entries at each level from L to 14 and
 releases one at each completion, so its use rises by at most
 3 * (15 - L) + 1 entries above the current use, and by none for L = 15.
-Every later descent starts from a lower use. The reserve is therefore
+Every later descent starts from a lower use. The descent is counted with
+four internal children at every level, so the release of leaf and empty
+children at node arrival only lowers the use between admissions. The
+reserve is therefore
 
    R = 3 * (15 - Lmin) + 1, or 0 when nothing is pending below level 15,
 
@@ -272,7 +285,10 @@ levels (level + 1) of the visits in flight. With F free entries, a visit
 that needs c entries (4 below level 15, 0 at level 15) is admitted when
 F - c >= R. With nothing in flight, the deepest pending visit is admitted
 without this test: every earlier admission kept the depth-first
-traversal within the pool, and this visit is its next step.
+traversal within the pool, and this visit is its next step. The test
+runs three cycles ahead of its use, which stays safe because a
+completion in between only frees entries and raises Lmin, and an arrival
+only frees entries.
 
 At batch start with four root groups the use is 4 and R is 46, so the
 first root takes entries up to 12 and the engine can hold the four roots
@@ -282,6 +298,19 @@ partition holds a chunk only for an entry on which it has rays or a
 reservation, and it frees chunks no later than the top frees entries.
 Refusals therefore do not occur in operation, and the offer and cancel
 path stays as protection against a lost decision.
+
+The partition checks at every change of its free map that each chunk in
+use belongs to exactly one valid list or to the held reservation, and
+that every release takes a list and a chunk still in use. At batch start
+no list or chunk of the previous batch may remain. The top checks that
+no entry is released twice, also by two sources in one cycle, and that
+its pool is full at batch end.
+
+On the branching run (``test=fanout`` with ``children=4``, its 16-level
+spine of four internal children) the release at node arrival raises the
+rate from 1,639 to 1,991 ray-node tests a kcycle for one box unit. Before
+it, every side visit held the entries of its leaf and empty children
+until it completed, and the reserve kept the next visits waiting.
 
 Among pending visits the deepest level is taken first, in first-in
 first-out order within a level.
