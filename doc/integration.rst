@@ -76,4 +76,9 @@ against the plan's 28,000. The sustained workload reaches 1,820
 ray-node tests a kcycle for one box unit against the goal of 1,800 on
 the RTL with 44-record leaf FIFO lanes. The routed databases still
 carry 20-record lanes (1,720), and the deeper lanes add about 1,440
-flip-flops to each partition that no synthesis has measured yet.
+flip-flops to each partition. A standalone Yosys mapping of ``leaf_fifo``
+to the kit's RVT cells at the typical corner gives 1,268 um2 at 44
+records against 607 um2 at 20. The 661 um2 added is more than the
+500 um2 of cells that the partition's die-area goal leaves for closure,
+so the partition is likely to outgrow its 168.5 um side at 53%
+utilization. The flow has not been run on it.

@@ -113,9 +113,9 @@ partition's abstract with M6 open.
 | Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top | `scripts/targets/sensor_slack.tcl`, top route 10 |
 | Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps) | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,820 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes, met on the RTL (1,720 with 20 records, the depth of the routed databases) | bench `test=workload` |
-| Bench | every run passes, under 40 s together | 15 of 15 items, 34.8 s | `signoff run --only bench` |
+| Bench | every run passes, under 40 s together | 15 of 15 items, 34.7 s | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels | `signoff run --only coverage` |
-| Mutants | 85% over all modules, 70% in control | top 27 of 30 and 20 of 20 (bench of commit f2d535e); partition 28 of 30 and 18 of 20 with its extra bench, 26 of 30 by the design's own bench alone | `signoff run --only mutants` |
+| Mutants | 85% over all modules, 70% in control | top 26 of 30 and 20 of 20 (bench of commit 4f93778); partition 28 of 30 and 18 of 20 with its extra bench, 26 of 30 and 17 of 20 by the design's own bench alone | `signoff run --only mutants` |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
@@ -125,8 +125,8 @@ routed guides with the sign-off constraints of each mode, not from
 
 ### Surviving mutants
 
-The top's draw leaves three survivors that no stimulus at the ports was
-found to reach, so each stays listed as a weakness of the bench:
+The top's draw leaves four survivors, so each stays listed as a weakness
+of the bench. Three were not reached by any stimulus at the ports:
 
 - `level_sched.sv:391`, `offered_last_q` stuck at 1. The register is read
   only when an offer is cancelled, and a cancel needs a partition to refuse
@@ -141,13 +141,20 @@ found to reach, so each stays listed as a weakness of the bench:
   from the RTL only when exactly four chunks are free and bank 3 alone is
   full. The heaviest trees tried left nine chunks free at a reservation.
 
+The fourth, `rp_offset.sv:56` (bit 7 of `direction_triple` stuck at 1 in
+`u_part3`), was caught by `test=planes` before the deeper leaf FIFO and
+the release at node arrival. The node cache's latencies and the run's
+probe rays draw from one random sequence, so the probes after the first
+batch change whenever the design's timing does, and the probe that hit
+the mutated bit is no longer drawn.
+
 The partition's draw left four survivors in `chunk_allocator`,
 `list_mgr` and `list_queue` and three in `part_ctrl` after partition
 sign-off 6. The partition's extra bench (`signoff/rte_part.toml`, runs
 `test=banks` and `test=completion` of the same testbench) now catches
-three of them: a chunk given twice or freed early (`list_mgr.sv:232`,
+three of them: a chunk given twice or freed early (`list_mgr.sv:247`,
 `chunk_allocator.sv:55`) mixes two side lists that hold different rays,
-and a visit that completes before its last list write (`part_ctrl.sv:175`)
+and a visit that completes before its last list write (`part_ctrl.sv:180`)
 shortens the child request latency. The design file holds twelve runs
 already, so at a release, where the extra bench does not count, the
 figure stays 26 of 30. Four survive:
@@ -160,11 +167,11 @@ figure stays 26 of 30. Four survive:
   third needy child's choice, which is made when three banks are full and
   every free chunk lies in the fourth, so chunk 63 is never the lowest
   spare there. This is reasoning; the tool did not prove it.
-- `part_ctrl.sv:266` (`writes_left` of slot 0, position 1). It can end a
+- `part_ctrl.sv:271` (`writes_left` of slot 0, position 1). It can end a
   visit one cycle early when children 0 and 1 share a full bank, and no
   record or request changes; only an exact-cycle check of such a visit
   would catch it, and none is written.
-- `part_ctrl.sv:120` (`!needs_chunks` inverted). It differs only when a
+- `part_ctrl.sv:125` (`!needs_chunks` inverted). It differs only when a
   partition has fewer than four free chunks at an offer, which the top's
   admission prevents. The partition's own smoke bench drives refusals,
   but from inside the partition, which a sign-off bench may not do.
