@@ -70,7 +70,7 @@ $(PART_STAMPS)/cts.sig: STAMP_FILES = $(PART_STAMPS)/place.sig flow/part/cts.mk 
     flow/part/cts_pre.tcl flow/part/cts_post.tcl
 
 $(PART_STAMPS)/grt.sig: $(PART_STAMPS)/cts.sig
-$(PART_STAMPS)/grt.sig: STAMP_FILES = $(PART_STAMPS)/cts.sig flow/part/route.mk
+$(PART_STAMPS)/grt.sig: STAMP_FILES = $(PART_STAMPS)/cts.sig flow/part/route.mk flow/part/grt_m6.tcl
 
 $(PART_STAMPS)/route.sig: $(PART_STAMPS)/grt.sig
 $(PART_STAMPS)/route.sig: STAMP_FILES = $(PART_STAMPS)/grt.sig
@@ -80,7 +80,8 @@ $(PART_STAMPS)/eco.sig: STAMP_FILES = $(PART_STAMPS)/route.sig flow/part/eco.tcl
     flow/part/rte_part.sdc
 
 $(PART_STAMPS)/vt.sig: $(PART_STAMPS)/eco.sig
-$(PART_STAMPS)/vt.sig: STAMP_FILES = $(PART_STAMPS)/eco.sig flow/part/vt_eco.tcl
+$(PART_STAMPS)/vt.sig: STAMP_FILES = $(PART_STAMPS)/eco.sig flow/part/vt_eco.tcl flow/part/eco_load.tcl \
+    flow/part/rte_part.sdc
 
 $(PART_STAMPS)/final.sig: $(PART_STAMPS)/vt.sig
 $(PART_STAMPS)/final.sig: STAMP_FILES = $(PART_STAMPS)/vt.sig
@@ -116,36 +117,31 @@ $(PART_RESULTS)/5_1_grt.odb: $(PART_STAMPS)/grt.sig $(PART_RESULTS)/4_cts.odb
 $(PART_RESULTS)/5_route.odb: $(PART_STAMPS)/route.sig $(PART_RESULTS)/5_1_grt.odb
 	$(PART_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-# The ECO stage edits the routed database (flow/part/eco.tcl) and writes
-# the edited placement, without wires, as the clock tree stage of the
-# flow variant eco, which routes it again from the start. The variant's
-# final database, GDS, netlist and parasitics are copied to the base
-# results, where the views, the hand-off and sign-off read them.
-PART_ECO_RESULTS := $(PART_WORK)/results/asap7/rte_part/eco
-PART_ORFS_ECO = $(PART_ORFS) FLOW_VARIANT=eco
-PART_FINAL_FILES := odb gds v spef sdc def
+# The ECO stage repairs what misses on the routed database and routes
+# only the changes, in three sessions (flow/part/eco.tcl): extraction
+# and timing, repair and route, and a check of the result
+PART_ECO = $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/eco.tcl
 
-$(PART_ECO_RESULTS)/4_cts.odb: $(PART_STAMPS)/eco.sig $(PART_RESULTS)/5_route.odb
-	$(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/eco.tcl RUN_LOG_NAME_STEM=5_4_eco \
-	    ECO_RESULTS=$(CURDIR)/$(PART_ECO_RESULTS)
-
-$(PART_ECO_RESULTS)/5_1_grt.odb: $(PART_ECO_RESULTS)/4_cts.odb
-	$(PART_ORFS_ECO) do-5_1_grt
-
-$(PART_ECO_RESULTS)/5_3_fillcell.odb: $(PART_ECO_RESULTS)/5_1_grt.odb
-	$(PART_ORFS_ECO) do-5_2_route do-5_3_fillcell
+$(PART_RESULTS)/5_4_eco.odb: $(PART_STAMPS)/eco.sig $(PART_RESULTS)/5_route.odb
+	$(PART_ECO) ECO_STEP=timing RUN_LOG_NAME_STEM=5_4_eco_timing
+	$(PART_ECO) ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco
+	$(PART_ECO) ECO_STEP=check RUN_LOG_NAME_STEM=5_4_eco_check
 
 # Setup paths that the route left short are mended by faster flavours of
-# their cells, which keep every wire (flow/part/vt_eco.tcl); the result
-# is the variant's 5_route.odb
-$(PART_ECO_RESULTS)/5_route.odb: $(PART_STAMPS)/vt.sig $(PART_ECO_RESULTS)/5_3_fillcell.odb
-	$(PART_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/part/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_eco
-	$(PART_ORFS_ECO) run RUN_SCRIPT=$(CURDIR)/flow/part/vt_eco.tcl RUN_LOG_NAME_STEM=5_5_vt_apply VT_APPLY=1
+# their cells, which keep every wire (flow/part/vt_eco.tcl)
+PART_VT = $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/vt_eco.tcl
 
-$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds &: $(PART_STAMPS)/final.sig $(PART_ECO_RESULTS)/5_route.odb
-	$(PART_ORFS_ECO) do-finish
-	$(PART_ORFS_ECO) do-gds
-	cp $(addprefix $(PART_ECO_RESULTS)/6_final.,$(PART_FINAL_FILES)) $(PART_RESULTS)/
+$(PART_RESULTS)/5_5_vt.odb: $(PART_STAMPS)/vt.sig $(PART_RESULTS)/5_4_eco.odb
+	$(PART_VT) RUN_LOG_NAME_STEM=5_5_vt_eco
+	$(PART_VT) RUN_LOG_NAME_STEM=5_5_vt_apply VT_APPLY=1
+
+# The platform has no metal fill (USE_FILL), so the flow's fill step is a
+# copy of 5_route.odb. The Vt stage's database is copied in its place.
+$(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds &: $(PART_STAMPS)/final.sig $(PART_RESULTS)/5_5_vt.odb
+	cp $(PART_RESULTS)/5_5_vt.odb $(PART_RESULTS)/6_1_fill.odb
+	cp $(PART_RESULTS)/5_5_vt.sdc $(PART_RESULTS)/6_1_fill.sdc
+	cp $(PART_RESULTS)/5_5_vt.sdc $(PART_RESULTS)/6_final.sdc
+	$(PART_ORFS) do-6_report do-gds
 
 .PHONY: part-synth part-floorplan part-global-place part-place part-cts part-grt part-route part-eco part-final part
 part-synth: $(PART_RESULTS)/1_synth.odb
@@ -155,7 +151,7 @@ part-place: $(PART_RESULTS)/3_place.odb
 part-cts: $(PART_RESULTS)/4_cts.odb
 part-grt: $(PART_RESULTS)/5_1_grt.odb
 part-route: $(PART_RESULTS)/5_route.odb
-part-eco: $(PART_ECO_RESULTS)/5_route.odb
+part-eco: $(PART_RESULTS)/5_4_eco.odb
 part-final: $(PART_RESULTS)/6_final.gds
 part: part-final
 

@@ -249,6 +249,17 @@ foreach bterm [$block getBTerms] {
             lappend failures "pin $name on $side edge, layer [$layer getName]; expected $want"
         }
     }
+
+    # Node pin centres within 24 um of the edge's middle, and a track
+    if {[string match node_* $name]} {
+        set middle [expr {([$die xMin] + [$die xMax]) / 2.0}]
+        set reach [um [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $middle)}]]
+        if {$reach > 24.0 + 0.024} {
+            if {[incr misplaced] <= 10} {
+                lappend failures "pin $name [format %.2f $reach] um from the middle of its edge, more than 24"
+            }
+        }
+    }
 }
 puts "misplaced pins       $misplaced"
 

@@ -1,41 +1,45 @@
 # =====================================================================
 # eco.tcl
-# Clock balance and input hold ECO on the routed partition
+# Incremental timing repair of the routed partition
 # =====================================================================
 
-# The edits are chosen on the routed database with its extraction. The
-# edited placement is then routed again from the start by the flow's own
-# global and detailed route (FLOW_VARIANT eco), since the router's
-# incremental run on the edited routed database failed
-# (runs/part-eco-2.rst). The stage writes the variant's 4_cts.odb and
-# 4_cts.sdc to ECO_RESULTS.
+# Extraction rewrites every wire of the session's database and drops the
+# router's patch shapes, and a detailed route after it saw hundreds of
+# thousands of violations on untouched nets (runs/part-eco-4.rst). The
+# stage therefore runs in separate sessions, chosen by ECO_STEP:
+#   timing  extracts 5_route.odb and reports its slack and port skew
+#   repair  reads 5_route.odb afresh with that extraction, repairs what
+#           misses and routes the changes, or passes the database through
+#   check   extracts the result, stops on a hold miss, and names it
+#           5_4_eco.odb
 
-set eco_database 5_route.odb
+# Margins in ps
+set hold_margin  10.0
+set setup_margin 5.0
+
+set unchecked 5_4_eco_unchecked.odb
+set before_spef $::env(RESULTS_DIR)/5_4_eco_route.spef
+
+if {$::env(ECO_STEP) eq "check"} {
+    set eco_database $unchecked
+} else {
+    set eco_database 5_route.odb
+}
 source [file join [file dirname [info script]] eco_load.tcl]
-
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # ---------------------------------------------------------------------
 # Procedures
 # ---------------------------------------------------------------------
 
 # Each corner reads the same extraction, as sign-off does. The nets that
-# the ECO changes keep placement estimates until they are routed.
-proc extracted_timing {name} {
-    set spef $::env(RESULTS_DIR)/5_4_eco_$name.spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_timing $spef
-}
-
+# the ECO adds keep placement estimates until they are routed.
 proc read_timing {spef} {
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
 
-    # The port budgets count from the mean arrival of the tree as it now stands
+    # The port budgets count from the mean arrival of the tree as it stands
     set ::clock_tree_built 1
     read_sdc $::env(PART_SDC)
     set_propagated_clock [all_clocks]
@@ -96,6 +100,36 @@ proc report_slack {name} {
     }
 }
 
+# Master, place and pin nets of every cell
+proc cell_list {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial]} {
+                lappend pins [[$iterm getMTerm] getName] [$net getName]
+            }
+        }
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] \
+            [$inst getLocation] [$inst getOrient] $pins]
+    }
+    return $cells
+}
+
+# New and resized cells
+proc changed_cells {before} {
+    set changed {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {![dict exists $before $name]
+            || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+            dict set changed $name 1
+        }
+    }
+    return $changed
+}
+
 # Unchanged cells are locked, so that only new and resized cells move
 proc legalize_changes {changed} {
     set locked {}
@@ -115,117 +149,176 @@ proc legalize_changes {changed} {
     check_placement -verbose
 }
 
-# Every signal wire and guide goes, so that the flow routes the edited
-# placement from the start
-proc strip_routing {} {
-    set count 0
-    foreach net [[ord::get_db_block] getNets] {
-        if {[$net isSpecial]} {
+# Signal nets on every new, resized or moved cell, the old and new net
+# of every pin connected otherwise, and the nets that a removed cell left
+proc touched_nets {before} {
+    set after [cell_list]
+    set nets {}
+    dict for {name cell} $after {
+        if {![dict exists $before $name] || [lrange [dict get $before $name] 0 2] ne [lrange $cell 0 2]} {
+            foreach {pin net} [lindex $cell 3] {
+                dict set nets $net 1
+            }
             continue
         }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
+        set old_pins [lindex [dict get $before $name] 3]
+        set new_pins [lindex $cell 3]
+        if {$old_pins eq $new_pins} {
+            continue
+        }
+        foreach pins [list $old_pins $new_pins] other [list $new_pins $old_pins] {
+            foreach {pin net} $pins {
+                if {![dict exists $other $pin] || [dict get $other $pin] ne $net} {
+                    dict set nets $net 1
+                }
+            }
+        }
+    }
+    dict for {name cell} $before {
+        if {![dict exists $after $name]} {
+            foreach {pin net} [lindex $cell 3] {
+                dict set nets $net 1
+            }
+        }
+    }
+
+    set block [ord::get_db_block]
+    return [lmap net [dict keys $nets] {
+        if {[$block findNet $net] eq "NULL"} continue
+        set net
+    }]
+}
+
+proc destroy_wires {names} {
+    set block [ord::get_db_block]
+    set count 0
+    foreach name $names {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
             incr count
         }
-        $net clearGuides
     }
-    utl::info FLW 953 "$count routed nets stripped of their wires"
+    return $count
 }
 
-# Cells that are not in the list or have another master than in it
-proc changed_cells {before} {
-    set changed {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        set name [$inst getName]
-        if {![dict exists $before $name] || [dict get $before $name] ne [[$inst getMaster] getName]} {
-            dict set changed $name 1
+# The router keeps every wire and routes the nets without one. It can
+# stop on a pin without access point (DRT-1231) on a net that the ECO
+# did not touch; that net then loses its wire too and the route starts
+# again.
+proc route_changes {} {
+    set block [ord::get_db_block]
+    set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+    set arguments [list -output_drc $report -verbose 1 \
+        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)]
+    for {set attempt 1} {$attempt <= 5} {incr attempt} {
+        file delete $report
+        if {![catch {tee -variable output [list detailed_route {*}$arguments]} message]} {
+            break
         }
+        if {![regexp {Pin (\S+) does not have access point} $output -> pin]} {
+            error $message
+        }
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            set net [[$block findBTerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        } else {
+            set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        }
+        utl::warn FLW 967 "route stopped at $pin without access point, net [$net getName] loses its wire"
+        destroy_wires [list [$net getName]]
     }
-    return $changed
-}
+    stop_unless {$attempt <= 5} 968 "detailed route stopped five times on pins without access point"
 
-proc cell_list {} {
-    set cells {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        dict set cells [$inst getName] [[$inst getMaster] getName]
+    set violations 0
+    if {[file exists $report]} {
+        set stream [open $report]
+        set violations [regexp -all {violation type} [read $stream]]
+        close $stream
     }
-    return $cells
+    return $violations
 }
 
 # ---------------------------------------------------------------------
-# Routed database as built
+# Timing of a routed database
 # ---------------------------------------------------------------------
 
-define_process_corner -ext_model_index 0 X
-extracted_timing route
-set limit [expr {0.05 * [get_property [get_clocks clk] period]}]
+if {$::env(ECO_STEP) ne "repair"} {
+    if {$::env(ECO_STEP) eq "check"} {
+        set spef $::env(RESULTS_DIR)/5_4_eco.spef
+    } else {
+        set spef $before_spef
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    read_timing $spef
+    report_slack $::env(ECO_STEP)
+    port_skew_misses [expr {0.05 * [get_property [get_clocks clk] period]}]
+
+    if {$::env(ECO_STEP) eq "check"} {
+        foreach corner $::env(CORNERS) {
+            set hold [sta::worst_slack -corner $corner -min]
+            stop_unless {$hold >= 0} 962 "hold slack $hold at $corner after the ECO"
+        }
+        file rename -force $::env(RESULTS_DIR)/$unchecked $::env(RESULTS_DIR)/5_4_eco.odb
+    }
+    exit
+}
+
+# ---------------------------------------------------------------------
+# Misses on the routed database
+# ---------------------------------------------------------------------
+
+read_timing $before_spef
 report_slack route
-port_skew_misses $limit
+
+set hold [sta::worst_slack -min]
+set setup [sta::worst_slack -max]
+if {$hold >= $hold_margin && $setup >= $setup_margin} {
+    utl::info FLW 958 [format "setup %.1f and hold %.1f within margins, database passed through" $setup $hold]
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/$unchecked
+    exit
+}
+
+# ---------------------------------------------------------------------
+# Repair
+# ---------------------------------------------------------------------
 
 remove_fillers
 set before [cell_list]
 
-# The resizer's edits below crashed (signal 11) without an incremental
-# global route open; the route that it keeps is discarded with every
-# other wire at the end
+# The resizer crashed (signal 11) in a swap without an incremental
+# global route open
 global_route -start_incremental
 
-# ---------------------------------------------------------------------
-# Late branches
-# ---------------------------------------------------------------------
-
-# The branches that hold the latest port registers at SS, and their
-# parents, take the next larger buffer
-set resized {
-    clkbuf_2_0_0_clk_regs   BUFx8_ASAP7_75t_L   BUFx16f_ASAP7_75t_L
-    clkbuf_2_3_0_clk_regs   BUFx8_ASAP7_75t_L   BUFx16f_ASAP7_75t_L
-    clkbuf_5_7_0_clk_regs   BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
-    clkbuf_5_24_0_clk_regs  BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
-    clkbuf_5_25_0_clk_regs  BUFx8_ASAP7_75t_L   BUFx12f_ASAP7_75t_L
-}
-set count 0
-foreach {name old new} $resized {
-    set inst [$block findInst $name]
-    stop_unless {$inst ne "NULL" && [[$inst getMaster] getName] eq $old} 956 "$name is not a $old of the clock tree"
-    replace_cell $name $new
-    incr count
-}
-utl::info FLW 957 "$count clock branch buffers resized"
-
-# The latest branch hung at the end of 40 um of its parent's wire. Its
-# buffer moves up that wire, to drive the rest of it itself.
-set moved [$block findInst clkbuf_5_24_0_clk_regs]
-$moved setLocation [expr {101 * $dbu}] [expr {104 * $dbu}]
-utl::info FLW 965 "[$moved getName] moved to (101, 104)"
-
-# ---------------------------------------------------------------------
-# Setup and hold repair
-# ---------------------------------------------------------------------
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -verbose
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+report_slack repair
 
 set changed [changed_cells $before]
-stop_unless {[dict size $changed] == 5} 966 "expected 5 resized clock cells, found [dict size $changed]"
-read_timing $::env(RESULTS_DIR)/5_4_eco_route.spef
-report_slack clock
-port_skew_misses $limit
-
-# Registers that moved to the mean lose the setup that their lateness
-# gave the input paths into them, and the inputs need hold at FF with
-# the margin that sign-off's own extraction leaves
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -verbose
-repair_timing -hold -hold_margin 15 -setup_margin 5 -verbose
-
-set changed [changed_cells $before]
-dict set changed [$moved getName] 1
-utl::info FLW 959 "[dict size $changed] cells added or resized, clock cells included"
-stop_unless {[dict size $changed] > 5 && [dict size $changed] < 3000} 960 \
-    "the ECO changed [dict size $changed] cells, expected 6 to 3000"
+utl::info FLW 959 "[dict size $changed] cells added or resized"
 legalize_changes $changed
 
-# The edited placement, without wires, as the variant's clock tree stage.
-# Its SDC holds the input and output budgets as they stand on the edited
-# tree.
+set nets [touched_nets $before]
+set destroyed [destroy_wires $nets]
+utl::info FLW 953 "[llength $nets] nets on new, resized, moved or reconnected cells, $destroyed wires removed"
 global_route -end_incremental
-strip_routing
-file mkdir $::env(ECO_RESULTS)
-write_sdc -no_timestamp $::env(ECO_RESULTS)/4_cts.sdc
-write_db $::env(ECO_RESULTS)/4_cts.odb
+
+# ---------------------------------------------------------------------
+# Route and fill
+# ---------------------------------------------------------------------
+
+set violations [route_changes]
+if {[check_antennas] > 0} {
+    repair_antennas
+    set violations [route_changes]
+}
+utl::info FLW 964 "$violations routing violations, [check_antennas] nets over the antenna ratio"
+stop_unless {$violations == 0} 963 "$violations routing violations after the ECO route"
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+write_db $::env(RESULTS_DIR)/$unchecked

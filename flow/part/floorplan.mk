@@ -7,12 +7,15 @@
 # Floorplan
 # ---------------------------------------------------------------------
 
-# Square outline from the first synthesis at 53% utilization:
-#   cells 9,400 um2 + SRAMs 4,213 um2 = 13,613 um2, over 0.53 = 25,686 um2
-#   core side 160.27 um, taken as 160.38 um (2,970 sites, 594 rows)
-#   die side 162.54 um with a margin of 1.08 um for pin access
-export DIE_AREA  = 0 0 162.54 162.54
-export CORE_AREA = 1.08 1.08 161.46 161.46
+# Square outline at the die-area ceiling of 28,400 um2:
+#   first full pass, cells and SRAMs on the final database   14,147 um2
+#   deeper leaf FIFO lanes, 710 um2 at synthesis, x 1.26      +896 um2
+#   expected final area 15,043 um2, which needs a 168.47 um core at 53%
+#   largest core within the ceiling 166.32 um (3,080 sites, 616 rows),
+#   so 54.4% is expected
+#   die side 168.48 um with a margin of 1.08 um for pin access
+export DIE_AREA  = 0 0 168.48 168.48
+export CORE_AREA = 1.08 1.08 167.40 167.40
 
 export MACRO_PLACEMENT_TCL = $(PART_FLOW)/macro_place.tcl
 export MACRO_PLACE_HALO    = 2 2
@@ -30,6 +33,12 @@ export PDN_TCL            = $(PART_FLOW)/pdn.tcl
 # Routing
 # ---------------------------------------------------------------------
 
+# Signals route on M2 to M6, but global routing gives them M6 only over
+# the list SRAMs, which close M1 to M4 in the partition's middle
+# (flow/part/grt_m6.tcl): elsewhere M6 carries only the supply straps and
+# is left to the top's horizontal wiring. A trial with signals on M2 to M5
+# alone routed without overflow, but its worst setup slack fell from
+# -26 ps after the tree to -178.5 ps at global route (u_part_ctrl and
+# u_box_setup), since over the list SRAMs only the upright M5 was left.
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-

@@ -25,7 +25,13 @@ proc port_names {pattern} {
 
 # The top carries one half of the node bus in the channel below the
 # partition and the other in the channel above, on M4 and M6, and drops
-# onto these M5 pins.
+# onto these M5 pins. They keep to a span of 48 um at the middle of each
+# edge, since the top's node register copy stands in a vertical channel
+# beside its partitions and reaches the far ones only with the pins held
+# near the middle (specification, node bus).
+set node_span 48.0
+set node_lx [expr {($die_lx + $die_ux - $node_span) / 2}]
+set node_ux [expr {($die_lx + $die_ux + $node_span) / 2}]
 set node_south [port_names node_valid]
 set node_north {}
 for {set bit 0} {$bit < 448} {incr bit} {
@@ -35,8 +41,8 @@ for {set bit 0} {$bit < 448} {incr bit} {
         lappend node_north "node_data\[$bit\]"
     }
 }
-set_io_pin_constraint -pin_names $node_south -region bottom:*
-set_io_pin_constraint -pin_names $node_north -region top:*
+set_io_pin_constraint -pin_names $node_south -region "bottom:${node_lx}-${node_ux}"
+set_io_pin_constraint -pin_names $node_north -region "top:${node_lx}-${node_ux}"
 
 # ---------------------------------------------------------------------
 # Clock at the middle of the south edge

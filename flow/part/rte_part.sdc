@@ -8,10 +8,11 @@
 # Port budgets, counted from the mean clock arrival at the registers:
 #
 #   Group                 Outside   Inside   Reason
-#   node_data, node_valid   700      270     top port register, 600 um of buffered wire (420 ps at SS)
+#   node_data, node_valid   700      270     top node register copy, up to 400 um of buffered wire
 #   other inputs            550      420     top register one cycle away, wire across the channels
 #   outputs                 600      370     partition output register, wire to the top's register
-#   scan ports              40% of the period, as the top's scan ports
+#   scan_en, scan_out       40% of the period, as the top's scan ports
+#   scan_in                 30% of the period after the falling edge, behind the top's lockup latch
 #
 # Inside is the period less the outside budget and the 30 ps setup uncertainty.
 
@@ -82,13 +83,22 @@ set_load 5 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# The flow's repairs hold the inputs 15 ps past the budget: the tree moves
+# between placement estimates and extraction, and partition sign-off 3
+# read -6.6 ps and -9.7 ps of hold at 1,106 input endpoints that the flow
+# had closed with its 20 ps margin. Sign-off and the views keep 0.
+set input_hold 0
+if {$mode eq "flow" && ![info exists ::env(PART_VIEW)]} {
+    set input_hold -15
+}
+
 # ---------------------------------------------------------------------
 # Node response bus
 # ---------------------------------------------------------------------
 
 set node_inputs [get_ports {node_data[*] node_valid}]
 set_input_delay {*}$outside -max 700 $node_inputs
-set_input_delay {*}$outside -min 0 $node_inputs
+set_input_delay {*}$outside -min $input_hold $node_inputs
 
 # ---------------------------------------------------------------------
 # Ray load
@@ -96,7 +106,7 @@ set_input_delay {*}$outside -min 0 $node_inputs
 
 set load_inputs [get_ports {load_valid load_slot[*] load_data[*] batch_start}]
 set_input_delay {*}$outside -max 550 $load_inputs
-set_input_delay {*}$outside -min 0 $load_inputs
+set_input_delay {*}$outside -min $input_hold $load_inputs
 
 # ---------------------------------------------------------------------
 # Offer, decision and completion
@@ -104,7 +114,7 @@ set_input_delay {*}$outside -min 0 $load_inputs
 
 set link_inputs [get_ports {offer_valid offer_entry[*] offer_children[*] offer_last decide_valid decide_commit decide_entry[*]}]
 set_input_delay {*}$outside -max 550 $link_inputs
-set_input_delay {*}$outside -min 0 $link_inputs
+set_input_delay {*}$outside -min $input_hold $link_inputs
 
 set link_outputs [get_ports {answer_valid answer_accept done_valid done_mask[*]}]
 set_output_delay {*}$outside -max 600 $link_outputs
@@ -116,7 +126,7 @@ set_output_delay {*}$outside -min 0 $link_outputs
 
 set leaf_inputs [get_ports leaf_credit]
 set_input_delay {*}$outside -max 550 $leaf_inputs
-set_input_delay {*}$outside -min 0 $leaf_inputs
+set_input_delay {*}$outside -min $input_hold $leaf_inputs
 
 set leaf_outputs [get_ports {leaf_valid leaf_data[*] leaf_empty}]
 set_output_delay {*}$outside -max 600 $leaf_outputs
@@ -128,7 +138,7 @@ set_output_delay {*}$outside -min 0 $leaf_outputs
 
 set control_inputs [get_ports {alarm rst_n}]
 set_input_delay {*}$outside -max 550 $control_inputs
-set_input_delay {*}$outside -min 0 $control_inputs
+set_input_delay {*}$outside -min $input_hold $control_inputs
 
 # ---------------------------------------------------------------------
 # Scan ports
@@ -136,9 +146,16 @@ set_input_delay {*}$outside -min 0 $control_inputs
 
 set scan_budget [expr {0.4 * $period}]
 
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$outside -max $scan_budget $scan_inputs
-set_input_delay {*}$outside -min 0 $scan_inputs
+set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
+set_input_delay {*}$outside -min 0 [get_ports scan_en]
+
+# The top's lockup latch before each partition chain opens on the falling
+# edge, so the chain inputs count their budget from that edge, and 30% of
+# the period leaves the partition 170 ps inside at 1 ns
+set chain_budget [expr {0.3 * $period}]
+set scan_inputs [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -clock_fall -max $chain_budget $scan_inputs
+set_input_delay {*}$outside -clock_fall -min 0 $scan_inputs
 
 set scan_outputs [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -max $scan_budget $scan_outputs

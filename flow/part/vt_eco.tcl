@@ -3,7 +3,7 @@
 # Threshold-voltage ECO on the routed partition, without new routing
 # =====================================================================
 
-# Reads the ECO variant's routed and filled database, extracts it, and
+# Reads the ECO stage's routed and filled database, extracts it, and
 # swaps cells on failing setup paths at SS to a faster flavour of the same
 # cell (R to L, L to SL). The flavours of an ASAP7 cell share their
 # outline and pins, so the wires stay as routed. A swap is kept only if
@@ -18,9 +18,9 @@
 # written after it lost shapes of the router's (11 wires of the database
 # were missing from the GDS in sign-off's gds/wires, partition ECO 3).
 # The stage therefore runs twice: the first session times, chooses the
-# swaps and writes them to 5_5_vt_swaps.txt, and the SDC to 5_route.sdc;
+# swaps and writes them to 5_5_vt_swaps.txt, and the SDC to 5_5_vt.sdc;
 # the second (VT_APPLY=1) reads the routed database afresh, makes the
-# swaps and writes 5_route.odb.
+# swaps and writes 5_5_vt.odb.
 
 # Setup target at SS and hold margin at FF, in ps; VT_SETUP_TARGET and
 # VT_HOLD_MARGIN override them, to see the stage's checks fail
@@ -33,7 +33,7 @@ if {[info exists ::env(VT_HOLD_MARGIN)]} {
     set hold_margin $::env(VT_HOLD_MARGIN)
 }
 
-set eco_database 5_3_fillcell.odb
+set eco_database 5_4_eco.odb
 source [file join [file dirname [info script]] eco_load.tcl]
 
 set swaps_file $::env(RESULTS_DIR)/5_5_vt_swaps.txt
@@ -59,7 +59,7 @@ if {[info exists ::env(VT_APPLY)]} {
         incr applied
     }
     utl::info FLW 978 "$applied swaps applied to the routed database"
-    write_db $::env(RESULTS_DIR)/5_route.odb
+    write_db $::env(RESULTS_DIR)/5_5_vt.odb
     exit
 }
 
@@ -216,4 +216,4 @@ dict for {name masters} $swapped {
     puts $stream [list $name {*}$masters]
 }
 close $stream
-write_sdc -no_timestamp $::env(RESULTS_DIR)/5_route.sdc
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_5_vt.sdc
