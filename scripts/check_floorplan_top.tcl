@@ -132,7 +132,7 @@ result channels $channel_ok "[llength $neighbours] channels, widths [lsort -real
 
 set west_strip [lindex $column_xs 0]
 set south_strip [lindex $row_ys 0]
-result strips [expr {abs($west_strip - 12.0) < 0.1 && abs($south_strip - 16.0) < 0.1}] \
+result strips [expr {abs($west_strip - 12.0) < 0.1 && abs($south_strip - 20.0) < 0.1}] \
     [format "west strip %.3f um, south strip %.3f um" $west_strip $south_strip]
 
 set orient_ok 1
@@ -147,8 +147,9 @@ foreach inst $partitions {
 }
 result orientation $orient_ok "rows 1 and 3 MX, row 2 R0: [join $orients {, }]"
 
-set formula_x [expr {$west_strip + 2 * $size + 12 + 28}]
-set formula_y [expr {$south_strip + 2 * $size + 12 + 22}]
+# Two channels, one channel width of open routing, the halo and the sensor
+set formula_x [expr {$west_strip + 2 * $size + 2 * 12 + 12 + 4 + 18}]
+set formula_y [expr {$south_strip + 2 * $size + 2 * 12 + 12 + 4 + 12}]
 result die_size [expr {$corner_x >= $formula_x - 1e-6 && $corner_y >= $formula_y - 1e-6}] \
     [format "0.6 W = %.3f >= %.3f, 0.6 H = %.3f >= %.3f" $corner_x $formula_x $corner_y $formula_y]
 
@@ -167,6 +168,19 @@ result sensor_corner [expr {abs($sensor_ux - $corner_x) < 0.1 && abs($sensor_uy 
         && $sensor_ux <= $corner_x + 1e-6 && $sensor_uy <= $corner_y + 1e-6 \
         && [$sensor getPlacementStatus] in {FIRM LOCKED COVER}}] \
     [format "u_sensor (%.3f, %.3f)-(%.3f, %.3f), %s" $sensor_lx $sensor_ly $sensor_ux $sensor_uy [$sensor getPlacementStatus]]
+
+# One channel width of open routing between the halo and the mouths of
+# the channels V2 and H2, the partitions' edges nearest the corner
+set mouth_x [lindex [lsort -real [lmap inst $partitions {
+    expr {[lindex [box_of $inst] 2] < $sensor_lx ? [lindex [box_of $inst] 2] : [continue]}
+}]] end]
+set mouth_y [lindex [lsort -real [lmap inst $partitions {
+    expr {[lindex [box_of $inst] 3] < $sensor_ly ? [lindex [box_of $inst] 3] : [continue]}
+}]] end]
+set open_x [expr {$sensor_lx - 4.0 - ($mouth_x + 12.0)}]
+set open_y [expr {$sensor_ly - 4.0 - ($mouth_y + 12.0)}]
+result corner_open [expr {$open_x >= 12.0 - 0.1 && $open_y >= 12.0 - 0.1}] \
+    [format "%.2f um from channel V2 and %.2f um from channel H2 to the sensor's halo" $open_x $open_y]
 
 set nearest 1e9
 foreach inst $partitions {
@@ -217,12 +231,12 @@ foreach blockage [$block getBlockages] {
     if {[$blockage isSoft]} {
         continue
     }
-    if {[microns [$box xMin]] <= $sensor_lx - 10.0 + 1e-3 && [microns [$box yMin]] <= $sensor_ly - 10.0 + 1e-3 \
-            && [microns [$box xMax]] >= $sensor_ux + 10.0 - 1e-3 && [microns [$box yMax]] >= $sensor_uy + 10.0 - 1e-3} {
+    if {[microns [$box xMin]] <= $sensor_lx - 4.0 + 1e-3 && [microns [$box yMin]] <= $sensor_ly - 4.0 + 1e-3 \
+            && [microns [$box xMax]] >= $sensor_ux + 4.0 - 1e-3 && [microns [$box yMax]] >= $sensor_uy + 4.0 - 1e-3} {
         set keepout_found 1
     }
 }
-result sensor_keepout $keepout_found "hard placement blockage over the sensor and 10 um"
+result sensor_keepout $keepout_found "hard placement blockage over the sensor and its 4 um halo"
 
 set blocked {}
 foreach obstruction [$block getObstructions] {
@@ -256,20 +270,26 @@ proc pin_side {bterm} {
     if {[microns [$box xMin]] <= 1e-3} {
         return west
     }
-    if {abs([microns [$box xMax]] - $corner_x) < 1e-3 && $y > $corner_y} {
-        return notch_west
+    set back_x [expr {$corner_x - [microns [$box xMax]]}]
+    set back_y [expr {$corner_y - [microns [$box yMax]]}]
+    if {$back_x > -1e-3 && $back_x < 1.0 && $y > $corner_y} {
+        return [expr {$back_x >= 0.5 - 1e-3 ? "notch_west" : "notch_west_flush"}]
     }
-    if {abs([microns [$box yMax]] - $corner_y) < 1e-3 && $x > $corner_x} {
-        return notch_south
+    if {$back_y > -1e-3 && $back_y < 1.0 && $x > $corner_x} {
+        return [expr {$back_y >= 0.5 - 1e-3 ? "notch_south" : "notch_south_flush"}]
     }
     return other
 }
+
+# Node pins stand 0.5 to 1 um back from the notch faces, the pin-access
+# distance, and start beyond the sensor's 10 um keep-out
 
 set sides {ray_in_* south leaf_out_* west node_req_* notch node_rsp_* notch}
 foreach {pattern side} $sides {
     set wrong {}
     set count 0
     set far 0.0
+    set near 1e9
     foreach bterm [$block getBTerms] {
         if {![string match $pattern [$bterm getName]] || [$bterm getSigType] in {POWER GROUND}} {
             continue
@@ -278,7 +298,9 @@ foreach {pattern side} $sides {
         set found [pin_side $bterm]
         if {$side eq "notch"} {
             set box [$bterm getBBox]
-            set far [expr {max($far, hypot([microns [$box xMin]] - $corner_x, [microns [$box yMin]] - $corner_y))}]
+            set along [expr {max([microns [$box yMin]] - $corner_y, [microns [$box xMin]] - $corner_x)}]
+            set far [expr {max($far, $along)}]
+            set near [expr {min($near, $along)}]
             if {$found ni {notch_west notch_south}} {
                 lappend wrong "[$bterm getName] ($found)"
             }
@@ -288,12 +310,12 @@ foreach {pattern side} $sides {
     }
     set text "$count pins of $pattern on the $side side"
     if {$side eq "notch"} {
-        append text [format ", at most %.1f um from the inside corner" $far]
+        append text [format ", %.1f to %.1f um along the faces from the inside corner" $near $far]
     }
     if {[llength $wrong]} {
         append text ", [llength $wrong] elsewhere: [lrange $wrong 0 3]"
     }
-    result pins/$pattern [expr {$count > 0 && [llength $wrong] == 0 && ($side ne "notch" || $far <= 120.0)}] $text
+    result pins/$pattern [expr {$count > 0 && [llength $wrong] == 0 && ($side ne "notch" || ($far <= 80.0 && $near >= 10.0))}] $text
 }
 
 # ---------------------------------------------------------------------

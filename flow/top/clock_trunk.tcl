@@ -64,6 +64,19 @@ foreach blockage [$block getBlockages] {
     }
 }
 
+# The sensor's 10 um clock-buffer keep-out is no hard blockage, since
+# other cells may stand between 4 and 10 um, so the trunk leaves it here
+set sensor_box [[$block findInst u_sensor] getBBox]
+set ring_lx [expr {[$sensor_box xMin] / double($dbu) - 10.0}]
+set ring_ly [expr {[$sensor_box yMin] / double($dbu) - 10.0}]
+set ring_ux [expr {[$sensor_box xMax] / double($dbu) + 10.0}]
+set ring_uy [expr {[$sensor_box yMax] / double($dbu) + 10.0}]
+for {set i [expr {int(floor($ring_lx / $pitch))}]} {$i <= int(ceil($ring_ux / $pitch))} {incr i} {
+    for {set j [expr {int(floor($ring_ly / $pitch))}]} {$j <= int(ceil($ring_uy / $pitch))} {incr j} {
+        unset -nocomplain free($i,$j)
+    }
+}
+
 proc nearest_free {x y} {
     upvar 1 free free pitch pitch
     set i0 [expr {int(round($x / $pitch))}]

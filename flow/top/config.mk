@@ -106,9 +106,10 @@ export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 # Chains stitched by location once the cells have a first place
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
-# The ray port's pin stage is held beside its pins through global
-# placement, and setup is repaired once the cells are legal
-export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/pin_stage.tcl
+# The ray port's pin stage and the node register copies are held in
+# place through global placement, the channels are closed to it, and
+# setup is repaired once the cells are legal
+export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pin_stage_release.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl
 

@@ -102,6 +102,53 @@ source [file join [file dirname [info script]] clock_trunk.tcl]
 repair_clock_nets -max_wire_length 100
 
 # ---------------------------------------------------------------------
+# Clock buffers out of the sensor's keep-out
+# ---------------------------------------------------------------------
+
+# Cells may stand between 4 and 10 um of the sensor, but clock buffers
+# may not. A tree buffer that the builder put there, beside the sensor
+# interface's registers, moves straight out to the ring's edge, and the
+# legalization after repair keeps it there.
+proc clock_driver {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+            return 1
+        }
+    }
+    return 0
+}
+
+set dbu [$block getDbUnitsPerMicron]
+set sensor_box [[$block findInst u_sensor] getBBox]
+set ring 10.5
+set ring_lx [expr {[$sensor_box xMin] - round($ring * $dbu)}]
+set ring_ly [expr {[$sensor_box yMin] - round($ring * $dbu)}]
+set ring_ux [expr {[$sensor_box xMax] + round($ring * $dbu)}]
+set ring_uy [expr {[$sensor_box yMax] + round($ring * $dbu)}]
+set moved 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![clock_driver $inst]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {[$box xMax] <= $ring_lx || [$box xMin] >= $ring_ux || [$box yMax] <= $ring_ly || [$box yMin] >= $ring_uy} {
+        continue
+    }
+    # Out through the nearest side that lies inside the L
+    set steps [list \
+        [list [expr {$ring_lx - [$box xMax]}] 0] \
+        [list 0 [expr {$ring_ly - [$box yMax]}]]]
+    lassign [lindex [lsort -integer -index 0 [lmap step $steps {
+        list [expr {abs([lindex $step 0]) + abs([lindex $step 1])}] {*}$step
+    }]] 0] length dx dy
+    lassign [$inst getLocation] x y
+    $inst setLocation [expr {$x + $dx}] [expr {$y + $dy}]
+    incr moved
+}
+utl::info FLW 417 "$moved clock buffers moved out of the sensor's 10 um keep-out"
+
+# ---------------------------------------------------------------------
 # Constraints on the built tree
 # ---------------------------------------------------------------------
 

@@ -110,15 +110,15 @@ set sensor_uy [microns [$sensor yMax]]
 # Sensor keep-outs
 # ---------------------------------------------------------------------
 
-# No clock buffer may stand within 10 um of the sensor and no cell within
-# 4 um. Both are held by one hard placement blockage over the 10 um ring,
-# and the rows under it are cut so that no tap or endcap lands there. The
-# sensor interface's capture registers therefore stand 10 um away.
+# No cell may stand within 4 um of the sensor: a hard placement blockage
+# over the halo, with the rows under it cut so that no tap or endcap
+# lands there. Other cells may stand between 4 and 10 um, and the clock
+# tree stage keeps its buffers out of that ring (flow/top/cts_repair.tcl).
 set keepout [list \
-    [expr {max(0.0, $sensor_lx - $sensor_keepout)}] \
-    [expr {max(0.0, $sensor_ly - $sensor_keepout)}] \
-    [expr {$sensor_ux + $sensor_keepout}] \
-    [expr {$sensor_uy + $sensor_keepout}]]
+    [expr {max(0.0, $sensor_lx - $sensor_halo)}] \
+    [expr {max(0.0, $sensor_ly - $sensor_halo)}] \
+    [expr {$sensor_ux + $sensor_halo}] \
+    [expr {$sensor_uy + $sensor_halo}]]
 create_blockage -region $keepout
 
 lassign $keepout keep_lx keep_ly keep_ux keep_uy

@@ -17,7 +17,7 @@ if {![info exists part_size]} {
 # ---------------------------------------------------------------------
 
 set west_strip  12.0
-set south_strip 16.0
+set south_strip 20.0
 set channel     12.0
 set part_pitch  [expr {$part_size + $channel}]
 
@@ -30,12 +30,14 @@ set sensor_height  12.0
 set sensor_halo    4.0
 set sensor_keepout 10.0
 
-# The two partitions west and south of the sensor keep 10 um from it.
-# A further 0.2 um absorbs the track snap of the macros. The corner sits
-# on a 0.2592 x 0.324 um grid, so that the die (corner / 0.6) lands on
-# 0.432 um in x and on whole row pairs in y.
-set corner_x [expr {$west_strip + 2 * $part_size + $channel + $sensor_keepout + $sensor_width + 0.2}]
-set corner_y [expr {$south_strip + 2 * $part_size + $channel + $sensor_keepout + $sensor_height + 0.2}]
+# The sensor and its halo stand clear of the mouths of channels V2 and
+# H2 by one channel width of open routing, so that the node bus turns
+# there on every layer. The corner sits on a 0.2592 x 0.324 um grid, so
+# that the die (corner / 0.6) lands on 0.432 um in x and on whole row
+# pairs in y.
+set corner_open 12.0
+set corner_x [expr {$west_strip + 2 * $part_pitch + $corner_open + $sensor_halo + $sensor_width}]
+set corner_y [expr {$south_strip + 2 * $part_pitch + $corner_open + $sensor_halo + $sensor_height}]
 set corner_x [expr {ceil($corner_x / 0.2592) * 0.2592}]
 set corner_y [expr {ceil($corner_y / 0.324) * 0.324}]
 

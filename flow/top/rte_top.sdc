@@ -47,6 +47,10 @@ set_load 5 [all_outputs]
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The sensor's outputs are given only as valid 220 ps after its clock, so
+# for hold they count as changing at the clock edge
+set_timing_derate -early -cell_delay 0.0 [get_cells -hierarchical -filter "ref_name == rte_sensor"]
+
 # Port budgets, counted from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]

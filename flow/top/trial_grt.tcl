@@ -61,7 +61,17 @@ set ys [lsort -real -unique $ys]
 lassign $xs cx0 cx1 cx2 cx3 cx4 cx5
 lassign $ys cy0 cy1 cy2 cy3 cy4 cy5
 
+# The 50 um square inside the L at the inside corner is reported on its
+# own, ahead of the partitions and channels that it overlaps
+set part_size [expr {[[[ord::get_db] findMaster rte_part] getWidth] / double($dbu)}]
+source flow/top/outline.tcl
+set ::corner_x $corner_x
+set ::corner_y $corner_y
+
 proc region_of {x y} {
+    if {$x >= $::corner_x - 50.0 && $x <= $::corner_x && $y >= $::corner_y - 50.0 && $y <= $::corner_y} {
+        return "corner square"
+    }
     foreach box $::boxes {
         lassign $box name lx ly ux uy
         if {$x >= $lx && $x <= $ux && $y >= $ly && $y <= $uy} {
