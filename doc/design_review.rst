@@ -159,3 +159,164 @@ were two. The bench passes, but no assertion or proof holds this order.
 The refusal path of O3 and L4 cannot be reached from the ports and is not
 tested. Cancels and repeated offers are exercised by the partition's own
 smoke bench, which drives the partition's pins directly.
+
+3. Review of the first full pass
+================================
+
+The first full pass (top route 10 and its whole sign-off) was read for
+faults of the plan: the layout pictures, the worst paths, the run
+records and the pending list. The table below gives each finding with its
+fix and the run or check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - The inside-corner formula put the sensor and its halo over the junction of H2 and V2, so every node wire for H1, H2 and the south strip passed over the sensor or through the 6 um beside its blockage. 11,930 of top route 10's 18,315 router violations lay in the 50 um square at the corner.
+     - The sensor, its halo and its keep-out clear the mouths of V2 and H2 by one channel width of open routing, which sets the die at 668.74 x 671.76 um (specification, section 10.2).
+     - Trial global route with overflow counted in the corner square, the detailed route's violations by region, and the top's floorplan check (``corner_open``)
+   * - R2
+     - serious
+     - The node pins stood 0.24 um from the notch's obstruction, and the router reached them with wires and vias inside the notch (4,804 violations outside the L).
+     - Node pins start beyond the sensor's keep-out, keep to the part of each face nearest it and stand 0.5 um back from the face.
+     - The top's floorplan check (pins on the notch faces, 0.5 to 1 um back, 10 to 80 um from the corner) and the router's violations outside the L
+   * - R3
+     - serious
+     - One node register at the corner drove all eight partitions in one cycle. The middle partition met its 700 ps budget with 61.7 ps and the south-west one missed it by 302.8 ps (889 endpoints at SS).
+     - Two copies of the node register, one for the first column and one for the second and third, each in the vertical channel beside its partitions; the node path keeps four stages (specification, sections 6.1 and 10.4).
+     - Flat timing in both modes at SS and FF, the node-path stage count, and the bench's assertion that both copies agree
+   * - R4
+     - serious
+     - The 10 um clock-buffer keep-out was a hard blockage for every cell, so the channel mouths at the corner held no repeater.
+     - A 4 um hard keep-out for every cell; the clock-tree stage moves clock buffers out of the 10 um ring.
+     - The top's floorplan check on the routed top (``sensor_halo``, ``sensor_clock``)
+   * - R5
+     - serious
+     - Static drop peaked inside the middle column's partitions (2.91% and 2.95% against 1.5%), while the own drop analysis had ranked the same grid at 1.37%.
+     - The own analysis first reproduces sign-off's figure on one database, each partition drawing its own run's power where sign-off draws it, and only then ranks grids.
+     - Sign-off's ``ir`` at both levels beside the own figure on the same database
+   * - R6
+     - serious
+     - The top's units stood in the channels beside the node bus while the north and east strips stayed empty, and the partition's own signals took most of M6 over the partitions (a trial route without them fell from 10,454 to 5,928 overflowed edges).
+     - Units held in regions from the data flow, the track budget in the specification (section 10.3), and the partition's signals off M6.
+     - The budget table beside trial global routes, and overflow 0 before detailed route
+   * - R7
+     - minor
+     - The partition's ECO routed the whole partition again (1 h 46 min), doubling its build.
+     - Late clock branches and input hold are fixed in the clock-tree stage, and the ECO repairs what is left incrementally on the routed database.
+     - The partition's run record with its stage times
+   * - R8
+     - minor
+     - A build of commit 06408b4 from a clean checkout gives a partition layout that was never signed off.
+     - One build of one commit from a clean checkout is the sign-off of record for both levels.
+     - ``make signoff`` from a clean checkout
+
+4. Review of the revised floorplan
+==================================
+
+The revised floorplan was read by a reviewer with no part in it, with the
+requirements and the first pass's figures. The rows R9 to R12 came from
+that reading of the plan; the rows from N1 on come from a second reading
+of the specification as written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R9
+     - serious
+     - At about 1 ps lost per um, a response pin far along the west face is over 600 um from any copy that can still reach the south-west partition, some 60 to 160 ps late.
+     - The response pins come first on each face, nearest the keep-out, and the copies' places follow from the measured wire delay (specification, section 10.4).
+     - Flat timing of every port-to-copy and copy-to-pin path at SS and FF, and a trial route
+   * - R10
+     - serious
+     - A corner copy and a row copy together would put two copies' halves into H1, 448 wires in 437 tracks.
+     - Copies drive whole columns, so each stretch of a channel carries one half once, and each copy's feeder is its own bus in the budget.
+     - The track budget beside the trial route's overflow by region
+   * - R11
+     - serious
+     - A 16 um south strip carries half of the node bus and the ray record, about 88% of its M4 and M6 tracks.
+     - The south strip is 20 um (71% in the budget).
+     - The track budget and the trial route
+   * - R12
+     - minor
+     - The partition's size could not be rebuilt from the stated figures, since the core inset was missing.
+     - The specification gives the 1.08 um inset and the growth that the 168.5 um ceiling allows.
+     - The specification's derivation (section 10.1)
+   * - N1
+     - serious
+     - With the response bits in port order, the bits bound for the first row's south edge were the last 32 pins of the west face, 391 um from copy 0 and 774 um from their far pin, more than the two paths reach together at the first pass's rate (about 764 um).
+     - Those bits come first on both faces, 112 on each, which brings the worst sum to about 747 um (specification, section 10.4).
+     - Flat timing of the port-to-copy and copy-to-pin paths, and the trial route
+   * - N2
+     - serious
+     - Each copy's fields were clock-gated on the response handshake, which arrives at 380 ps and reaches a gate beside copy 0 at about 804 ps against the 680 ps that a gate's enable needs.
+     - The copies' fields load in every cycle without a gate; the registered ``node_valid`` marks the cycle that holds a node.
+     - The bench (node path latency and the copies' agreement assertion) and flat timing at SS
+   * - N3
+     - serious
+     - The unit regions used ``dbRegion``, with which global placement diverged twice in this placer version (top placements 5 and 15).
+     - No regions; soft blockages close the channels to global placement only, and the copies and the ray pin stage are set in place.
+     - The top's placement run and its picture
+   * - N4
+     - serious
+     - ``leaf_arb`` and ``leaf_port`` (about 1,350 um2) squeezed into a 9 x 300 um strip region, where placement 15 had measured -689 ps on the arbiter's own paths.
+     - No region; the arbiter is placed by global placement outside the channels.
+     - The top's placement and flat timing
+   * - N5
+     - serious
+     - The corner region put ``level_sched`` and ``sensor_if`` over 540 um from ``u_part0``'s control pins, beyond what the 550 ps and 600 ps link budgets reach.
+     - No region; the units are placed by their connections outside the channels. A distance table for the links is left to the trial's flat timing.
+     - Flat timing of every partition link at SS and FF
+   * - N6
+     - serious
+     - A copy block six columns wide and 40.5 um tall leaves 542 M6 tracks on each side for 898 wires, and the rest crowd V1 to 91%.
+     - Four columns, a block about 61 um tall, 816 tracks on each side; the escape is a row of the track budget.
+     - The track budget and the trial route's overflow by region
+   * - N7
+     - serious
+     - The grid in section 11 is the one that read 2.91% and 2.95% in top route 10's sign-off, so nothing in the plan closes the drop.
+     - The own drop analysis is first matched to sign-off's figure on that database, and the grid change is sized with it (section 11).
+     - Sign-off's ``ir`` at both levels
+   * - N8
+     - serious
+     - The lockup latch before each partition chain opens on the falling edge, 5,000 ps into a 10 ns shift cycle, while the partition budgeted its scan inputs at 4,000 ps from the rising edge (flat timing read -1,320.5 ps).
+     - The partition's scan inputs count 30% of the period from the falling edge.
+     - Flat timing in shift mode, and sign-off's port budgets in both modes
+   * - N9
+     - minor
+     - With M6 closed to the partition's signals, no horizontal layer crosses the list SRAM block (x 65 to 100 um, 84.5 um of its height), so a net across it detours up to 90 um.
+     - Judged by a trial route of the partition to global route with its signals on M2 to M5.
+     - Partition trial route (overflow and setup after the tree)
+   * - N10
+     - minor
+     - The 165.51 um outline gives exactly 53.0% at the first pass's area, with no room for the cells that closure adds.
+     - The outline is sized from the area that the new RTL is expected to add (specification, section 10.1).
+     - The utilization script on the final partition
+   * - N11
+     - minor
+     - The track budget swapped the 224- and 225-wire halves, counted 34 um of apron where 28 um are open beside the sensor, and gave the feeders a single face each.
+     - Corrected in the table.
+     - The trial route's overflow by region
+   * - N12
+     - minor
+     - The units table and the node path still described one response register, no section named the copies, and the partition's constraints assumed 0.7 ps per um where section 10.4 plans with 1.04.
+     - Sections 2, 6.1 and 10.4 name the copies, and the partition's node budget is described by the copy distance.
+     - Review of the documents against the RTL
+   * - N13
+     - minor
+     - The sensor's view gives its outputs about 214 ps at both corners, so hold at the capture registers is met only by that assumption, while the requirements state only when the outputs are valid.
+     - The top's constraints take the sensor's output delay as zero for hold (an early derate of 0 on the sensor), so the capture registers get the hold delay that an output changing at the clock edge needs.
+     - Sign-off's hold at FF and flat timing of the sensor outputs

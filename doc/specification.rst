@@ -351,16 +351,16 @@ and its own partitions. The copies are listed below.
 |                                  | ``u_part7``               |                              |
 +----------------------------------+---------------------------+------------------------------+
 
-Both copies take the response's bits 447 to 0 at every accepted
-response, under the same enable, and ``node_valid`` of both is high in
-the cycle after it. Every partition therefore receives each node in the
-same cycle, and the node path keeps its four stages. Each copy has a
-clock gate of its own (``u_copy_gate``). The child capture of
-``node_fetch`` reads copy 0. The module ``node_copy`` is kept whole in
-synthesis, because flattened, the two copies' equal flops would be
-merged into one. An RTL assertion checks in every cycle after reset that
-both copies hold the same valid bit, and the same node once a node has
-been loaded.
+Both copies take the response's bits 447 to 0 in every cycle, without
+a clock gate (section 10.4), and ``node_valid`` of both is high in the
+cycle after an accepted response, when the fields hold that node. Every
+partition therefore receives each node in the same cycle, and the node
+path keeps its four stages. The child capture of ``node_fetch`` reads
+copy 1, which stands nearer the ports. The module ``node_copy`` is kept
+whole in synthesis, because flattened, the two copies' equal flops would
+be merged into one. An RTL assertion checks in every cycle after reset
+that both copies hold the same valid bit, and the same fields once a
+response has been taken.
 
 A node loaded into ``node_buf`` at edge k is used by the first ray of its
 visit at box setup from edge k, when that ray has been read, so the first
@@ -470,87 +470,232 @@ the top's tree is balanced to it.
 10.1 Partition
 --------------
 
-The partition holds about 28,000 cells and six SRAMs. The SRAM area is
+The partition is square and sized from its final cell and SRAM area at
+53% utilization. The SRAM area is
 
    2 x 16.72 x 84 + 4 x 8.36 x 42 = 2,809 + 1,404 = 4,213 um2.
 
-At the planned 53% utilization, the outline is sized from the first
-synthesis as (cell area + 4,213) / 0.53 and rounded up to the placement
-grid. The plan's estimate is 124 x 124 um. The two ray SRAMs stand on the
-west and east edges with their pins facing the box-test logic between
-them. The four list banks stand as two mirrored pairs whose pins face each
-other across a channel held by ``list_mgr``, because four banks in a row
-would need 168 um of one edge.
+The first full pass measured 14,147 um2 of cells and SRAMs on its final
+database, 55.0% of the 160.38 um core of a 162.54 um partition. At 53%
+this needs a core of 26,692 um2, a side of 163.38 um, and with the core
+inset of 1.08 um on each side for pin access a partition of about
+165.5 um. The die-area goal of 28,400 um2 allows a side of up to
+168.5 um, whose core holds 14,665 um2 at 53%, so closure may add about
+500 um2 (3.7%) of cells.
 
-Half of the node pins are on the north edge and half on the south edge.
-The ray load, offer, answer, completion and leaf link pins are on the east
-edge, reached through the vertical channels.
+The leaf FIFO's deeper lanes (section 4.5) add 710 um2 at synthesis.
+The first pass grew by a factor of 1.26 from synthesis to its final
+database, so the final area is expected at about 15,043 um2, which would
+need a core of 168.47 um at 53%. The partition therefore takes the
+largest outline within the goal, 168.48 um square (28,385 um2) with a
+core of 166.32 um (3,080 sites and 616 rows), at about 54.4%
+utilization. The 53% target is missed by that margin, for the
+throughput goal.
+
+The two ray SRAMs stand on the west and east edges with their pins
+facing the box-test logic between them. The four list banks stand as two
+mirrored pairs whose pins face each other across a channel held by
+``list_mgr``, because four banks in a row would need 168 um of one edge.
+
+Half of the node pins are on the north edge and half on the south edge,
+on M5, within 24 um of each edge's middle (section 10.4). The ray load,
+offer, answer, completion and leaf link pins are on the east edge on M4.
+The partition's signals route on M2 to M5. M6 carries only its supply
+straps, so that the top's horizontal wiring can pass over every
+partition on M6. The first pass's partition used 8% of its M6 and 14% of
+its M4 at global route, so M4 takes the wiring that left M6.
 
 10.2 Top
 --------
 
 The outline is an L. The node cache fills a notch at the north-east
 corner of 40% of the width and of the height. The partitions lie in a
-3 x 3 array without its north-east cell, with channels of exactly 12 um.
-With a west strip a, a south strip b and a partition side P, the sensor
-and its 10 um clock-buffer keep-out beside the inside corner need
+3 x 3 array without its north-east cell, with channels of 12 um. Channel
+V1 lies between the first and second columns and V2 between the second
+and third. Channel H1 lies between the first and second rows and H2
+between the second and third.
 
-   0.6 W >= a + 2P + 12 + (18 + 10)
+The sensor, its 4 um halo and its 10 um clock-buffer keep-out stand at
+the inside corner, clear of the mouths of V2 and H2 by one channel width
+of open routing, so that the node bus can turn there on every layer.
+With a west strip a, a south strip b and a partition side P,
 
-   0.6 H >= b + 2P + 12 + (12 + 10)
+   0.6 W >= a + 2P + 2 x 12 + 12 + 4 + 18
 
-With P = 124, a = 12 and b = 16 both are met by a 500 x 500 um die, with
-the inside corner at (300, 300). The sensor's west and south neighbours
-are then 10 and 12 um away. Strips of about 90 um along the east edge and
-about 88 um along the north edge hold top logic.
+   0.6 H >= b + 2P + 2 x 12 + 12 + 4 + 12
 
-The node ports are on the notch's west and south faces near the inside
-corner, and ``node_fetch``, ``level_sched`` and ``sensor_if`` lie in the
-band along those faces. The ray input is on the south edge, with
-``ray_intake`` in the south strip, and the leaf output is on the west
-edge, with the leaf port FIFO in the west strip. The leaf receivers and
-the arbiter stand with ``cfg_regs`` and the units above in the east and
-north strips and the band along the notch faces. The placer is not
-fenced, since fences and closed channels both failed at the top (top
-placement 5), so the units' positions follow from their connections.
-The ray port's pin stage registers every accepted record beside the
-south-edge pins, and only the accept and the ready decision act on the
-pins directly.
+With P = 168.48, a = 12 and b = 20 the inside corner is at (407.20,
+409.21) after it is rounded to the placement grid, and the die is
+678.67 x 682.02 um, a bounding box of 462,868 um2 against the goal of
+465,000 um2. The south strip is 20 um rather than 16 um because it
+carries half of the node bus beside the ray distribution (section
+10.3). Strips of about 137 um along the east edge and about 133 um along
+the north edge hold top logic.
+
+Global placement is kept out of the channels by soft blockages, so that
+the units settle in the strips and the apron near their pins and
+partners, while repair and legalization may still put buffers in the
+channels. Placement regions are not used, because global placement
+diverged with them in this version of the placer (top placement 5). The
+table below gives the cells that are set in place before global
+placement and held there through it.
+
++----------------------------------+------------------------------------------------------+
+| Cells                            | Place                                                |
++==================================+======================================================+
+| Node register copy 0             | Channel V1, four columns on every other row, centred |
+| (``u_node_fetch/u_node_copy0``)  | 10 um above the second row's middle                  |
++----------------------------------+------------------------------------------------------+
+| Node register copy 1             | Channel V2, the same, centred at the second row's    |
+| (``u_node_fetch/u_node_copy1``)  | middle                                               |
++----------------------------------+------------------------------------------------------+
+| Ray pin stage of ``ray_intake``  | South strip, each register under its ray pin         |
++----------------------------------+------------------------------------------------------+
+
+The node ports are on the notch's west and south faces. They start 2 um
+beyond the sensor's 10 um keep-out and keep to the part of each face
+nearest it, one pin every fourth track, 258 pins over about 50 um of the
+west face and 290 over about 56 um of the south face. Nearest the corner
+on each face come 112 bits bound for the partitions' north node pins
+(``node_rsp_data[447:224]``), which end at the first row's south edge,
+the farthest from copy 0. The bits of the south node pins follow, then
+the bits that only ``node_fetch`` reads, and the request last. Every node pin stands back 0.5 um from its face,
+the pin-access distance, so that no access wire or via enters the notch.
+The ray input is on the south edge and the leaf output on the west edge,
+each centred on the array.
 
 The partitions of rows 1 and 3, counted from the south, are mirrored about
-the x axis. The south strip, the two horizontal channels and the north
-strip then each carry one half of the node bus, 224 wires in about 437
-tracks of M4 and M6. The ray distribution uses the vertical channels and
-the east strip on M3 and M5, because it does not fit a horizontal channel
-beside half of the node bus. Each column of partitions takes the ray
-record and the batch start from a ``ray_column`` register of its own,
-since one register could not reach the farthest partition in a cycle
-(top placement 7). The batch start passes the same register as the
-loads, so that a partition sees its last ray before the start exactly
-as the intake sent them.
+the x axis. The south strip, H1, H2 and the north strip then each carry
+one half of the node bus. Each column of partitions takes the ray record
+and the batch start from a ``ray_column`` register of its own. In a copy
+mirrored about the x axis, pins on M4 (tracks at 0.012 um on a 0.048 um
+pitch) and on M6 (0.016 um on 0.064 um) cannot both meet the top's
+tracks, so the partition's east pins are on M4 alone.
 
-The partition's pins on its north and south edges are on M5, and those on
-its east edge on M4 alone. In a copy mirrored about the x axis, pins on M4
-(tracks at 0.012 um on a 0.048 um pitch) and on M6 (0.016 um on 0.064 um)
-cannot both meet the top's tracks, so ``place_macro`` could not place a
-mirrored copy with east pins on both layers.
+The sensor is fixed at the inside corner with a hard placement blockage
+over its 4 um halo and a routing blockage below M6 over the sensor and
+its halo. Other cells may stand between 4 and 10 um from it, and the
+clock-tree stage moves any clock buffer out of that ring. Its signal
+pins are on M6 and its supply pins on M5.
 
-The sensor is fixed at the inside corner with a 4 um placement halo, a
-10 um keep-out for clock buffers, every partition at least 10 um away,
-and a routing blockage below M6 over the sensor and its halo. Its signal
-pins are on M6 and its supply pins on M5. The node bus turns the corner on
-M6 and M7.
+The top routes on M2 to M7. M8 and M9 carry power only.
 
-Partitions route on M1 to M6 and the top on M2 to M7. M8 and M9 carry
-power only.
+10.3 Track budget
+-----------------
 
-10.3 Node bus timing
---------------------
+Long wires at the top use M4 and M6 horizontally and M5 and M7
+vertically, and M2 and M3 are left to the cells' own wiring. The table
+below gives each region's tracks after the supply and the wires that are
+planned through it. The top's M5 strap pairs take about 7 of every 112
+M5 tracks, its M6 pairs about 12 of every 338 M6 tracks, and over a
+partition its M6 strap pairs take 12 of every 84 M6 tracks and the
+stacked vias to M8 about 5% of M7. A node half is 224 wires (225 with
+``node_valid``), a node register copy's bus 449, the ray record with its
+slot, valid and batch start 266, and the control and leaf link pins of
+one partition 89, of which about 20 are shared by all partitions.
 
-Stage 1 to stage 2 of the node path crosses up to about 600 um of
-buffered M4, M6 and M7, about 420 ps at SS. With 30 ps of uncertainty and
-5% derate, the partition's node pins get an input budget that leaves the
-top most of the cycle, and ``node_buf`` is loaded straight from the pins.
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| Region                      | Layers  | Tracks | Wires | Wires planned through it                    | Use  |
++=============================+=========+========+=======+=============================================+======+
+| South strip, 20 um          | M4, M6  | 718    | 510   | Node half (224), ray record (266), clock    | 71%  |
+|                             |         |        |       | and reset (20)                              |      |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| H1, 12 um                   | M4, M6  | 431    | 245   | Node half (225), clock and control (20)     | 57%  |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| H2, 12 um                   | M4, M6  | 431    | 244   | Node half (224), clock and control (20)     | 57%  |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| North strip, 133 um         | M4, M6  | 4,778  | 265   | Node half (225), clock and control (40)     | 6%   |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| V1 or V2, 12 um             | M5, M7  | 417    | 200   | Control and leaf links of one column (170), | 48%  |
+|                             |         |        |       | clock and reset (30)                        |      |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| East strip, 137 um          | M5, M7  | 4,735  | 466   | Ray record (266), control of the third      | 10%  |
+|                             |         |        |       | column (120), level scheduler links (80)    |      |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| M7 over column 1            | M7      | 2,501  | 1,164 | Ray record (266), copy 0's bus up and down  | 47%  |
+|                             |         |        |       | (449), copy 0's feeder down to it (449)     |      |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| M7 over column 2            | M7      | 2,501  | 815   | Ray record (266), copy 1's bus up and down  | 33%  |
+|                             |         |        |       | (449), control crossing (100)               |      |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| M7 over column 3            | M7      | 2,501  | 715   | Ray record (266), copy 1's feeder from both | 29%  |
+|                             |         |        |       | faces (449)                                 |      |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| M6 over row 3               | M6      | 2,256  | 449   | Copy 0's feeder from both faces (449)       | 20%  |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| M6 over rows 1 and 2        | M6      | 2,256  | 350   | Leaf links and control toward the west      | 16%  |
+|                             |         |        |       | strip and the corner (350)                  |      |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| Apron at the corner, x 390  | M4, M6  | 590    | 290   | South-face node bits turning west (290)     | 49%  |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+| Copy escape, each side      | M6      | 816    | 449   | A copy's feeder and bus leaving its 61 um   | 55%  |
+| of a copy's block           |         |        |       | block over the partitions beside it         |      |
++-----------------------------+---------+--------+-------+---------------------------------------------+------+
+
+The vertical channels cannot carry the ray record beside a column's
+control (436 wires in 417 tracks), so the record and the copies' buses
+run on M7 over the partitions beside the channel and drop to the east
+pins on M4. At the corner the apron's capacity is counted at x = 390 um,
+where the sensor's halo closes M4 over 16 um of its 28 um. A copy's
+898 wires leave its block on M6 over the partitions on both sides. A trial global route of each floorplan change gives the
+overflow by region beside this table, with the 50 um square at the
+inside corner reported on its own.
+
+10.4 Node bus
+-------------
+
+The node response register is the first of the node path's four stages
+(section 6.1), and each of its copies drives the node pins of one group
+of partitions directly. Copy 0 (``u_node_fetch/u_node_copy0``) serves
+the first column (``u_part0``, ``u_part3``, ``u_part6``) and copy 1
+(``u_node_fetch/u_node_copy1``) the second and third columns. Each
+stretch of a channel thus carries one copy's half of the bus, and each
+copy's 449-wire feeder from the ports is a bus of its own in the track
+budget.
+
+The copies' node fields load the response pins in every cycle, with no
+clock gate. A gate's enable would be the response handshake, which
+arrives at 380 ps and would need about 400 um of wire to a gate beside
+copy 0, against the 680 ps by which an enable must reach a gate that
+stands 220 ps up the tree. The copy's ``node_valid``, registered from
+the handshake, marks the one cycle in which the fields hold a node, and
+``node_buf`` takes the pins in that cycle.
+
+Both paths of a copy must close in one cycle at SS. The first full pass
+measured the copy-to-pin path with one register at the corner. The
+middle partition, 375.5 um of wire away, met its 700 ps input budget with
+61.7 ps to spare, and the south-west one, 724.6 um away, missed it by
+302.8 ps, so slack fell by about 1.04 ps for each further micron in that
+congested layout and ran out at about 435 um. The port-to-copy path has
+the period less the 380 ps input delay, 30 ps of uncertainty and the
+copy's setup, about 540 ps, against about 650 ps on the copy-to-pin
+path, so it allows about 100 um less. The copies are therefore placed so
+that both stay near 400 um or below.
+
+The partitions' node pins keep to 48 um at the middle of their edges. A
+copy in a vertical channel then reaches the far pins of the column on
+its west (114.2 um across) and of the column on its east (6 + 108.2 um)
+equally. The table below gives the worst distances at the planned places,
+with the rows at y = 20 to 188.5, 200.5 to 369.0 and 381.0 to 549.4 um.
+
++--------+-------------------+------------------------------------+---------------+------------------------+
+| Copy   | Place (x, y) um   | Farthest node pin                  | Copy to pin   | Port to copy           |
++========+===================+====================================+===============+========================+
+| 0      | (186.5, 294.7)    | ``u_part0`` south edge, x = 72.2   | 389 um        | 390 um, either face    |
++--------+-------------------+------------------------------------+---------------+------------------------+
+| 1      | (367.0, 284.7)    | ``u_part1``, ``u_part7`` far edges | 379 um        | 232 um, south face end |
+|        |                   | and ``u_part2`` south edge         |               |                        |
++--------+-------------------+------------------------------------+---------------+------------------------+
+
+Copy 0 stands 10 um above the second row's middle, which trades 10 um
+of its partition path for 10 um of its port path. For each bit the two
+paths add to about 758 um, against about 764 um that the two budgets
+reach together at the first pass's rate, so copy 0 is the tightest: its
+port path of 390 um would be about 50 ps short on its own at that rate,
+which includes the detours round the sensor that the new corner removes. Response pins further along a face would
+lengthen it further, so the response pins come first on each face and
+the request pins after them. Flat timing of every port-to-copy and
+copy-to-pin path at SS and FF, and a trial route, decide these places.
 
 The late ``node_valid`` pin leaves too little of the cycle for a clock
 gate's enable: a gate stands near the root of its branch of the tree,
