@@ -500,10 +500,16 @@ mirrored pairs whose pins face each other across a channel held by
 Half of the node pins are on the north edge and half on the south edge,
 on M5, within 24 um of each edge's middle (section 10.4). The ray load,
 offer, answer, completion and leaf link pins are on the east edge on M4.
-The partition's signals route on M2 to M5. M6 carries only its supply
-straps, so that the top's horizontal wiring can pass over every
-partition on M6. The first pass's partition used 8% of its M6 and 14% of
-its M4 at global route, so M4 takes the wiring that left M6.
+The partition's signals route on M2 to M6, but global routing gives
+them M6 only in a window over the list SRAMs, which close M1 to M4 in
+the middle of the partition. The window is the banks' bounding box
+widened by 12 um to the east and west and 4 um to the north and south,
+58.7 x 92.5 um from (54.88, 37.97) on the 168.48 um outline. Elsewhere M6
+carries only the partition's supply straps and is left to the top's
+horizontal wiring. A trial with the signals on M2 to M5 alone routed
+without overflow, but its worst setup slack fell from -26 ps after the
+clock tree to -178.5 ps at global route, since only the upright M5
+crossed the banks.
 
 10.2 Top
 --------
@@ -589,7 +595,9 @@ below gives each region's tracks after the supply and the wires that are
 planned through it. The top's M5 strap pairs take about 7 of every 112
 M5 tracks, its M6 pairs about 12 of every 338 M6 tracks, and over a
 partition its M6 strap pairs take 12 of every 84 M6 tracks and the
-stacked vias to M8 about 5% of M7. A node half is 224 wires (225 with
+stacked vias to M8 about 5% of M7. A wire that crosses a partition on M6
+must pass north or south of its M6 window (section 10.1), so 75.9 um of
+each partition's 168.48 um height is counted. A node half is 224 wires (225 with
 ``node_valid``), a node register copy's bus 449, the ray record with its
 slot, valid and batch start 266, and the control and leaf link pins of
 one partition 89, of which about 20 are shared by all partitions.
@@ -621,9 +629,9 @@ one partition 89, of which about 20 are shared by all partitions.
 | M7 over column 3            | M7      | 2,501  | 715   | Ray record (266), copy 1's feeder from both | 29%  |
 |                             |         |        |       | faces (449)                                 |      |
 +-----------------------------+---------+--------+-------+---------------------------------------------+------+
-| M6 over row 3               | M6      | 2,256  | 449   | Copy 0's feeder from both faces (449)       | 20%  |
+| M6 over row 3               | M6      | 1,017  | 449   | Copy 0's feeder from both faces (449)       | 44%  |
 +-----------------------------+---------+--------+-------+---------------------------------------------+------+
-| M6 over rows 1 and 2        | M6      | 2,256  | 350   | Leaf links and control toward the west      | 16%  |
+| M6 over rows 1 and 2        | M6      | 1,017  | 350   | Leaf links and control toward the west      | 34%  |
 |                             |         |        |       | strip and the corner (350)                  |      |
 +-----------------------------+---------+--------+-------+---------------------------------------------+------+
 | Apron at the corner, x 390  | M4, M6  | 590    | 290   | South-face node bits turning west (290)     | 49%  |
@@ -637,7 +645,9 @@ control (436 wires in 417 tracks), so the record and the copies' buses
 run on M7 over the partitions beside the channel and drop to the east
 pins on M4. At the corner the apron's capacity is counted at x = 390 um,
 where the sensor's halo closes M4 over 16 um of its 28 um. A copy's
-898 wires leave its block on M6 over the partitions on both sides. A trial global route of each floorplan change gives the
+898 wires leave its block on M6 over the partitions on both sides and
+turn onto M7 within the 54.9 um between the channel and the partition's
+M6 window, where M7 has about 815 tracks for each side's 449 wires (55%). A trial global route of each floorplan change gives the
 overflow by region beside this table, with the 50 um square at the
 inside corner reported on its own.
 
