@@ -70,7 +70,7 @@ $(PART_STAMPS)/cts.sig: STAMP_FILES = $(PART_STAMPS)/place.sig flow/part/cts.mk 
     flow/part/cts_pre.tcl flow/part/cts_post.tcl
 
 $(PART_STAMPS)/grt.sig: $(PART_STAMPS)/cts.sig
-$(PART_STAMPS)/grt.sig: STAMP_FILES = $(PART_STAMPS)/cts.sig flow/part/route.mk flow/part/grt_m6.tcl
+$(PART_STAMPS)/grt.sig: STAMP_FILES = $(PART_STAMPS)/cts.sig flow/part/route.mk flow/part/grt_m6.tcl flow/part/m6_window.tcl
 
 $(PART_STAMPS)/route.sig: $(PART_STAMPS)/grt.sig
 $(PART_STAMPS)/route.sig: STAMP_FILES = $(PART_STAMPS)/grt.sig
@@ -199,7 +199,7 @@ PART_VIEW_RUN = $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/write_views.tcl 
 $(PART_STAMPS)/abstract.sig: $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
 # Private, so that the stage signatures below it do not inherit them
 $(PART_STAMPS)/abstract.sig: private STAMP_FILES = $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb \
-    flow/part/write_views.tcl flow/part/rte_part.sdc
+    flow/part/write_views.tcl flow/part/m6_window.tcl flow/part/rte_part.sdc
 $(PART_STAMPS)/abstract.sig: private STAMP_TEXT = $(PART_ABSTRACT_SOURCE)
 
 $(PART_VIEWS) &: $(PART_STAMPS)/abstract.sig

@@ -504,7 +504,7 @@ The partition's signals route on M2 to M6, but global routing gives
 them M6 only in a window over the list SRAMs, which close M1 to M4 in
 the middle of the partition. The window is the banks' bounding box
 widened by 12 um to the east and west and 4 um to the north and south,
-58.7 x 92.5 um from (54.88, 37.97) on the 168.48 um outline. Elsewhere M6
+58.7 x 92.6 um from (54.88, 38.00) on the 168.48 um outline. Elsewhere M6
 carries only the partition's supply straps and is left to the top's
 horizontal wiring. A trial with the signals on M2 to M5 alone routed
 without overflow, but its worst setup slack fell from -26 ps after the

@@ -6,31 +6,13 @@
 # The four list SRAMs close M1 to M4 over a block of about 35 x 85 um in
 # the partition's middle, so signals that cross it east to west need M6.
 # Everywhere else M6 has no capacity for the partition's signals, so that
-# the top's horizontal wiring passes over the partition there. The window
-# is the list SRAMs' bounding box widened by WINDOW_X on the east and
-# west and WINDOW_Y on the north and south.
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-set die   [$block getDieArea]
+# the top's horizontal wiring passes over the partition there.
+source [file join [file dirname [info script]] m6_window.tcl]
+lassign [m6_window] x0 y0 x1 y1
+set die [[ord::get_db_block] getDieArea]
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set width  [expr {[$die xMax] / double($dbu)}]
 set height [expr {[$die yMax] / double($dbu)}]
-
-set window_x 12.0
-set window_y 4.0
-
-set boxes {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "fakeram7_256x32"} {
-        lappend boxes [$inst getBBox]
-    }
-}
-if {[llength $boxes] != 4} {
-    utl::error FLW 922 "expected 4 list SRAMs, found [llength $boxes]"
-}
-set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu) - $window_x}]
-set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu) - $window_y}]
-set x1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] / double($dbu) + $window_x}]
-set y1 [expr {[tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]] / double($dbu) + $window_y}]
 
 # South and north of the window over the full width, then west and east
 # of it

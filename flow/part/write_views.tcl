@@ -106,6 +106,18 @@ proc open_layer {lef exact layer} {
     utl::info FLW 945 "$layer of the abstract carries [expr {max(0, [llength $shapes] - 1)}] lines of the partition's own shapes"
 }
 
+# An M6 rectangle added to the abstract's obstructions
+proc close_window {lef window} {
+    lassign [obstruction_lines $lef] lines first last
+    set rect [format "    RECT %.3f %.3f %.3f %.3f ;" {*}$window]
+    set lines [concat [lrange $lines 0 $first] [list "    LAYER M6 ;" $rect] \
+        [lrange $lines [expr {$first + 1}] end]]
+    set stream [open $lef w]
+    puts -nonewline $stream [join $lines "\n"]
+    close $stream
+    utl::info FLW 946 [format "M6 window %.2f %.2f %.2f %.2f closed in the abstract" {*}$window]
+}
+
 if {$::env(VIEW_NAME) eq "slow"} {
     set lef $::env(RESULTS_DIR)/$::env(DESIGN_NAME).lef
     set exact $::env(RESULTS_DIR)/$::env(DESIGN_NAME)_shapes.lef
@@ -113,5 +125,13 @@ if {$::env(VIEW_NAME) eq "slow"} {
     write_abstract_lef $exact
     open_layer $lef $exact M6
     file delete $exact
+
+    # Before detailed routing the partition's M6 signals are not drawn
+    # yet, so the abstract closes the window that global routing gives
+    # them, and the top's trials see the M6 that it will have.
+    if {![regexp {^(5_[2-9]|5_route|6_)} $source_stage]} {
+        source [file join [file dirname [info script]] m6_window.tcl]
+        close_window $lef [m6_window]
+    }
 }
 utl::info FLW 942 "wrote the $::env(VIEW_NAME) view from $source_stage"
