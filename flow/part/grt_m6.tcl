@@ -23,5 +23,5 @@ foreach area [list \
         [list $x1 $y0 $width $y1]] {
     set_global_routing_region_adjustment $area -layer M6 -adjustment 1.0
 }
-utl::info FLW 921 [format "M6 open to signals only over %.2f %.2f %.2f %.2f (%.1f x %.1f um)" \
+utl::info FLW 947 [format "M6 open to signals only over %.2f %.2f %.2f %.2f (%.1f x %.1f um)" \
     $x0 $y0 $x1 $y1 [expr {$x1 - $x0}] [expr {$y1 - $y0}]]

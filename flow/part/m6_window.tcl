@@ -15,7 +15,7 @@ proc m6_window {} {
         }
     }
     if {[llength $boxes] != 4} {
-        utl::error FLW 922 "expected 4 list SRAMs, found [llength $boxes]"
+        utl::error FLW 948 "expected 4 list SRAMs, found [llength $boxes]"
     }
     set x0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] / double($dbu) - 12.0}]
     set y0 [expr {[tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] / double($dbu) - 4.0}]

@@ -129,10 +129,9 @@ proc tie_sink {block name} {
 # ---------------------------------------------------------------------
 
 set ties [dict create]
-set chain_length [expr {($flop_count + $chain_count - 1) / $chain_count}]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set first [expr {$chain * $chain_length}]
-    set last [expr {min($flop_count, $first + $chain_length) - 1}]
+    set first [expr {$chain * $flop_count / $chain_count}]
+    set last [expr {($chain + 1) * $flop_count / $chain_count - 1}]
 
     set shift_net [port_net $block "scan_in\[$chain\]"]
     for {set index $first} {$index <= $last} {incr index} {
