@@ -210,38 +210,173 @@ $(PART_VIEWS) &: $(PART_STAMPS)/abstract.sig
 .PHONY: part-abstract
 part-abstract: $(PART_VIEWS)
 
+# =====================================================================
+# Hand-off
+# =====================================================================
+
+# Each level's views, written from the databases of one build, with the
+# sensor's own views beside them. Every file of a level is redone when
+# the content of any input of that level changes.
+HANDOFF        := build/handoff
+HANDOFF_STAMPS := build/stamps/handoff
+
+# The modes that sign-off times, read from a level's configuration
+signoff_modes = $(shell awk '/^\[\[mode\]\]/ {block = 1; next} \
+    block && /^name *=/ {gsub(/[" ]/, ""); sub(/^name=/, ""); print; block = 0}' $(1))
+
 # ---------------------------------------------------------------------
 # Partition hand-off
 # ---------------------------------------------------------------------
 
-HANDOFF := build/handoff
+# The views' database is the hand-off's too. An earlier stage than the
+# final one (PART_ABSTRACT_SOURCE=3_3_place_gp) has neither layout nor
+# extracted parasitics, so its hand-off leaves out the GDS and the SPEF.
+HANDOFF_PART := $(HANDOFF)/rte_part
+PART_MODES   := $(call signoff_modes,signoff/rte_part.toml)
+PART_SOURCE  := $(PART_RESULTS)/$(PART_ABSTRACT_SOURCE).odb
+
+PART_HANDOFF := $(addprefix $(HANDOFF_PART)/,$(notdir $(PART_VIEWS))) \
+    $(HANDOFF_PART)/rte_part.v $(PART_MODES:%=$(HANDOFF_PART)/rte_part_%.sdc)
+PART_LAYOUT :=
+ifeq ($(PART_ABSTRACT_SOURCE),6_final)
+PART_LAYOUT  := $(PART_RESULTS)/6_final.gds $(PART_RESULTS)/6_final.spef
+PART_HANDOFF += $(HANDOFF_PART)/rte_part.gds $(HANDOFF_PART)/rte_part.spef
+endif
+
+# The final stage writes the SPEF with the GDS, so only the GDS is a
+# prerequisite. The signature fails on a missing SPEF.
+$(HANDOFF_STAMPS)/part.sig: $(PART_VIEWS) $(PART_SOURCE) $(filter %.gds,$(PART_LAYOUT))
+$(HANDOFF_STAMPS)/part.sig: private STAMP_FILES = $(PART_VIEWS) $(PART_SOURCE) $(PART_LAYOUT) \
+    flow/part/rte_part.sdc flow/common/write_handoff.tcl signoff/rte_part.toml
+$(HANDOFF_STAMPS)/part.sig: private STAMP_TEXT = $(PART_ABSTRACT_SOURCE) $(PART_MODES)
+
+PART_HANDOFF_RUN = $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_handoff.tcl \
+    HANDOFF_SOURCE=$(PART_ABSTRACT_SOURCE) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_PART) \
+    HANDOFF_SDC=$(CURDIR)/flow/part/rte_part.sdc
+
+$(PART_HANDOFF) &: $(HANDOFF_STAMPS)/part.sig
+	rm -rf $(HANDOFF_PART)
+	mkdir -p $(HANDOFF_PART)
+	cp $(PART_VIEWS) $(HANDOFF_PART)/
+	$(if $(PART_LAYOUT),cp $(PART_RESULTS)/6_final.gds $(HANDOFF_PART)/rte_part.gds)
+	$(if $(PART_LAYOUT),cp $(PART_RESULTS)/6_final.spef $(HANDOFF_PART)/rte_part.spef)
+	$(PART_HANDOFF_RUN) HANDOFF_MODE= RUN_LOG_NAME_STEM=handoff_netlist
+	for mode in $(PART_MODES); do \
+	    $(PART_HANDOFF_RUN) HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_$$mode || exit 1; \
+	done
 
 .PHONY: part-handoff
-part-handoff: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)
-	mkdir -p $(HANDOFF)/rte_part
-	cp $(PART_RESULTS)/6_final.gds $(HANDOFF)/rte_part/rte_part.gds
-	cp $(PART_RESULTS)/6_final.v $(HANDOFF)/rte_part/rte_part.v
-	cp $(PART_RESULTS)/6_final.spef $(HANDOFF)/rte_part/rte_part.spef
-	cp $(PART_VIEWS) $(HANDOFF)/rte_part/
-	cp flow/part/rte_part.sdc $(HANDOFF)/rte_part/
+part-handoff: $(PART_HANDOFF)
 
-# The top's own and merged GDS, netlist, SPEF, SDC, abstract, and a
-# timing view of each corner from a session of its own
+# ---------------------------------------------------------------------
+# Sensor hand-off
+# ---------------------------------------------------------------------
+
+# The analog team's views as written, and the port stub from the RTL
+HANDOFF_SENSOR := $(HANDOFF)/rte_sensor
+SENSOR_FILES   := views/sensor/rte_sensor.lef views/sensor/rte_sensor_ss.lib \
+    views/sensor/rte_sensor_tt.lib views/sensor/rte_sensor_ff.lib rtl/top/rte_sensor.sv
+SENSOR_HANDOFF := $(addprefix $(HANDOFF_SENSOR)/,$(notdir $(SENSOR_FILES)))
+
+$(HANDOFF_STAMPS)/sensor.sig: private STAMP_FILES = $(SENSOR_FILES)
+
+$(SENSOR_HANDOFF) &: $(HANDOFF_STAMPS)/sensor.sig
+	rm -rf $(HANDOFF_SENSOR)
+	mkdir -p $(HANDOFF_SENSOR)
+	cp $(SENSOR_FILES) $(HANDOFF_SENSOR)/
+
+.PHONY: sensor-handoff
+sensor-handoff: $(SENSOR_HANDOFF)
+
+# ---------------------------------------------------------------------
+# Top hand-off
+# ---------------------------------------------------------------------
+
+# The top's own and merged GDS, SPEF, abstract, netlist, the SDC of each
+# mode, and a timing view of each corner from a session of its own
+HANDOFF_TOP := $(HANDOFF)/rte_top
+TOP_MODES   := $(call signoff_modes,signoff/rte_top.toml)
+
+TOP_HANDOFF := $(addprefix $(HANDOFF_TOP)/,rte_top.gds rte_top_merged.gds rte_top.spef \
+    rte_top.lef rte_top_slow.lib rte_top_typ.lib rte_top_fast.lib rte_top.v) \
+    $(TOP_MODES:%=$(HANDOFF_TOP)/rte_top_%.sdc)
+
+# The flow's corners load the partition's and the sensor's slow and fast
+# views, so the top's typical session is given their typical ones
+TOP_TYPICAL_LIBS := $(abspath $(TOP_PART_VIEWS))/rte_part_typ.lib $(CURDIR)/views/sensor/rte_sensor_tt.lib
+
+$(HANDOFF_STAMPS)/top.sig: $(TOP_FINAL) $(TOP_RESULTS)/6_final_merged.gds
+$(HANDOFF_STAMPS)/top.sig: private STAMP_FILES = $(TOP_FINAL) $(TOP_RESULTS)/6_final_merged.gds \
+    $(TOP_PART_LIBS) $(TOP_PART_VIEWS)/rte_part_typ.lib $(wildcard views/sensor/*.lib) \
+    flow/top/rte_top.sdc flow/top/write_views.tcl flow/common/write_handoff.tcl signoff/rte_top.toml
+$(HANDOFF_STAMPS)/top.sig: private STAMP_TEXT = $(TOP_MODES)
+
 TOP_VIEW_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/top/write_views.tcl \
-    HANDOFF_DIR=$(CURDIR)/$(HANDOFF)/rte_top TOP_SDC=$(CURDIR)/flow/top/rte_top.sdc
+    HANDOFF_DIR=$(CURDIR)/$(HANDOFF_TOP) TOP_SDC=$(CURDIR)/flow/top/rte_top.sdc
+TOP_HANDOFF_RUN = $(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_handoff.tcl \
+    HANDOFF_SOURCE=6_final HANDOFF_DIR=$(CURDIR)/$(HANDOFF_TOP) \
+    HANDOFF_SDC=$(CURDIR)/flow/top/rte_top.sdc
+
+$(TOP_HANDOFF) &: $(HANDOFF_STAMPS)/top.sig
+	rm -rf $(HANDOFF_TOP)
+	mkdir -p $(HANDOFF_TOP)
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF_TOP)/rte_top.gds
+	cp $(TOP_RESULTS)/6_final_merged.gds $(HANDOFF_TOP)/rte_top_merged.gds
+	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF_TOP)/rte_top.spef
+	$(TOP_VIEW_RUN) VIEW_NAME=slow CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
+	$(TOP_VIEW_RUN) VIEW_NAME=typ CORNERS= CORNER=TC ADDITIONAL_LIBS='$(TOP_TYPICAL_LIBS)' \
+	    RUN_LOG_NAME_STEM=handoff_typ
+	$(TOP_VIEW_RUN) VIEW_NAME=fast CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+	$(TOP_HANDOFF_RUN) HANDOFF_MODE= RUN_LOG_NAME_STEM=handoff_netlist
+	for mode in $(TOP_MODES); do \
+	    $(TOP_HANDOFF_RUN) HANDOFF_MODE=$$mode RUN_LOG_NAME_STEM=handoff_$$mode || exit 1; \
+	done
 
 .PHONY: top-handoff handoff
-top-handoff: $(TOP_FINAL) $(TOP_RESULTS)/6_final_merged.gds
-	mkdir -p $(HANDOFF)/rte_top
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/rte_top/rte_top.gds
-	cp $(TOP_RESULTS)/6_final_merged.gds $(HANDOFF)/rte_top/rte_top_merged.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/rte_top/rte_top.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/rte_top/rte_top.spef
-	cp flow/top/rte_top.sdc $(HANDOFF)/rte_top/
-	$(TOP_VIEW_RUN) VIEW_NAME=slow CORNERS=slow RUN_LOG_NAME_STEM=handoff_slow
-	$(TOP_VIEW_RUN) VIEW_NAME=fast CORNERS=fast RUN_LOG_NAME_STEM=handoff_fast
+top-handoff: $(TOP_HANDOFF)
 
-handoff: part-handoff top-handoff
+handoff: part-handoff sensor-handoff top-handoff
+	$(MAKE) --no-print-directory handoff-check
+
+# ---------------------------------------------------------------------
+# Hand-off checks
+# ---------------------------------------------------------------------
+
+# Each level's files present, and each LEF, Liberty and SDC read back
+# without a warning. The top's SDC is read on its netlist with the
+# partition's and the sensor's views from the hand-off.
+HANDOFF_CHECK := build/checks/handoff
+
+.PHONY: handoff-check handoff-check-part handoff-check-sensor handoff-check-top
+handoff-check-part:
+	SENSOR_VIEWS=$(HANDOFF_SENSOR) scripts/handoff/check_views.sh $(HANDOFF_CHECK)/rte_part rte_part $(PART_HANDOFF)
+
+handoff-check-sensor:
+	scripts/handoff/check_views.sh $(HANDOFF_CHECK)/rte_sensor rte_sensor $(SENSOR_HANDOFF)
+
+# The worst setup and hold slack of the top on the partition's view may
+# differ from the flat design's by 2% of the mode's period: sign-off's
+# tolerance for a recorded slack (record_percent, 'signoff help limits').
+HANDOFF_TOLERANCE_PERCENT := 2
+
+handoff-check-top:
+	status=0; \
+	SENSOR_VIEWS=$(HANDOFF_SENSOR) VIEW_LIBERTY=$(HANDOFF_PART)/rte_part_slow.lib \
+	    scripts/handoff/check_views.sh $(HANDOFF_CHECK)/rte_top rte_top $(TOP_HANDOFF) || status=1; \
+	HANDOFF_DIR=$(HANDOFF) scripts/handoff/compare_timing.sh $(HANDOFF_CHECK)/timing \
+	    $(HANDOFF_TOLERANCE_PERCENT) $(TOP_MODES) || status=1; \
+	exit $$status
+
+# Every level is checked, and the target fails at the end if any failed
+HANDOFF_CHECKS := handoff-check-part handoff-check-sensor handoff-check-top
+
+handoff-check:
+	@failed=""; \
+	for check in $(HANDOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "handoff-check: failed:$$failed"; exit 1; fi
+	@echo "handoff-check: every view read back and the top's timing agrees"
 
 # =====================================================================
 # Project checks beside sign-off

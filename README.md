@@ -219,21 +219,26 @@ numbered differently from the signed-off one, so `make` at a later
 commit builds a new partition layout, and the top's flow changes after
 tree 10 (above) build a new top; neither has been built to its end.
 
-`make handoff` copies each level's hand-off views into
-`build/handoff`: the partition's GDS, netlist, SPEF, SDC, abstract and
-timing views, and the top's own and merged GDS, netlist, SPEF, SDC,
-abstract and slow and fast timing views, each view written in a session
-of its own from the SDC with an undriven clock port. The top's part was
-run by hand on the final database of top clock tree 8 only (the targets
-in the Makefile were not run on tree 10).
+`make handoff` writes each level's hand-off views into `build/handoff`
+from the final databases of one build: the partition's and the top's
+GDS (and the merged GDS), abstract, timing views at SS, TT and FF (one
+session a corner), netlist, SPEF and one SDC for each sign-off mode, and
+the sensor's own views and port stub. It then runs `make handoff-check`,
+which reads every LEF, Liberty and SDC back and compares the top's timing
+on the partition's views with flat timing (integration notes, section
+2). The partition's half and the read-back checks have run on the
+placed partition only, and the top's half has not run. An earlier form
+of the top's half ran by hand on the final database of top clock tree 8
+only.
 
 Other targets: `make part` (partition to GDS), `make part-place`,
 `make part-cts`, `make part-grt`, `make part-route`, `make part-eco` (the
 clock and hold ECO on the routed partition, its new route in the flow
 variant `eco`, and the threshold-voltage ECO after it), `make
 part-abstract` (timing views, one corner a session), `make
-part-handoff`, `make top-place`, `make top-trial-grt` (a trial global
-route of the placed top, its overflow counted by region), `make
+part-handoff`, `make handoff-check`, `make top-place`, `make
+top-trial-grt` (a trial global route of the placed top, its overflow
+counted by region), `make
 top-cts`, `make top-grt` (the flow's global route, saved as its own
 stage), `make top-route`, `make check-floorplan-part`, `make
 check-floorplan-top`. Stages redo themselves when the content of their
