@@ -12,7 +12,7 @@
 #   other inputs            550      420     top register one cycle away, wire across the channels
 #   outputs                 600      370     partition output register, wire to the top's register
 #   scan_en, scan_out       40% of the period, as the top's scan ports
-#   scan_in                 30% of the period after the falling edge, behind the top's lockup latch
+#   scan_in                 40% of the period after the falling edge, behind the top's lockup latch
 #
 # Inside is the period less the outside budget and the 30 ps setup uncertainty.
 
@@ -150,11 +150,11 @@ set_input_delay {*}$outside -max $scan_budget [get_ports scan_en]
 set_input_delay {*}$outside -min 0 [get_ports scan_en]
 
 # The top's lockup latch before each partition chain opens on the falling
-# edge, so the chain inputs count their budget from that edge, and 30% of
-# the period leaves the partition 170 ps inside at 1 ns
-set chain_budget [expr {0.3 * $period}]
+# edge, so the chain inputs count the scan budget from that edge. In
+# shift mode that leaves 1 ns inside; the flow's 1 ns period leaves 70 ps
+# from the port to the chain's first flop.
 set scan_inputs [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -clock_fall -max $chain_budget $scan_inputs
+set_input_delay {*}$outside -clock_fall -max $scan_budget $scan_inputs
 set_input_delay {*}$outside -clock_fall -min 0 $scan_inputs
 
 set scan_outputs [get_ports {scan_out[*]}]
