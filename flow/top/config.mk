@@ -98,6 +98,13 @@ export IO_PLACER_V          = M5
 
 export PLACE_DENSITY = 0.60
 
+# The top's congestion is the through wiring of the channels and strips
+# between fixed pins, which spreading cells cannot relieve: with the
+# routability mode on, 26 rounds inflated the 4,876 um2 of cells to
+# 80,650 um2 in 80 minutes while a fifth of the estimate's tiles stayed
+# over capacity. The trial global route judges congestion instead.
+export GPL_ROUTABILITY_DRIVEN = 0
+
 # Repair can put a buffer in the notch, outside the L, or over a
 # partition: top placement 5 left wire35179 at (402.0, 416.5), beyond
 # the legalizer's default reach of 500 sites and 100 rows
