@@ -35,7 +35,14 @@ proc ideal_latency_difference {} {
     set stream [open $file]
     set text [read $stream]
     close $stream
-    return [expr {[ideal_latency_figure $text max] - [ideal_latency_figure $text min]}]
+    set difference [expr {[ideal_latency_figure $text max] - [ideal_latency_figure $text min]}]
+
+    # A view written before the partition's clock tree gives the bare clock
+    # net's spread (779 ps from a placed partition), not an insertion delay
+    if {$difference > 400.0} {
+        utl::error FLW 464 [format "partition clock tree paths differ by %.1f ps in %s; write the views from a database with a clock tree" $difference $file]
+    }
+    return $difference
 }
 
 proc ideal_latency_pins {} {
