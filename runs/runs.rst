@@ -459,3 +459,39 @@ routing.
      - --
      - 18,688 (sign-off's checker)
      - --
+   * - Partition route 4, the rebuild of record, first start (part-route-4.rst)
+     - 2e5cf99
+     - global route, stopped for the scan chains
+     - -230.8 (global route, before repair)
+     - --
+     - -23.0 (tree, within the 20 ps margin)
+     - 0
+     - not routed
+     - 13,770 (placement)
+   * - Partition route 4, the rebuild of record (part-route-4.rst)
+     - 3bdf0a0
+     - detailed route, running at this record
+     - -55.3 (tree), -59.8 (global route)
+     - -194.0 (global route)
+     - -46.3 (tree), -33.7 (global route), within the 20 ps margin
+     - 0
+     - 27,646 after the first of the router's iterations
+     - 13,770 (placement), +5.5% at the tree, +0.8% at global route
+   * - Top placement 18, routability mode on (top-place-18.rst)
+     - 3bdf0a0
+     - global placement, stopped after 26 routability rounds
+     - --
+     - --
+     - --
+     - 20.24% of the placer's tiles
+     - not routed
+     - 4,876 (cells before inflation)
+   * - Top placement 18, routability mode off (top-place-18.rst)
+     - a8794fc
+     - placement repair, stopped
+     - -2,792.6 (views without a clock tree)
+     - -2,216,046
+     - --
+     - --
+     - not routed
+     - --

@@ -11,67 +11,46 @@ level that also holds the analog team's droop and thermal sensor.
 
 ![Routed partition, sign-off 6](runs/part_final.png) ![Routed top, route 10](runs/top_route10.png)
 
-The design is **not signed off**: the partition is, the top is not.
-The partition `rte_part` passes its whole sign-off (partition sign-off 6:
-SIGNOFF PASS, 27 checks; setup +5.3 ps at SS, hold +10.3 ps at FF, port
-skew 41.7 ps; runs/part-eco-3.rst, figures recorded in
-`runs/signoff.csv`). It is partition route 3 (RTL of commit 0d752b5)
-after two scripted ECOs: `flow/part/eco.tcl` resizes five late clock
-branches and repairs input hold on the routed database, whose edits the
-flow then routes again from the start (flow variant `eco`, 0 router and
-0 antenna violations), and `flow/part/vt_eco.tcl` swaps 59 cells on
-short setup paths to faster flavours without touching a wire. At
-commit 06408b4 (the partitions' check arming) the same layout passes
-again, with the same figures (partition sign-off 7,
-runs/top-signoff-10.rst). The top
-has been rebuilt and routed on this partition's views (clock tree 10,
-below).
+The design is **not signed off**. The last whole sign-offs were partition
+sign-off 6 and 7 (SIGNOFF PASS) and top sign-off 10 (SIGNOFF FAIL), on
+layouts built from an earlier RTL and flow; the build folder that held
+them was lost with its machine, so no signed-off database exists now.
+Their figures stand in the targets table below as the best measured so
+far, each with its run.
 
-The top reaches its GDS and merged GDS, and has had its whole sign-off
-on one layout: top route 10, clock tree 10 routed again with M6 and M7
-at full capacity (runs/top-route-10.rst), judged by `signoff run
-signoff/rte_top.toml` in 92 minutes at 14 jobs (top sign-off 10,
-runs/top-signoff-10.rst). Every check has a figure there. Run again
-at commit 538174b with the fix below, 20 pass, among them rtl, equiv,
-grid, bench, coverage, mutants, gatesim, parasitics and sdc, and
-levels passes once the partition's sign-off is rerun into its default
-folder. Open under `signoff/pending`: setup -235.1 ps at SS (the node bus into `u_part0`)
-and hold -156.9 ps (a scan stitch into `u_ray_intake`); slew, port skew
-and clock slew in `u_ray_intake`; the router's checker, 18,688
-violations, most of them on M6 and M7 (in the detailed route's own
-count, about 9,000 at the notch's inside corner over the sensor); LVS, 202 shorts and no opens; DRC,
-16,004 judged markers on the sampled fifth of the die, 12,299 of them
-at the supply mesh's stacked vias through M7; static drop 2.91% and
-2.95% against 1.5%, inside the middle column's partitions; the
-throughput goal; and the record row, which waits for a passing run.
-The run's gate-level simulation stopped on a partition assertion armed
-by the reset pipeline's random power-up values; commit 06408b4 arms the
-partitions' checks only on a reset of three edges (no logic changes),
-and gatesim then passes 24 of 24 on the same layout.
+The closure build of record runs from a clean clone with `make part` and
+then `make signoff`, resuming from the last finished stage. At commit
+3bdf0a0 the partition reached detailed routing (partition route 4,
+runs/part-route-4.rst): no global-route overflow with its signals given
+M6 only over the list SRAMs, setup -59.8 ps and hold -33.7 ps within
+the 20 ps margin at global route, both on port registers. Its detailed
+route, incremental ECO, views and sign-off had not run when this was
+written. Three faults found on the way were fixed at their cause: a
+scan chains split 2,425, 2,425, 2,425 and 2,423 (the floorplan check), the scan inputs'
+budget (sign-off's constraint check in CI's early run) and the global
+route's M6 window, shared now with the abstract.
 
-Commits after tree 10 change the top's flow for its next build: grid
-bridges kept off their own net's cuts (61438f0), the tree builder's
-clone names escaped so that the SPEF reads back whole (7b500d7), and
-the stacked vias' M7 pads drawn to the deck's size (aad88d7). Built
-with them to global route on the partition's present views, clock tree
-12 overflows by 10,970 (runs/top-signoff-10.rst); none of them has been
-through detailed route or sign-off. The top built from a clean
-checkout of commit e7acc23 (clock tree 11) overflows by 10,804 in
-global route (tree 10: 12,905) and is not routed in detail. Earlier
-trials against the overflow, units moved out of the channels
-(runs/top-place-15.rst) and an abstract without the partition's M6
-signal shapes (runs/top-grt-2.rst), are not in the flow.
+The top's revised floorplan (inside corner by the plan's rule, node pins
+on both notch faces, the node register copies in channels V1 and V2) has
+been placed once and not to the end (top placement 18,
+runs/top-place-18.rst). Its placement spreads the units that talk to
+every partition, above all `u_level_sched`, over 400 um, and the repair
+then adds 24,799 buffers after global placement and 10,927 more in the
+placement hook, with 8,839 cells first placed over the partitions; the run also used partition views without a clock tree,
+which the flow now refuses. The top's next step is to hold each unit
+together before global placement.
 
-**RTL freeze** stands at commit 06408b4 for both levels. It was
-declared at commit 708c711; the one RTL change since, which the top's
-whole sign-off called for, is the arming of the partitions' checks
-(commit 06408b4, simulation only: synthesis drops the checks, and the
-partition's netlist from that RTL differs from the signed-off one only
-in the numbering of its cells). The routed partition is the RTL of
-commit 0d752b5 and the routed top that of top placement 8; sign-off at
-commit 06408b4 compares both layouts with the RTL of that commit. After
-freeze, an RTL change needs a reason from a report, a review or a
-failing test, recorded with it. Misses stand in `signoff/pending`.
+Since top route 10 the RTL carries deeper leaf FIFO lanes (44 records,
+for the throughput goal), the release of reserved entries at node
+arrival (review row S3) and the node register in two copies (review row
+R3), each with the report or review row that called for it.
+
+**RTL freeze** was declared at commit 708c711. The changes since, each
+for a recorded reason, are the arming of the partitions' checks (commit
+06408b4, top sign-off 10's gate-level simulation), the leaf FIFO depth
+(commit 99f8390, the throughput goal's report), the release at node
+arrival (commit 4a92460, review row S3) and the node register copies
+(commit 19c035b, review row R3). Misses stand in `signoff/pending`.
 
 ## Targets
 
@@ -81,28 +60,29 @@ The table stands as of the commit that records top sign-off 10
 0d752b5. Top clock tree 7 is the RTL of commit 708c711 on the views of
 partition route 3; top clock tree 10, built by the flow of commit
 28291ea on the views of partition sign-off 6 and routed from its global
-route on with commit f6e28ed, is the routed top now. Both use the
-partition's abstract with M6 open.
+route on with commit f6e28ed, was the routed top. Both use the
+partition's abstract with M6 open. None of these layouts exists any
+longer; rows from partition route 4 and top placement 18 are marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
 | Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -69.3 ps (TNS -1.0 ns), not met; placement 12's +1.3 ps was a false credit of the ideal clock at the partition pins | top placement 16 (runs/top-place-16.rst) |
-| Setup at SS after global route, partition | >= 0 | -4.4 ps in the flow's own timing (84 endpoints, scan-enable pins that sign-off's modes hold constant) | partition route 2, global route |
-| Hold after global route, partition | >= 0 | +7.2 ps in the flow's own timing | partition route 2, global route |
+| Setup at SS after global route, partition | >= 0 | -59.8 ps after the stage's repair (`u_node_buf` node inputs, behind up to five hold buffers), not met; partition route 2 read -4.4 ps | partition route 4 (runs/part-route-4.rst) |
+| Hold after global route, partition | >= 0 | -33.7 ps in the repair's report with its 20 ps margin (`u_node_buf` node inputs); partition route 2 read +7.2 ps | partition route 4 (runs/part-route-4.rst) |
 | Setup and hold after routing, partition (sign-off) | >= 0 | setup +5.3 ps at SS, hold +10.3 ps at FF | partition sign-off 6 (runs/part-eco-3.rst) |
 | Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC, LVS and routing checks pass | partition ECO 3, partition sign-off 6 |
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; at commit 06408b4 SIGNOFF PASS, 28 checks, the same figures | partition sign-off 6; partition sign-off 7 (runs/top-signoff-10.rst) |
 | Partition power | -- | 45.7 mW on the workload | partition sign-off 6 |
-| Global route overflow, partition | 0 | 0 | partition route 2 |
+| Global route overflow, partition | 0 | 0, with the partition's signals on M6 only over the list SRAMs (577,895 um of wire) | partition route 4 (runs/part-route-4.rst) |
 | Global route overflow, top | 0 | 12,905 in the flow's global route (M6 6,283, M7 3,086), not met; 42,848 before commit f6e28ed; 10,804 on clock tree 11 from a clean checkout; 10,970 on clock tree 12 (commit aad88d7) | top route 10 (runs/top-route-10.rst); top sign-off 10, section 5 |
 | Clock tree, top | registers balanced, partitions at the mean less their insertion delay | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
 | Clock tree, top, latest | the same | registers 863.8 to 882.7 ps (5th to 95th percentile), partition pins within -7.7 to +2.8 ps of 590.4 ps; setup -142.0 ps and hold -98.9 ps after the tree, -277.1 ps setup after global route, not met | top clock tree 10 (runs/top-place-16.rst) |
 | Detailed route, top | clean | 18,315 router violations after three iterations, about 9,000 at the notch's inside corner (tree 10); 14,742 on tree 7 and 13,840 on tree 8 | top route 10 (runs/top-route-10.rst) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL at commit b94c2f4: 19 checks pass; gatesim failed (fixed by commit 06408b4, then 24 of 24), rtl failed only on a pending row left without a failure, routing failed without a pending row. At commit 538174b: 20 pass, levels failed on the partition's stale report and passes once the partition's sign-off is run again into its own folder; ir, drc, lvs, routing, slack, clocks, electrical, goals and record open, not met | top sign-off 10 (runs/top-signoff-10.rst) |
 | Routing, DRC and LVS, top (sign-off) | clean | 18,688 router violations and 4,426 traced shorts; 16,004 DRC markers in 19 rules on 794 of 3,969 windows (V7.M7.EN.1 7,321 and M7.W.5 4,978 at the mesh's stacked vias); LVS 202 shorts, 0 opens; not met | top sign-off 10 |
-| Partition cells | 56,000 planned ceiling | 63,961 after synthesis (`BOX_UNITS` = 1), over the plan; sign-off's size bar is 1.5 times it | partition sign-off 2 |
-| Top's own cells | 32,000 planned ceiling | 30,950 after synthesis (34,573 after placement and its repair) | top placement 8 |
+| Partition cells | 128,000 planned ceiling | 69,196 after synthesis with the 44-record leaf lanes (`BOX_UNITS` = 1) | partition route 4, synthesis report |
+| Top's own cells | 62,000 planned ceiling | 64,878 movable cells after the placement repair of a stopped run, over the ceiling; 30,950 after synthesis and 34,573 after placement on the earlier floorplan (top placement 8) | top placement 18 (runs/top-place-18.rst) |
 | Partition utilization | 53% | 55.0% on the final database, not met | `scripts/targets`, partition ECO 3 |
 | Channels between partitions | at most 12 um | 12.000 um | `scripts/targets`, top route 10 (runs/top-route-10.rst) |
 | SLVT share | at most 32% a level | partition 2.9%, top 14.5% | `scripts/targets`, partition ECO 3 and top route 10 |
@@ -201,23 +181,13 @@ measure, and flat timing across both levels). The top's whole
 sign-off took 92 minutes at 14 jobs on top route 10, its DRC the
 last to finish.
 
-`make signoff` has not yet run to its end from a clean checkout. In a
-fresh clone with an empty build folder, kept between sessions, the
-partition was rebuilt by `make signoff NUM_CORES=8` at commit 52fa3ef in
-5 hours 24 minutes to the same final netlist, DEF and SPEF as the build
-that partition sign-off 6 passed, and to the same GDS but for the dates
-in its library and structure records. Pulled to commit 4a79b64, the
-clone's `make signoff-part NUM_CORES=4` wrote timing views and abstract
-identical to the signed-off ones and passed the partition's whole
-sign-off (SIGNOFF PASS, 27 checks, with the same setup, hold and power
-figures) in 68 minutes. Pulled to commit e7acc23, its `make top-grt
-NUM_CORES=4` built the top through global route (clock tree 11,
-runs/top-route-10.rst). The top's detailed route, final stage and
-sign-off, and the project's checks, have not run there. From commit
-06408b4 on, the partition's synthesis gives a netlist whose cells are
-numbered differently from the signed-off one, so `make` at a later
-commit builds a new partition layout, and the top's flow changes after
-tree 10 (above) build a new top; neither has been built to its end.
+`make signoff` has not yet run to its end from a clean checkout. An
+earlier clean clone rebuilt partition sign-off 6's layout identically at
+commit 52fa3ef (5 hours 24 minutes at 8 threads) and passed its whole
+sign-off again. The present run of record is partition route 4 (above):
+at commit 3bdf0a0 synthesis to global route took 1 hour 28 minutes at 8
+threads, most of it in hold repair after the tree (17 minutes) and at
+global route (34 minutes).
 
 `make handoff` writes each level's hand-off views into `build/handoff`
 from the final databases of one build: the partition's and the top's
@@ -233,8 +203,9 @@ only.
 
 Other targets: `make part` (partition to GDS), `make part-place`,
 `make part-cts`, `make part-grt`, `make part-route`, `make part-eco` (the
-clock and hold ECO on the routed partition, its new route in the flow
-variant `eco`, and the threshold-voltage ECO after it), `make
+incremental repair of the routed partition: only the nets of new, resized
+or moved cells are routed again, and the threshold-voltage swaps follow
+without new wiring), `make
 part-abstract` (timing views, one corner a session), `make
 part-handoff`, `make handoff-check`, `make top-place`, `make
 top-trial-grt` (a trial global route of the placed top, its overflow
