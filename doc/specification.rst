@@ -595,10 +595,10 @@ below gives each region's tracks after the supply and the wires that are
 planned through it. The top's M5 strap pairs take about 7 of every 112
 M5 tracks, its M6 pairs about 12 of every 338 M6 tracks, and over a
 partition its M6 strap pairs take 12 of every 84 M6 tracks and the
-stacked vias to M8 about 5% of M7. A wire that crosses a partition on M6
-must pass north or south of its M6 window (section 10.1), so 75.9 um of
-each partition's 168.48 um height is counted. A node half is 224 wires (225 with
-``node_valid``), a node register copy's bus 449, the ray record with its
+jumpers to M8 4.1% of the M7 tracks (section 11.1). A wire that crosses
+a partition on M6 must pass north or south of its M6 window (section
+10.1), so 75.9 um of each partition's 168.48 um height is counted. A
+node half is 224 wires (225 with ``node_valid``), a node register copy's bus 449, the ray record with its
 slot, valid and batch start 266, and the control and leaf link pins of
 one partition 89, of which about 20 are shared by all partitions.
 
@@ -722,7 +722,7 @@ takes the pins in every cycle while its ray waits for the node.
 =========
 
 The top's grid is a mesh on M8 and M9 fed at bump sites, and it joins
-each partition's M6 straps through stacked vias. The top's own rows have
+each partition's M6 straps to M8 through short M7 jumpers. The top's own rows have
 M1 rails, M2 followpins and M5 and M6 straps tied up to M8. The partition
 has M1 rails and M5 and M6 straps.
 
@@ -736,3 +736,88 @@ One stack is about 35 ohm, so a single stack would drop 69 mV at 2 mA and
 The power figures for the drop are 4 mW for each 256x128 SRAM and 1.5 mW
 for each 256x32 SRAM (estimates), and 2 mA for the sensor. SLVT cells are
 at most 32% of the cells at each level.
+
+11.1 Top grid
+-------------
+
+Bumps stand on a 40 um lattice with a VDD site over the sensor, and VDD
+and VSS sites alternate like a chessboard. The top's straps are listed
+below.
+
++--------+-------------------------------+--------+-----------+----------------------------+
+| Layer  | Where                         | Width  | Pitch of  | Joined to                  |
+|        |                               | (um)   | a net (um)|                            |
++========+===============================+========+===========+============================+
+| M9     | Whole die, one VDD strap 2 um | 2.0    | 8.0       | M8, cuts at 114 nm         |
+|        | west and one VSS strap 2 um   |        |           |                            |
+|        | east of each bump column      |        |           |                            |
++--------+-------------------------------+--------+-----------+----------------------------+
+| M8     | Top's rows and channels       | 2.0    | 8.0       | M9, and M5 by single-cut   |
+|        |                               |        |           | stacks                     |
++--------+-------------------------------+--------+-----------+----------------------------+
+| M8     | Over a partition, one strap   | 1.7    | 5.4       | M6 by M7 jumpers, and M9   |
+|        | of each net beside each pair  |        |           |                            |
+|        | of its M6 straps              |        |           |                            |
++--------+-------------------------------+--------+-----------+----------------------------+
+| M8     | Along the south edge of a     | 1.285  | One strap | M6 by M7 jumpers, and M9   |
+|        | partition in R0, VSS          |        |           |                            |
++--------+-------------------------------+--------+-----------+----------------------------+
+| M8     | Over the sensor               | 1.6    | 6.0       | Sensor's M5 pins, and M9   |
++--------+-------------------------------+--------+-----------+----------------------------+
+| M6     | Top's rows                    | 0.288  | 21.6      | M5                         |
++--------+-------------------------------+--------+-----------+----------------------------+
+| M5     | Top's rows                    | 0.12   | 5.4       | M2, M6 and M8              |
++--------+-------------------------------+--------+-----------+----------------------------+
+
+M8 and M9 are 2.0 um wide in the mesh, the kit's largest width. The
+kit's DRC deck asks 1.0 um between M8 shapes that have an edge of
+1 um or more, whatever their width. The partition's M6 straps come in
+pairs, VSS and VDD 0.096 um apart every 5.4 um, so no M8 strap of
+either net can lie over both straps of a pair beside one of the other
+net. Over a partition each 5.4 um therefore holds one M8 strap of each
+net, 1.7 um wide, with a 1.0 um gap centred on each pair and another
+midway between the pairs. Each M6 strap lies under a gap, 0.164 um from
+the edge of the M8 strap of its own net on its side. In R0 the first
+pair lies too near the partition's south edge for a whole VSS strap
+beside it, so a VSS strap of 1.285 um runs along that edge, with its own
+cuts to M9.
+
+Every one of a partition's 31 straps of each net is joined to its M8
+strap by M7 jumpers one track wide. A jumper has four V6 cuts in one
+column on the M6 strap, four V7 cuts in one column just inside the M8
+strap, and the 0.74 um M7 bar between them. The cuts stand at a 78 nm
+pitch, which keeps the 45 nm between cuts that the kit asks. A jumper is
+about 8.3 ohm (8.2 ohm a cut and 0.40 ohm a square of M7). The VDD and
+VSS jumpers of a pair share a track, 0.096 um apart end to end. The
+jumpers stand on every 24th M7 track (1.536 um), with one column on the
+track nearest the straps' middle, because sign-off's solver draws a
+partition's current from the middle of its pin shapes. They take 107 of
+the 2,632 M7 tracks over a partition (4.1%), none for more than 0.74 um,
+and leave every other track free across the partition.
+
+11.2 Drop
+---------
+
+Top drop analysis 3 estimated the drop of this grid with the project's
+own analysis, with each partition at 45.72 mW and the sensor at 2 mA.
+On a placed database, a legalized global placement of the top, the
+top's 16.3 mW was spread over its cells by area. The results are given
+below against the 1.5% of the top.
+
++------+------------------------------+------------------------------+--------------------+
+| Net  | Worst pin                    | Worst top cell pin           | Sensor pins        |
++======+==============================+==============================+====================+
+| VDD  | 8.89 mV (1.27%), ``u_part2`` | 3.60 mV (0.51%), south strip | 2.87 mV (0.41%)    |
+|      | at (457.2, 105.5)            | at (450.2, 17.6)             |                    |
++------+------------------------------+------------------------------+--------------------+
+| VSS  | 8.84 mV (1.26%), ``u_part0`` | 2.97 mV (0.42%), south strip | 0.59 mV (0.08%)    |
+|      | at (96.2, 105.9)             | at (463.5, 13.0)             |                    |
++------+------------------------------+------------------------------+--------------------+
+
+With the top's power spread evenly over its rows of the floorplan
+database, the partitions read the same within 0.03 mV and the end cells
+of the west strip 8.43 mV (1.20%). The present grid read 2.82% on VDD
+and 2.97% on VSS on the placed database. The figure is an estimate.
+Sign-off's drop run on the routed top decides it. On six windows of
+the grid the kit's deck raised no rule that the present grid does not
+raise, and sign-off's DRC of the routed top decides the layout.

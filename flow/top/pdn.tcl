@@ -25,12 +25,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Bumps stand on a 40 um lattice with a VDD site over the sensor, VDD
 # and VSS alternating like a chessboard. The M9 pairs repeat every 8 um
 # with VDD 2 um west and VSS 2 um east of each bump column, so that two
-# straps of the bump's own net run under every 16 um pad.
+# straps of the bump's own net run under every 16 um pad. Both layers
+# take 2.0 um straps, the largest width that the kit allows on M8 and
+# M9, with 2.0 um between the nets.
 set core [$block getCoreArea]
 set core_lx [expr {[$core xMin] / double($dbu)}]
 set core_ly [expr {[$core yMin] / double($dbu)}]
 set mesh_pitch 8.0
-set mesh_width 1.6
+set mesh_width 2.0
 set m9_offset [expr {fmod($bump_x0 - 2.0 - $core_lx, $mesh_pitch)}]
 set m8_offset [expr {fmod($bump_y0 - 2.0 - $core_ly, $mesh_pitch)}]
 
@@ -70,13 +72,17 @@ add_pdn_connect -grid top -layers {M5 M8} -split_cuts {M6 0.256 M7 0.256} -ongri
 # Partitions
 # ---------------------------------------------------------------------
 
-# Each partition's supply pins are M6 straps. M8 straps of 1.6 um run
-# over every other VDD strap and the VSS strap of the pair between, so
-# that the M6-M7-M8 stacks land along their whole length. The stacks are
-# split into single cuts 2.56 um apart. At 0.64 um their M7 pads, some
-# 7,500 over each partition in rows 5.4 um apart, left the global router
-# too few M7 tracks across each row: a test net from the south strip to
-# the north strip went round the partitions until the pads were removed.
+# Each partition's supply pins are M6 straps in pairs, VSS and VDD
+# 0.096 um apart every 5.4 um. The kit's DRC deck asks 1.0 um between
+# M8 shapes that have an edge of 1 um or more (M8.S.8), however narrow,
+# so no two M8 straps of opposite nets can lie over a pair. Each 5.4 um
+# holds one 1.7 um M8 strap of each net instead, with a 1.0 um gap
+# centred on every pair and another midway between the pairs. The M6
+# straps lie under the gap, each 0.164 um from the edge of its own
+# net's M8 strap on its side, and pdn_partition_joins.tcl bridges that
+# gap with short M7 jumpers. Each net has 1.7 um of M8 in every 5.4 um.
+set join_gap 1.0
+
 proc strap_centres {inst net} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set base [[$inst getBBox] yMin]
@@ -99,21 +105,25 @@ foreach inst [$block getInsts] {
     set power [strap_centres $inst VDD]
     set ground [strap_centres $inst VSS]
     set strap_pitch [expr {[lindex $power 1] - [lindex $power 0]}]
-    set power_offset [lindex $power 0]
-    set ground_offset [lindex $ground 0]
-    foreach centre $ground {
-        if {$centre > $power_offset + $strap_pitch / 2} {
-            set ground_offset $centre
-            break
-        }
+    set join_width [expr {$strap_pitch / 2 - $join_gap}]
+
+    # VDD lies above VSS in each pair in R0 and below it in MX
+    set power_first [lindex $power 0]
+    set ground_first [lindex $ground 0]
+    set side [expr {$power_first > $ground_first ? 1 : -1}]
+    set pair_centre [expr {($power_first + $ground_first) / 2}]
+    set power_offset [expr {fmod($pair_centre + $side * ($join_gap + $join_width) / 2 + $strap_pitch, $strap_pitch)}]
+
+    # pdngen leaves out every strap of a stripe whose first strap crosses
+    # the partition's edge, so the pattern starts at the first whole VDD
+    # strap and the VSS strap south of it is drawn with the joins
+    if {$power_offset < $join_width / 2} {
+        set power_offset [expr {$power_offset + $strap_pitch}]
     }
 
     define_pdn_grid -name $name -macro -instances $name -voltage_domains CORE -halo {0 0 0 0}
-    add_pdn_stripe -grid $name -layer M8 -width $mesh_width -nets VDD \
-        -pitch [expr {2 * $strap_pitch}] -offset $power_offset
-    add_pdn_stripe -grid $name -layer M8 -width $mesh_width -nets VSS \
-        -pitch [expr {2 * $strap_pitch}] -offset $ground_offset
-    add_pdn_connect -grid $name -layers {M6 M8} -split_cuts {M7 2.56} -ongrid {M7}
+    add_pdn_stripe -grid $name -layer M8 -width $join_width -spacing $join_gap \
+        -pitch $strap_pitch -offset $power_offset -starts_with POWER
     add_pdn_connect -grid $name -layers {M8 M9} -cut_pitch 0.114
 }
 
@@ -126,7 +136,7 @@ foreach inst [$block getInsts] {
 # hold 1% at its pins. The 4 um halo keeps the rows' grid off it.
 define_pdn_grid -name sensor -macro -cells rte_sensor -voltage_domains CORE \
     -halo [list $sensor_halo $sensor_halo $sensor_halo $sensor_halo]
-add_pdn_stripe -grid sensor -layer M8 -width $mesh_width -spacing [expr {3.0 - $mesh_width}] \
+add_pdn_stripe -grid sensor -layer M8 -width 1.6 -spacing 1.4 \
     -pitch 6.0 -offset 1.5 -starts_with POWER
 add_pdn_connect -grid sensor -layers {M5 M8} -cut_pitch 0.078
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114

@@ -232,5 +232,6 @@ foreach net_name {VDD VSS} {
     }
 }
 
-# The stacked vias' M7 pads, drawn once the grid is whole
+# Partition joins, then the stacked vias' M7 pads once the grid is whole
+source [file join [file dirname [info script]] pdn_partition_joins.tcl]
 source [file join [file dirname [info script]] pdn_stack_pads.tcl]

@@ -57,7 +57,7 @@ $(TOP_STAMPS)/synth.sig: STAMP_TEXT = $(TOP_DONT_USE) $(TOOL_VERSIONS)
 $(TOP_STAMPS)/floorplan.sig: $(TOP_STAMPS)/synth.sig
 $(TOP_STAMPS)/floorplan.sig: STAMP_FILES = $(TOP_STAMPS)/synth.sig \
     flow/top/outline.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pdn_bridges.tcl \
-    flow/top/pdn_stack_pads.tcl \
+    flow/top/pdn_stack_pads.tcl flow/top/pdn_partition_joins.tcl \
     flow/part/scan_replace.tcl views/sensor/rte_sensor.lef
 
 $(TOP_STAMPS)/place.sig: $(TOP_STAMPS)/floorplan.sig
