@@ -73,9 +73,24 @@ gated registers 37 ps after the mean at FF, 10,632 hold buffers against
 10,799, and setup after the tree at -80.9 ps against -55.3 ps, so it was
 not taken.
 
-3. Not done
+3. Detailed route
+=================
+
+Detailed routing started at 09:01 with 8 threads. The router's counts
+after each iteration, as far as this record goes, are listed below.
+
+=========  ==========  =========
+Iteration  Violations  Ended at
+=========  ==========  =========
+0          27,646      10:00
+1          4,404       10:57
+2          3,361       11:30
+=========  ==========  =========
+
+4. Not done
 ===========
 
-- Detailed route, ECO and sign-off of this build are recorded when they
-  end.
+- The rest of detailed route, the ECO, the views and sign-off of this
+  build are recorded when they end. The run stops with this session and
+  resumes from its global route database.
 - The corner-dependent offset of the clock-gate branches is not fixed.

@@ -475,7 +475,7 @@ routing.
      - -194.0 (global route)
      - -46.3 (tree), -33.7 (global route), within the 20 ps margin
      - 0
-     - 27,646 after the first of the router's iterations
+     - 3,361 after the router's third iteration (27,646 after its first)
      - 13,770 (placement), +5.5% at the tree, +0.8% at global route
    * - Top placement 18, routability mode on (top-place-18.rst)
      - 3bdf0a0

@@ -24,8 +24,9 @@ then `make signoff`, resuming from the last finished stage. At commit
 runs/part-route-4.rst): no global-route overflow with its signals given
 M6 only over the list SRAMs, setup -59.8 ps and hold -33.7 ps within
 the 20 ps margin at global route, both on port registers. Its detailed
-route, incremental ECO, views and sign-off had not run when this was
-written. Three faults found on the way were fixed at their cause: a
+route stood at 3,361 violations after three of the router's iterations
+when this was written; the incremental ECO, views and sign-off had not
+run. Three faults found on the way were fixed at their cause: a
 scan chains split 2,425, 2,425, 2,425 and 2,423 (the floorplan check), the scan inputs'
 budget (sign-off's constraint check in CI's early run) and the global
 route's M6 window, shared now with the abstract.
