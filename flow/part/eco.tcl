@@ -4,9 +4,8 @@
 # =====================================================================
 
 # Extraction rewrites every wire of the session's database and drops the
-# router's patch shapes, and a detailed route after it saw hundreds of
-# thousands of violations on untouched nets (runs/part-eco-4.rst). The
-# stage therefore runs in separate sessions, chosen by ECO_STEP:
+# router's patch shapes (runs/part-eco-3.rst, section 6). The stage
+# therefore runs in separate sessions, chosen by ECO_STEP:
 #   timing  extracts 5_route.odb and reports its slack and port skew
 #   repair  reads 5_route.odb afresh with that extraction, repairs what
 #           misses and routes the changes, or passes the database through
@@ -14,7 +13,7 @@
 #           5_4_eco.odb
 
 # Margins in ps
-set hold_margin  10.0
+set hold_margin  5.0
 set setup_margin 5.0
 
 set unchecked 5_4_eco_unchecked.odb
@@ -40,9 +39,7 @@ proc read_timing {spef} {
     }
 
     # The port budgets count from the mean arrival of the tree as it stands
-    set ::clock_tree_built 1
-    read_sdc $::env(PART_SDC)
-    set_propagated_clock [all_clocks]
+    read_eco_constraints
     foreach corner $::env(CORNERS) {
         read_spef -corner $corner $spef
     }
@@ -240,6 +237,52 @@ proc route_changes {} {
     return $violations
 }
 
+# Hold endpoints at FF that the resizer leaves below the margin (RSZ-0064)
+# get a buffer at the load pin, one a round: the slowest flavour of
+# BUFx2 whose delay at SS (about 30, 23 and 18 ps for R, L and SL) the
+# endpoint's setup still has room for
+proc hold_buffers {margin setup_margin} {
+    set flavours {BUFx2_ASAP7_75t_R 30.0 BUFx2_ASAP7_75t_L 23.0 BUFx2_ASAP7_75t_SL 18.0}
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inserted 0
+    for {set round 1} {$round <= 6} {incr round} {
+        set misses {}
+        foreach path_end [find_timing_paths -path_delay min -corner fast -slack_max $margin \
+                              -group_path_count 10000 -endpoint_path_count 1] {
+            lappend misses [get_full_name [$path_end pin]]
+        }
+        set count 0
+        foreach name $misses {
+            set pin [get_pins $name]
+            set setup [sta::time_sta_ui [[lindex [find_timing_paths -path_delay max -corner slow \
+                -to $pin -endpoint_path_count 1] 0] slack]]
+            set master ""
+            foreach {flavour delay} $flavours {
+                if {$setup >= $setup_margin + $delay} {
+                    set master $flavour
+                    break
+                }
+            }
+            if {$master eq ""} {
+                utl::warn FLW 979 [format "%s: setup %.1f ps at SS leaves no room for a hold buffer" $name $setup]
+                continue
+            }
+            set location [[sta::sta_to_db_inst [$pin instance]] getLocation]
+            insert_buffer -buffer_cell $master -load_pins $pin \
+                -buffer_name eco_hold_${round}_$count -net_name eco_hold_net_${round}_$count \
+                -location [list [expr {[lindex $location 0] / double($dbu)}] [expr {[lindex $location 1] / double($dbu)}]]
+            incr count
+        }
+        utl::info FLW 980 "round $round: [llength $misses] hold endpoints at FF below $margin ps, $count buffers"
+        incr inserted $count
+        if {$count == 0} {
+            break
+        }
+    }
+    return $inserted
+}
+
 # ---------------------------------------------------------------------
 # Timing of a routed database
 # ---------------------------------------------------------------------
@@ -289,34 +332,32 @@ if {$hold >= $hold_margin && $setup >= $setup_margin} {
 remove_fillers
 set before [cell_list]
 
-# The resizer works inside a global route with the M6 window, started
-# afresh: without any global route its first resize crashed in the
-# router's database callback (signal 11 in addDirtyNet), and pin swaps
-# stay off. On partition route 5's routed database this stage still
-# stops with RSZ-0074 after three resizes: the route tree of the net of
-# a tree-stage hold buffer (hold26238, four pins within 1.4 um) reaches
-# 1 of its 3 loads, whether the global route starts empty, from the
-# stage's guides or afresh, with buffer removal on or off, and with the
-# net and its cells set dont_touch, or with setup repaired only by cells
-# of the same footprint and no new buffers.
+# The resizer repairs hold only, inside an incremental global route with
+# the M6 window: without any global route its first resize crashed in the
+# router's database callback (signal 11 in addDirtyNet), and its setup
+# moves stopped with RSZ-0074 on partition route 5 (no route tree for the
+# net of a tree-stage hold buffer) in nine variants. The threshold-voltage
+# stage that follows repairs setup by same-footprint swaps. A full global
+# route here gave every net new guides, and the detailed route then
+# routed the whole partition again.
 source [file join [file dirname [info script]] grt_m6.tcl]
-global_route
+global_route -start_incremental
 read_timing $before_spef
 
-repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning -skip_pin_swap -verbose
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+hold_buffers $hold_margin $setup_margin
 report_slack repair
 
 set changed [changed_cells $before]
 utl::info FLW 959 "[dict size $changed] cells added or resized"
 legalize_changes $changed
 
-# The changed nets lose their wires, and a second global route gives
-# them guides; the detailed router keeps every other wire
+# The changed nets lose their wires and get guides as the incremental
+# global route ends; the detailed router keeps every other wire
 set nets [touched_nets $before]
 set destroyed [destroy_wires $nets]
 utl::info FLW 953 "[llength $nets] nets on new, resized, moved or reconnected cells, $destroyed wires removed"
-global_route
+global_route -end_incremental
 
 # ---------------------------------------------------------------------
 # Route and fill

@@ -73,9 +73,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 set spef $::env(RESULTS_DIR)/5_5_vt_eco.spef
 write_spef $spef
 estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $::env(PART_SDC)
-set_propagated_clock [all_clocks]
+read_eco_constraints
 foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
 }
