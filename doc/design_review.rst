@@ -134,7 +134,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
    * - S3
      - serious
      - With all four children hit, the reserve allows few visits in flight. The 16-level spine of four internal children gives 1,639 ray-node tests a kcycle for one box unit (82% of peak), because each side visit holds the entries and chunks of its leaf and empty children until it completes. From four root groups, 15 pending level-1 visits hold the reserve at 43 entries, so the spine's visits run one at a time and give 1,769.
-     - Entries and chunks of children that are not internal are released when the node arrives, and completion releases only internal children that no ray hit. The reserve is replaced by a depth-first bound that counts, level by level, the entries a depth-first traversal still has to carry (specification, section 5). The two-group spine then gives 1,991, the four-group spine 1,995, and the workload 1,823.
+     - Entries and chunks of children that are not internal are released when the node arrives, and completion releases only internal children that no ray hit. The reserve is replaced by a depth-first bound that counts, level by level, the entries a depth-first traversal still has to carry (specification, section 5). The two-group spine then gives 1,988, the four-group spine 1,995, and the workload 1,828.
      - Bench run ``test=branching`` (``branching_tests_per_kcycle`` and ``branching_groups_tests_per_kcycle``, each bound at 1,800), and RTL assertions in every run: no entry, list or chunk released twice, chunks matched to lists, pool full at batch end, no list or chunk left at batch start, pending count matched to the queues, deepest visit never refused with nothing in flight
 
 2. Open items
@@ -144,13 +144,13 @@ S3 is closed. Both branching figures come from the run with plusargs
 ``+test=branching +box_units=1``, on spines of 16 levels in which every
 visit passes its rays to four internal children and each side child ends
 in a leaf at the next level. The first, from the second batch of the
-four-wide spine of ``test=fanout``, rose from 1,639 to 1,991 ray-node
+four-wide spine of ``test=fanout``, rose from 1,639 to 1,988 ray-node
 tests a kcycle for one box unit with the release at node arrival. The
 second comes from a spine over the whole scene from four root groups,
 with 16 rays of every root group in each partition on every list. It
 rose from 1,769 to 1,995 with the depth-first bound, and from 1,605,
 1,708 and 1,933 to 1,991, 1,994 and 1,998 with 8, 12 and 64 rays a list.
-The run with plusargs ``+test=workload +box_units=1`` gives 1,823, against
+The run with plusargs ``+test=workload +box_units=1`` gives 1,828, against
 1,820 with the former reserve, because its visits are held back by leaf
 records on ``leaf_out`` rather than by admission.
 

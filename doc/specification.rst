@@ -58,10 +58,11 @@ The top contains the units listed below.
 +------------------+-------------------------------------------------------------+
 | ``leaf_arb``     | Leaf link receivers, round-robin arbitration of eight       |
 |                  | partitions and the top's own records onto ``leaf_out``,     |
-|                  | through an output and a skid register beside the arbiter    |
-|                  | and a four-entry port FIFO beside the west-edge port, which |
-|                  | returns a credit a cycle after each record leaves; only the |
-|                  | FIFO's registers see ``leaf_out_ready``                     |
+|                  | through an output and a skid register and a push register   |
+|                  | beside the arbiter and a four-entry port FIFO beside the    |
+|                  | west-edge port, which returns a credit a cycle after each   |
+|                  | record leaves; only the FIFO's registers see                |
+|                  | ``leaf_out_ready``                                          |
 +------------------+-------------------------------------------------------------+
 | ``sensor_if``    | Sensor input registers, output capture, alarm               |
 |                  | distribution, status record                                 |
@@ -260,7 +261,7 @@ batches of 2,048 camera rays through a seven-level quadtree over a 128 x
 scene and pass through a grid of 64 x 32 pixels 0.125 apart. Its visits
 hold 24 to 29 rays a list in each partition on average, it makes 0.162
 leaf records for each ray-node test, and the node cache answers each
-request after 4 to 8 cycles. It gives 1,823 ray-node tests a kcycle with
+request after 4 to 8 cycles. It gives 1,828 ray-node tests a kcycle with
 44 records. Under the admission rule that section 5 replaced, it gave
 1,720 with 20 records, 1,805 with 40 and 1,820 with 44.
 
@@ -368,7 +369,7 @@ removed, the pool ran out there after 18 node requests.
 The bench run ``test=branching`` measures admission with one box unit on
 two spines of 16 levels whose visits pass their rays to four internal
 children. On the first, from two root groups with about 12 rays a list,
-the release at node arrival raised the rate from 1,639 to 1,991 ray-node
+the release at node arrival raised the rate from 1,639 to 1,988 ray-node
 tests a kcycle, because each side visit had held the entries of its leaf
 and empty children until it completed. The second spans the whole scene
 from four root groups, with the same number of rays of every root group
@@ -474,14 +475,18 @@ the fourth cycle. A ray is issued when it enters box setup.
 ========
 
 ``rst_n`` is registered at the top (stage 1) and reaches the partitions
-through two more stages. The top's logic is in reset while stage 1 or
-stage 3 is low, and the partitions while stage 3 is low, so both levels
-leave reset at the same edge. Messages from the partitions that left
-before their reset reach the top while the top is still in reset. The
-top's ready and valid outputs are gated with stage 1, so reset acts at the
-first edge that samples the pin low. The minimum length of 8 cycles covers
-the three stages, the one-cycle crossings both ways and the partitions'
-output registers.
+through two more stages. Each unit of the top has its own reset register,
+loaded with stage 1 AND stage 2, so the top's logic is in reset while
+stage 2 or stage 3 is low, and the partitions while stage 3 is low. Both
+levels leave reset at the same edge. The copies start each unit's reset
+fan-out beside the unit, and synthesis keeps them apart. Messages from the
+partitions that left before their reset reach the top while the top is
+still in reset. The top's ready and valid outputs are gated with stage 1,
+and the register of ``leaf_out_valid`` with the pin itself, so reset acts
+at the ports from the first edge that samples the pin low, and the
+units' registers are cleared from the second edge after it. The minimum
+length of 8 cycles covers the three stages, the one-cycle crossings both
+ways and the partitions' output registers.
 
 8. Droop and thermal sensor
 ===========================

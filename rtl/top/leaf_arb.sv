@@ -255,8 +255,6 @@ module leaf_arb (
   assign load_out = (out_count != 2'd2);
   assign out_pop  = (out_count != 2'd0) && (arb_credits != 3'd0);
   assign out_push = load_out && grant_found;
-  assign port_push = out_pop;
-  assign port_data = out_head;
 
   always_comb begin
     selected = 64'd0;
@@ -288,6 +286,24 @@ module leaf_arb (
       if (queue_push && !error_valid && done_push) begin
         leaf_count <= 32'd0;
       end
+    end
+  end
+
+  // Push register toward the port
+  // The push and its record leave from registers, because the port FIFO
+  // stands about 400 um away. The credit is spent at the pop, so the
+  // record in this register is already counted against the FIFO.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      port_push <= 1'b0;
+    end else begin
+      port_push <= out_pop;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (out_pop) begin
+      port_data <= out_head;
     end
   end
 

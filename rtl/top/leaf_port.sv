@@ -5,9 +5,10 @@
 
 // Four entries, entry 0 the head. leaf_out_ready reaches only these
 // registers. Each record that leaves returns one credit to the arbiter a
-// cycle later, so the round trip of three cycles keeps one record a cycle
-// while the port is ready. leaf_out_valid is a register of its own, low
-// from the first edge that samples rst_n low.
+// cycle later. With the arbiter's push register the round trip is four
+// cycles, which the four entries cover at one record a cycle while the
+// port is ready. leaf_out_valid is a register of its own, low from the
+// first edge that samples rst_n low.
 module leaf_port (
   input  logic        clk,
   input  logic        rst_n,

@@ -355,6 +355,7 @@ module level_sched (
   // (top placement 3).
   logic [63:0] offered_onehot_q;
   logic [31:0] offered_pointer;
+  logic [31:0] offered_pointer_q;
   logic [5:0]  offered_next;
 
   always_comb begin
@@ -366,6 +367,14 @@ module level_sched (
         offered_next = offered_next | next_table[entry];
       end
     end
+  end
+
+  // The pointer is registered in every cycle and taken at the decision,
+  // which comes at least three cycles after the offer, so the 64-row
+  // select ends at a register. The row of an offered entry is not written
+  // while the offer stands.
+  always_ff @(posedge clk) begin
+    offered_pointer_q <= offered_pointer;
   end
 
   always_ff @(posedge clk) begin
@@ -390,7 +399,7 @@ module level_sched (
   // children left at the node's arrival.
   logic        head_ready;
   logic        finish_busy;
-  logic [3:0]  finish_level;
+  logic        finish_last;
   logic [3:0]  finish_hits;
   logic [3:0]  finish_level_next;
   logic [3:0]  head_level;
@@ -402,6 +411,8 @@ module level_sched (
   logic [3:0]  head_internal;
   logic [3:0]  head_hits;
   logic [5:0]  child_entry;
+  logic [23:0] finish_children;
+  logic [5:0]  finish_tail;
   logic [31:0] child_pointer;
 
   assign head_ready = flight_valid[flight_head] && done_got[flight_head] == 8'hff;
@@ -430,11 +441,11 @@ module level_sched (
     finish_rest[finish_child] = 1'b0;
   end
 
-  assign child_entry       = flight_children[flight_head][6*finish_child +: 6];
+  assign child_entry       = finish_children[6*finish_child +: 6];
   assign child_pointer     = head_child_pointers[32*finish_child +: 32];
 
   // A depth error waits for the record queue before the next child.
-  assign finish_step = finish_busy && !(finish_level == LEVEL_LAST && error_valid && !error_taken);
+  assign finish_step = finish_busy && !(finish_last && error_valid && !error_taken);
   assign finish_end  = (finish_start && head_hits == 4'd0) || (finish_step && finish_rest == 4'd0);
 
   always_ff @(posedge clk) begin
@@ -450,13 +461,23 @@ module level_sched (
     end
   end
 
+  // The visit's child entries and the tail of the queue that its children
+  // join are copied at the start, so that neither the flight slot select
+  // nor the tail select by level lies in front of the queue writes. Only
+  // this visit enqueues until it ends, so the copy of the tail follows
+  // each of its children.
   always_ff @(posedge clk) begin
     if (finish_start) begin
-      finish_level      <= head_level;
+      finish_last       <= head_level == LEVEL_LAST;
       finish_level_next <= head_level + 4'd1;
       finish_hits       <= head_hits;
+      finish_children   <= flight_children[flight_head];
+      finish_tail       <= queue_tail[head_level + 4'd1];
     end else if (finish_step) begin
       finish_hits <= finish_rest;
+      if (!finish_last) begin
+        finish_tail <= child_entry;
+      end
     end
   end
 
@@ -466,6 +487,7 @@ module level_sched (
 
   logic        enqueue;
   logic [5:0]  enqueue_entry;
+  logic [5:0]  enqueue_tail;
   logic [3:0]  enqueue_level;
   logic [31:0] enqueue_pointer;
   logic [63:0] finish_release;
@@ -538,7 +560,7 @@ module level_sched (
     enqueue_pointer = root_pointer;
     if (admit_state == ADMIT_INIT) begin
       enqueue = 1'b1;
-    end else if (finish_step && finish_level != LEVEL_LAST) begin
+    end else if (finish_busy && !finish_last) begin
       enqueue         = 1'b1;
       enqueue_entry   = child_entry;
       enqueue_level   = finish_level_next;
@@ -572,6 +594,7 @@ module level_sched (
   logic dequeue_refill;
 
   assign dequeue_single = queue_head[offered_level_q] == queue_tail[offered_level_q];
+  assign enqueue_tail   = admit_state == ADMIT_INIT ? queue_tail[0] : finish_tail;
   assign dequeue_refill = enqueue && enqueue_level == offered_level_q;
 
   always_ff @(posedge clk) begin
@@ -602,7 +625,7 @@ module level_sched (
     if (enqueue) begin
       queue_tail[enqueue_level] <= enqueue_entry;
       if (queue_valid[enqueue_level]) begin
-        next_table[queue_tail[enqueue_level]] <= enqueue_entry;
+        next_table[enqueue_tail] <= enqueue_entry;
       end
       if (!queue_valid[enqueue_level] || (dequeue && dequeue_single && dequeue_refill)) begin
         queue_head[enqueue_level] <= enqueue_entry;
@@ -611,12 +634,34 @@ module level_sched (
   end
 
   // Pointer rows, one clock gate each
+  // A row is written a cycle after its enqueue, from registers, so that
+  // neither the child select nor the entry decode lies in front of the 64
+  // clock gates and 2,048 row bits. An entry is offered no earlier than
+  // the fifth cycle after its enqueue, when its row has been written.
+  logic        pointer_write_valid_q;
+  logic [5:0]  pointer_write_entry_q;
+  logic [31:0] pointer_write_data_q;
   logic [63:0] pointer_write;
   logic [63:0] pointer_clock;
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      pointer_write_valid_q <= 1'b0;
+    end else begin
+      pointer_write_valid_q <= enqueue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (enqueue) begin
+      pointer_write_entry_q <= enqueue_entry;
+      pointer_write_data_q  <= enqueue_pointer;
+    end
+  end
+
   always_comb begin
     pointer_write = 64'd0;
-    pointer_write[enqueue_entry] = enqueue;
+    pointer_write[pointer_write_entry_q] = pointer_write_valid_q;
   end
 
   for (genvar entry = 0; entry < 64; entry++) begin : g_pointer_row
@@ -630,7 +675,7 @@ module level_sched (
     logic [31:0] row;
 
     always_ff @(posedge pointer_clock[entry]) begin
-      row <= enqueue_pointer;
+      row <= pointer_write_data_q;
     end
 
     assign pointer_table[entry] = row;
@@ -763,14 +808,14 @@ module level_sched (
       if (error_taken) begin
         error_valid <= 1'b0;
       end
-      if (finish_step && finish_level == LEVEL_LAST) begin
+      if (finish_step && finish_last) begin
         error_valid <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (finish_step && finish_level == LEVEL_LAST) begin
+    if (finish_step && finish_last) begin
       error_pointer <= child_pointer;
     end
   end
@@ -836,7 +881,7 @@ module level_sched (
           decide_valid   <= 1'b1;
           decide_commit  <= accepted_q;
           commit_valid   <= accepted_q;
-          commit_pointer <= offered_pointer;
+          commit_pointer <= offered_pointer_q;
           if (!accepted_q && flight_count != 3'd0 && !finish_end) begin
             wait_completion <= 1'b1;
           end
@@ -914,6 +959,14 @@ module level_sched (
         else $error("level_sched: committed visit not at the head of its queue");
       assert (!(admit_state == ADMIT_DECIDE) || (offered_onehot_q == (64'd1 << offered_entry_q)))
         else $error("level_sched: one-hot offered entry disagrees with its index");
+      assert (!((admit_state == ADMIT_WAIT || admit_state == ADMIT_DECIDE) && pointer_write_valid_q && pointer_write_entry_q == offered_entry_q))
+        else $error("level_sched: pointer row of the offered entry written during its offer");
+      assert (!(admit_state == ADMIT_DECIDE) || offered_pointer_q == offered_pointer)
+        else $error("level_sched: registered offered pointer differs from its row");
+      assert (!finish_busy || finish_children == flight_children[flight_head])
+        else $error("level_sched: copied child entries differ from the flight slot");
+      assert (!enqueue || enqueue_tail == queue_tail[enqueue_level])
+        else $error("level_sched: copied queue tail differs from the tail");
       assert (!(admit_state == ADMIT_IDLE && test_valid_q && test_free_q && flight_count == 3'd0 && !admit))
         else $error("level_sched: deepest visit refused with nothing in flight");
       assert ((queue_valid == 16'd0) == (pending_count == 7'd0) && pending_count <= POOL_SIZE)

@@ -90,33 +90,70 @@ module ray_intake (
 
   // Accepted ray count and batch limit. The count holds the rays up to
   // the staged record; last_now says whether a ray on the pins now is
-  // the batch's last, from registers only.
+  // the batch's last. It is formed a cycle ahead in last_now_q, from the
+  // next count and the record on the pins, so that no comparison or
+  // decode of the staged record lies in front of ready_q. The batch size
+  // changes only by a register write, whose hold keeps ready low until
+  // last_now_q has seen the new size.
   logic [11:0] accept_count;
+  logic [11:0] count_next;
   logic [12:0] count_plus_one;
   logic [12:0] count_plus_two;
+  logic [12:0] count_plus_three;
+  logic        limit_one_next;
+  logic        limit_two_next;
+  logic        pin_is_ray;
+  logic        pin_is_end;
+  logic        last_next;
+  logic        last_now_q;
 
-  assign count_plus_one = {1'b0, accept_count} + 13'd1;
-  assign count_plus_two = {1'b0, accept_count} + 13'd2;
+  assign count_plus_one   = {1'b0, accept_count} + 13'd1;
+  assign count_plus_two   = {1'b0, accept_count} + 13'd2;
+  assign count_plus_three = {1'b0, accept_count} + 13'd3;
 
+  // Count after the staged record, and the limit for the next ray
+  // without and with one more ray before it
   always_comb begin
     if (stage_accept_q & starts_batch) begin
-      last_now = batch_size <= 12'd1;
+      count_next     = 12'd0;
+      limit_one_next = batch_size <= 12'd1;
+      limit_two_next = batch_size <= 12'd2;
     end else if (stage_accept_q & is_ray) begin
-      last_now = count_plus_two >= {1'b0, batch_size};
+      count_next     = count_plus_one[11:0];
+      limit_one_next = count_plus_two >= {1'b0, batch_size};
+      limit_two_next = count_plus_three >= {1'b0, batch_size};
     end else begin
-      last_now = count_plus_one >= {1'b0, batch_size};
+      count_next     = accept_count;
+      limit_one_next = count_plus_one >= {1'b0, batch_size};
+      limit_two_next = count_plus_two >= {1'b0, batch_size};
+    end
+  end
+
+  // The record accepted now is the staged record of the next cycle
+  assign pin_is_ray = pin_type == TYPE_RAY;
+  assign pin_is_end = pin_type == TYPE_END;
+
+  always_comb begin
+    if (accept & ((pin_is_ray & last_now_q) | pin_is_end)) begin
+      last_next = batch_size <= 12'd1;
+    end else if (accept & pin_is_ray) begin
+      last_next = limit_two_next;
+    end else begin
+      last_next = limit_one_next;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       accept_count <= 12'd0;
-    end else if (stage_accept_q & starts_batch) begin
-      accept_count <= 12'd0;
-    end else if (stage_accept_q & is_ray) begin
-      accept_count <= count_plus_one[11:0];
+      last_now_q   <= 1'b0;
+    end else begin
+      accept_count <= count_next;
+      last_now_q   <= last_next;
     end
   end
+
+  assign last_now = last_now_q;
 
   // Ready control. The state after the staged record: a batch start
   // sets traversal, and the batch-done record of the batch before clears
@@ -145,14 +182,20 @@ module ray_intake (
     end
   end
 
-  // The next ready is the ready of the state after the record on the
-  // pins too: a register term and a short term of the pins' type bits.
-  // A record accepted on the pins stops ready when it is a write, a
-  // status request, a batch end, or the batch's last ray.
+  // The ready of the state after the staged record is registered in
+  // ready_base_q, so that ready_q sees it a cycle late and the long cone
+  // of counts, holds and batch state ends at a register of its own. A
+  // record accepted on the pins stops ready at once when it is a write, a
+  // status request, a batch end, or the batch's last ray, and the same
+  // stop clears ready_base_q for the cycle in which the staged record
+  // has not yet reached the hold and traversal state. Ready therefore
+  // rises a cycle later than that state allows and never early.
   logic       ready_base;
+  logic       ready_base_q;
   logic       kill_low;
   logic       kill_odd;
   logic       kill_type;
+  logic       kill;
   logic       ready_next;
 
   assign ready_base = !status_busy && hold_next == 2'd0 && !traversal_next;
@@ -161,17 +204,22 @@ module ray_intake (
   // Types 3 (end) and 1 (ray): bit 0 high, bit 2 low
   assign kill_odd   = pin_type[0] && !pin_type[2] && (pin_type[1] || last_now);
   assign kill_type  = !pin_type[3] && (kill_low || kill_odd);
-  assign ready_next = ready_base && !(accept && kill_type);
+  assign kill       = accept && kill_type;
+  assign ready_next = ready_base_q && !kill;
 
+  // The engine is idle after reset, so ready_base_q starts high and
+  // ready_q rises at the first edge out of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q     <= 1'b0;
-      traversal_q <= 1'b0;
-      hold_q      <= 2'd0;
+      ready_q      <= 1'b0;
+      ready_base_q <= 1'b1;
+      traversal_q  <= 1'b0;
+      hold_q       <= 2'd0;
     end else begin
-      ready_q     <= ready_next;
-      traversal_q <= traversal_next;
-      hold_q      <= hold_next;
+      ready_q      <= ready_next;
+      ready_base_q <= ready_base && !kill;
+      traversal_q  <= traversal_next;
+      hold_q       <= hold_next;
     end
   end
 
@@ -187,17 +235,31 @@ module ray_intake (
     end
   end
 
-  // The factored ready equals the plain one: no traversal, no hold and
-  // no status busy once the record on the pins is applied as well.
+  // The registered ready is never high where the plain one is low: no
+  // traversal, no hold and no status busy once the record on the pins is
+  // applied as well. A ray accepted on the pins is the batch's last by the
+  // count and the batch size of its own cycle.
   logic pin_starts;
   logic pin_holds;
+  logic last_plain;
 
   assign pin_starts = (pin_type == TYPE_RAY && last_now) || pin_type == TYPE_END;
   assign pin_holds  = pin_type == TYPE_WRITE || pin_type == TYPE_STATUS;
 
+  always_comb begin
+    if (stage_accept_q & starts_batch) begin
+      last_plain = batch_size <= 12'd1;
+    end else if (stage_accept_q & is_ray) begin
+      last_plain = count_plus_two >= {1'b0, batch_size};
+    end else begin
+      last_plain = count_plus_one >= {1'b0, batch_size};
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (checks_armed && rst_n) begin
-      assert (ready_next == (!(traversal_next || (accept && pin_starts)) && hold_next == 2'd0 && !(accept && pin_holds) && !status_busy)) else $error("ray_intake: factored ready differs");
+      assert (!ready_next || (!(traversal_next || (accept && pin_starts)) && hold_next == 2'd0 && !(accept && pin_holds) && !status_busy)) else $error("ray_intake: registered ready high where the plain ready is low");
+      assert (!accept || last_now == last_plain) else $error("ray_intake: batch's last ray differs from the count");
       // A batch's first record never reaches the stage in the cycle its
       // batch-done record of the batch before leaves
       assert (!(stage_accept_q && starts_batch && batch_done_sent)) else $error("ray_intake: batch start against batch-done");

@@ -28,15 +28,78 @@ module rte_top (
   logic reset_stage1;
   logic reset_stage2;
   logic reset_stage3;
-  logic top_reset_n;
 
-  // The top is in reset while stage 1 or stage 3 is low. Registering rst_n AND stage 2 gives
-  // exactly that product, and its wide fan-out then starts at a flop.
   always_ff @(posedge clk) begin
     reset_stage1 <= rst_n;
     reset_stage2 <= reset_stage1;
     reset_stage3 <= reset_stage2;
-    top_reset_n  <= rst_n & reset_stage2;
+  end
+
+  // Unit resets
+  // Each unit has its own reset register, loaded with stage 1 AND stage 2,
+  // so that its wide fan-out starts beside the unit. A unit is in reset
+  // while stage 2 or stage 3 is low and leaves it at the edge where the
+  // partitions do. The copies are equal, so each process is kept, or
+  // synthesis would merge them into one register.
+  logic reset_config_n;
+  logic reset_intake_n;
+  logic reset_sensor_n;
+  logic reset_sched_n;
+  logic reset_fetch_n;
+  logic reset_arbiter_n;
+  logic reset_port_n;
+  logic reset_column0_n;
+  logic reset_column1_n;
+  logic reset_column2_n;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_config_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_intake_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_sensor_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_sched_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_fetch_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_arbiter_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_port_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_column0_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_column1_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_column2_n <= reset_stage1 & reset_stage2;
   end
 
   // Chains are stitched in the layout
@@ -55,7 +118,7 @@ module rte_top (
 
   cfg_regs u_cfg_regs (
     .clk              (clk),
-    .rst_n            (top_reset_n),
+    .rst_n            (reset_config_n),
     .write_valid      (write_valid),
     .write_address    (write_address),
     .write_data       (write_data),
@@ -80,7 +143,7 @@ module rte_top (
 
   ray_intake u_ray_intake (
     .clk             (clk),
-    .rst_n           (top_reset_n),
+    .rst_n           (reset_intake_n),
     .reset_stage1    (reset_stage1),
     .scan_en         (scan_en),
     .ray_in_valid    (ray_in_valid),
@@ -125,7 +188,7 @@ module rte_top (
 
   sensor_if u_sensor_if (
     .clk              (clk),
-    .rst_n            (top_reset_n),
+    .rst_n            (reset_sensor_n),
     .scan_mode        (scan_mode),
     .sensor_enable    (sensor_enable),
     .sensor_trim      (sensor_trim),
@@ -172,7 +235,7 @@ module rte_top (
 
   level_sched u_level_sched (
     .clk                 (clk),
-    .rst_n               (top_reset_n),
+    .rst_n               (reset_sched_n),
     .scan_en             (scan_en),
     .batch_start         (batch_start),
     .batch_rays          (batch_rays),
@@ -210,7 +273,7 @@ module rte_top (
 
   node_fetch u_node_fetch (
     .clk                 (clk),
-    .rst_n               (top_reset_n),
+    .rst_n               (reset_fetch_n),
     .reset_stage1        (reset_stage1),
     .scan_en             (scan_en),
     .commit_valid        (commit_valid),
@@ -248,7 +311,7 @@ module rte_top (
 
   leaf_arb u_leaf_arb (
     .clk             (clk),
-    .rst_n           (top_reset_n),
+    .rst_n           (reset_arbiter_n),
     .scan_en         (scan_en),
     .part_leaf_valid (part_leaf_valid),
     .part_leaf_data  (part_leaf_data),
@@ -272,7 +335,7 @@ module rte_top (
   // Leaf port FIFO beside the west-edge port
   leaf_port u_leaf_port (
     .clk             (clk),
-    .rst_n           (top_reset_n),
+    .rst_n           (reset_port_n),
     .reset_request_n (rst_n),
     .scan_en         (scan_en),
     .push            (port_push),
@@ -295,7 +358,7 @@ module rte_top (
 
   ray_column #(.PARTS(3)) u_ray_column0 (
     .clk          (clk),
-    .rst_n        (top_reset_n),
+    .rst_n        (reset_column0_n),
     .scan_en      (scan_en),
     .load_valid   ({load_valid[6], load_valid[3], load_valid[0]}),
     .load_slot    (load_slot),
@@ -309,7 +372,7 @@ module rte_top (
 
   ray_column #(.PARTS(3)) u_ray_column1 (
     .clk          (clk),
-    .rst_n        (top_reset_n),
+    .rst_n        (reset_column1_n),
     .scan_en      (scan_en),
     .load_valid   ({load_valid[7], load_valid[4], load_valid[1]}),
     .load_slot    (load_slot),
@@ -323,7 +386,7 @@ module rte_top (
 
   ray_column #(.PARTS(2)) u_ray_column2 (
     .clk          (clk),
-    .rst_n        (top_reset_n),
+    .rst_n        (reset_column2_n),
     .scan_en      (scan_en),
     .load_valid   ({load_valid[5], load_valid[2]}),
     .load_slot    (load_slot),
