@@ -19,10 +19,11 @@ gds   = "build/part/results/asap7/rte_part/base/6_final.gds"
 # Modes
 # ---------------------------------------------------------------------
 
-# The SDC sets scan_en and the clock period from SIGNOFF_MODE
+# The SDC sets scan_en and the clock period from SIGNOFF_MODE; functional
+# mode also cuts the chain inputs, whose SI pins capture nothing there
 [[mode]]
 name = "func"
-sdc  = ["flow/part/rte_part.sdc"]
+sdc  = ["flow/part/rte_part.sdc", "flow/part/rte_part_func.sdc"]
 
 [[mode]]
 name = "shift"
