@@ -251,12 +251,12 @@ endif
 # prerequisite. The signature fails on a missing SPEF.
 $(HANDOFF_STAMPS)/part.sig: $(PART_VIEWS) $(PART_SOURCE) $(filter %.gds,$(PART_LAYOUT))
 $(HANDOFF_STAMPS)/part.sig: private STAMP_FILES = $(PART_VIEWS) $(PART_SOURCE) $(PART_LAYOUT) \
-    flow/part/rte_part.sdc flow/common/write_handoff.tcl signoff/rte_part.toml
+    flow/part/rte_part.sdc flow/part/rte_part_func.sdc flow/common/write_handoff.tcl signoff/rte_part.toml
 $(HANDOFF_STAMPS)/part.sig: private STAMP_TEXT = $(PART_ABSTRACT_SOURCE) $(PART_MODES)
 
 PART_HANDOFF_RUN = $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/write_handoff.tcl \
     HANDOFF_SOURCE=$(PART_ABSTRACT_SOURCE) HANDOFF_DIR=$(CURDIR)/$(HANDOFF_PART) \
-    HANDOFF_SDC=$(CURDIR)/flow/part/rte_part.sdc
+    HANDOFF_SDC=$(CURDIR)/flow/part/rte_part.sdc HANDOFF_FUNC_SDC=$(CURDIR)/flow/part/rte_part_func.sdc
 
 $(PART_HANDOFF) &: $(HANDOFF_STAMPS)/part.sig
 	rm -rf $(HANDOFF_PART)

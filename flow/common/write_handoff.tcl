@@ -53,6 +53,10 @@ if {$source_stage eq "6_final"} {
 
 set ::env(SIGNOFF_MODE) $mode
 read_sdc $::env(HANDOFF_SDC)
+# The partition's functional mode also reads its cut of the chain inputs
+if {$mode eq "func" && [info exists ::env(HANDOFF_FUNC_SDC)]} {
+    read_sdc $::env(HANDOFF_FUNC_SDC)
+}
 if {$clocked} {
     set_propagated_clock [all_clocks]
 }
