@@ -8,7 +8,8 @@
 # therefore runs in separate sessions, chosen by ECO_STEP:
 #   timing  extracts 5_route.odb and reports its slack and port skew
 #   repair  reads 5_route.odb afresh with that extraction, repairs what
-#           misses and routes the changes, or passes the database through
+#           misses and routes every signal net again, or passes the
+#           database through
 #   check   extracts the result, stops on a hold miss, and names it
 #           5_4_eco.odb
 
@@ -199,10 +200,9 @@ proc destroy_wires {names} {
     return $count
 }
 
-# The router keeps every wire and routes the nets without one. It can
-# stop on a pin without access point (DRT-1231) on a net that the ECO
-# did not touch; that net then loses its wire too and the route starts
-# again.
+# The router routes the nets without a wire. It can stop on a pin
+# without access point (DRT-1231); that pin's net then loses its wire too
+# and the route starts again.
 proc route_changes {} {
     set block [ord::get_db_block]
     set report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
@@ -337,9 +337,7 @@ set before [cell_list]
 # router's database callback (signal 11 in addDirtyNet), and its setup
 # moves stopped with RSZ-0074 on partition route 5 (no route tree for the
 # net of a tree-stage hold buffer) in nine variants. The threshold-voltage
-# stage that follows repairs setup by same-footprint swaps. A full global
-# route here gave every net new guides, and the detailed route then
-# routed the whole partition again.
+# stage that follows repairs setup by same-footprint swaps.
 source [file join [file dirname [info script]] grt_m6.tcl]
 global_route -start_incremental
 read_timing $before_spef
@@ -352,12 +350,20 @@ set changed [changed_cells $before]
 utl::info FLW 959 "[dict size $changed] cells added or resized"
 legalize_changes $changed
 
-# The changed nets lose their wires and get guides as the incremental
-# global route ends; the detailed router keeps every other wire
-set nets [touched_nets $before]
-set destroyed [destroy_wires $nets]
-utl::info FLW 953 "[llength $nets] nets on new, resized, moved or reconnected cells, $destroyed wires removed"
+# Every signal net then loses its wire, and a global route from the start
+# gives each its guides. On partition route 5, routing only the changed
+# nets among the kept wires stopped three times on pins without access
+# point and ended its 64 iterations with 1,102 violations (metal spacing
+# on M2 beside gated clock nets).
 global_route -end_incremental
+set nets [touched_nets $before]
+utl::info FLW 953 "[llength $nets] nets on new, resized, moved or reconnected cells"
+set signal_nets [lmap net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    $net getName
+}]
+utl::info FLW 981 "[destroy_wires $signal_nets] signal wires removed"
+global_route
 
 # ---------------------------------------------------------------------
 # Route and fill
