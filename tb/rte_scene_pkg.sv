@@ -1247,4 +1247,63 @@ package rte_scene_pkg;
     return ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], FP_POS_INF, id);
   endfunction
 
+  // ===================================================================
+  // Offset products just below an RP step
+  // ===================================================================
+
+  // Node at the origin with unit scale and one leaf child, flat at the
+  // origin on every axis, so that its slab bounds are the offsets alone
+  function automatic logic [31:0] build_step_node();
+    logic [31:0] pointer;
+    node_t node;
+    pointer = new_pointer();
+    node = empty_node(32'd0, 32'd0, 32'd0, 8'd127);
+    set_child(node, 0, LEAF, new_leaf(), '0, '0);
+    node_memory[pointer] = node_word(node);
+    return pointer;
+  endfunction
+
+  // Entry probe of axis a. The significands of d_lo and of the inverse
+  // direction multiply to 1 to 255 units below a multiple of 2^23 (of 2^24
+  // once the product reaches 2^35), which is the next RP step, and RD drops
+  // almost a whole step. Half of the differences are inexact. The product
+  // is positive, t-max is the model's entry or one RP step below it, and
+  // the other axes are infinite at the node origin.
+  function automatic logic [255:0] step_ray(logic [511:0] node, int a, logic below, logic [27:0] id);
+    /* verilator no_inline_task */
+    logic [31:0] origin [3];
+    logic [31:0] inverse [3];
+    logic [11:0] difference;
+    logic [23:0] direction;
+    int multiple;
+    longint unsigned boundary;
+    longint unsigned product;
+    logic sign;
+    rp_t tn;
+    rp_t tf;
+    logic [31:0] tmax;
+    logic [255:0] ray;
+    do begin
+      difference = {1'b1, 11'($urandom)};
+      multiple = int'(difference) + 1 + int'($urandom_range(int'(difference) - 1));
+      boundary = longint'(multiple) << 23;
+      direction = 24'((boundary - 64'd1) / longint'(difference));
+      product = longint'(difference) * longint'(direction);
+    end while ((multiple > 4096 && multiple % 2 == 1) || boundary - product > 64'd255);
+
+    // A negative origin gives a positive difference, and the inverse
+    // direction takes the difference's sign
+    sign = 1'($urandom);
+    for (int axis = 0; axis < 3; axis++) begin
+      origin[axis] = 32'd0;
+      inverse[axis] = infinite_encoding();
+    end
+    origin[a] = {sign, 8'(121 + $urandom_range(12)), difference[10:0], $urandom_range(1) ? 12'($urandom) : 12'd0};
+    inverse[a] = {!sign, 8'(121 + $urandom_range(12)), direction[22:0]};
+    ray = ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], FP_POS_INF, id);
+    ray_slab(ray, node, 0, a, tn, tf);
+    tmax = fp32_of_rp(below ? tn - 20'd1 : tn);
+    return ray_word(origin[0], origin[1], origin[2], inverse[0], inverse[1], inverse[2], tmax, id);
+  endfunction
+
 endpackage

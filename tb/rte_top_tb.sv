@@ -1230,6 +1230,7 @@ module rte_top_tb;
   localparam int PROBE_BATCHES = 24;
   localparam int PROBE_RAYS    = 512;
   localparam int EDGE_BATCHES  = 6;
+  localparam int STEP_BATCHES  = 2;
 
   // Two plain axes for each theme, so that each axis is probed in one of them
   localparam int EDGE_THEMES [3] = '{THEME_FAR, THEME_CARRY, THEME_TOP};
@@ -1380,6 +1381,24 @@ module rte_top_tb;
     send_one(register_write(8'h00, probe_root));
     send_rays(rays);
     send_one(batch_end());
+
+    // offset products just below an RP step
+    // Every fourth ray stops one RP step short of its entry. The axis
+    // changes every eight rays, which spreads each axis over all partitions.
+    probe_root = build_step_node();
+    node = node_memory[probe_root];
+    for (int b = 0; b < STEP_BATCHES; b++) begin
+      first = take_ids(PROBE_RAYS);
+      rays.delete();
+      for (int k = 0; k < PROBE_RAYS; k++) begin
+        ray = step_ray(node, (k >> 3) % 3, k % 4 == 3, first + 28'(k));
+        sb.check(node_hits(ray, node)[0] == (k % 4 != 3), $sformatf("model's entry of step probe %h", ray));
+        rays.push_back(ray);
+      end
+      send_one(register_write(8'h00, probe_root));
+      send_rays(rays);
+      send_one(batch_end());
+    end
     drain("planes");
   endtask
 
