@@ -105,9 +105,9 @@ are marked.
 | Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top, with sensor views that gave the outputs 6 ps early at the smallest load (213.95 ps, corrected to 220 ps at no load by commit 180f08a) | `scripts/targets/sensor_slack.tcl`, top route 10 |
 | Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps). Scan budgets from the falling edge and case-held groups are read correctly from commit 5b3316e, which has not run on a routed top | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,828 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL (1,720 with 20 records and the former admission reserve, the depth of the routed databases). Branching spines of four internal children: 1,988 from two root groups and 1,995 from four (1,769 with the former reserve) | bench `test=workload` and `test=branching` (bench of commit 8849010) |
-| Bench | every run passes, under 40 s together | 15 of 15 items; the runs simulate in 19.0 s with the offset step probes of `test=planes`, 55 s with the bench's build (commit a9547c5) | `signoff run --only bench` |
+| Bench | every run passes, under 40 s together | 15 of 15 items; the runs simulate in 19.0 s with the offset step probes of `test=planes` (commit 2286daf), 55 s with the bench's build (commit a9547c5) | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels; top 99.02% of lines and 98.89% of branches (bench of commit 8849010) | `signoff run --only coverage` |
-| Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20 (bench with the offset step probes); partition 28 of 30 and 18 of 20 with its extra bench, 27 of 30 and 17 of 20 by the design's own bench alone (bench of commit a9547c5) | `signoff run --only mutants` |
+| Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20 (bench of commit 2286daf); partition 28 of 30 and 18 of 20 with its extra bench, 27 of 30 and 17 of 20 by the design's own bench alone (bench of commit a9547c5) | `signoff run --only mutants` |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
@@ -117,8 +117,8 @@ routed guides with the sign-off constraints of each mode, not from
 
 ### Surviving mutants
 
-The top's draw leaves three survivors (bench with the offset step
-probes), so each stays listed as a weakness of the bench:
+The top's draw leaves three survivors (bench of commit 2286daf), so each
+stays listed as a weakness of the bench:
 
 - `level_sched.sv:380`, `offered_last_q` stuck at 1. The register is read
   only when an offer is cancelled, and a cancel needs a partition to refuse
