@@ -531,3 +531,12 @@ routing.
      - --
      - not routed
      - --
+   * - Top placement 22, unit reset registers, leaf push and pointer-row registers (top-place-22.rst)
+     - 1b492f3 (RTL of 8849010)
+     - detailed placement
+     - -518.4 (end of the hook's repair), -518.5 in an own session
+     - -564,311 (end of the hook's repair)
+     - --
+     - --
+     - not routed
+     - --
