@@ -33,18 +33,17 @@ The views, the partition's sign-off and the top's layout have not run
 since the machine was replaced.
 
 The top's revised floorplan (inside corner by the plan's rule, node pins
-on both notch faces, the node register copies in channels V1 and V2) has
-not yet been placed to the end. Top placements 19 to 21
-(runs/top-place-19.rst to runs/top-place-21.rst) ran on the partition's
-clock-tree views. The leaf port now stands in the west strip beside its
-pins, and the placer's timing buffers are removed before the repair that
-follows global placement. Placement 21 entered the placement hook's setup
-repair at -576.1 ps (4,010 endpoints, 46,053 movable cells) against
--882.4 ps (5,769 endpoints, 60,089 cells) in placement 19, and that
-repair stopped improving at -322.5 ps (`u_ray_intake/ready_q`). The misses
-left are the pointer rows of `u_level_sched`, the node bus through its
-buffer trees, the reset's fan-out and the leaf arbiter's push to the
-port.
+on both notch faces, the node register copies in channels V1 and V2) was
+placed to the end by top placement 22 (runs/top-place-22.rst), on the
+partition's clock-tree views and the RTL of commit 8849010, which gives
+each unit a reset register of its own, sends the leaf push from
+registers and writes the scheduler's pointer rows from registers. Its
+setup repair ends at -518.4 ps with 2,629 failing endpoints: the leaf
+arbiter's select crosses the arbiter's spread between the partitions'
+leaf pins, `leaf_out_ready` reaches the leaf port's entries through
+565 ps of wire, and the node bus, `u_level_sched`'s `next_table` and
+scan stitches across the die follow. No clock tree or global route of
+this floorplan exists.
 
 Since top route 10 the RTL carries deeper leaf FIFO lanes (44 records,
 for the throughput goal), the release of reserved entries at node
@@ -58,8 +57,10 @@ for a recorded reason, are the arming of the partitions' checks (commit
 06408b4, top sign-off 10's gate-level simulation), the leaf FIFO depth
 (commit 99f8390, the throughput goal's report), the release at node
 arrival (commit 4a92460, review row S3), the node register copies
-(commit 19c035b, review row R3) and the depth-first admission bound
-(commit a9547c5, review row S3). Misses stand in `signoff/pending`.
+(commit 19c035b, review row R3), the depth-first admission bound
+(commit a9547c5, review row S3) and the top's registers for placement
+timing (commit 8849010, top placement 21's misses). Misses stand in
+`signoff/pending`.
 
 ## Targets
 
