@@ -108,7 +108,7 @@ proc faster_master {name} {
     return $faster
 }
 
-# Data-path cells of a path, from its endpoint back; the launching
+# Data-path cells of a path, then its capturing register; the launching
 # register, the clock tree and the ports are left out
 proc path_cells {path_end} {
     set cells {}
@@ -136,6 +136,12 @@ proc path_cells {path_end} {
             continue
         }
         lappend cells $db_inst
+    }
+    # Last the capturing register, whose faster flavour has a shorter
+    # setup time
+    set capture [sta::sta_to_db_inst [[$path_end pin] instance]]
+    if {[[$capture getMaster] isSequential] && ![[$capture getMaster] isBlock]} {
+        lappend cells $capture
     }
     return $cells
 }
