@@ -540,3 +540,12 @@ routing.
      - --
      - not routed
      - --
+   * - Partition ECO 4, hold repair and route from the start, and partition sign-off 8 (part-eco-4.rst)
+     - 0b07549 (ECO), 986baff (threshold-voltage stage)
+     - final, views and whole sign-off
+     - -4.3 (sign-off, functional mode), -76.6 (flow, scan inputs)
+     - -9.5 (sign-off, three endpoints)
+     - +4.7 at FF (sign-off)
+     - --
+     - 0 after 31 iterations of the router
+     - --

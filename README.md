@@ -9,28 +9,25 @@ for each leaf hit. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, under a top
 level that also holds the analog team's droop and thermal sensor.
 
-![Routed partition, sign-off 6](runs/part_final.png) ![Routed top, route 10](runs/top_route10.png)
+![Routed partition, sign-off 8](runs/part_eco4.png) ![Routed top, route 10](runs/top_route10.png)
 
-The design is **not signed off**. The last whole sign-offs were partition
-sign-off 6 and 7 (SIGNOFF PASS) and top sign-off 10 (SIGNOFF FAIL), on
-layouts built from an earlier RTL and flow; the build folder that held
-them was lost with its machine, so no signed-off database exists now.
-Their figures stand in the targets table below as the best measured so
-far, each with its run.
+The design is **not signed off**. The partition's whole sign-off on its
+present layout, partition sign-off 8 (runs/part-eco-4.rst), gives
+SIGNOFF FAIL with 26 checks passing: setup misses by 4.3 ps at SS in
+functional mode at three `node_data` endpoints, and the static drop on
+VDD reaches 1.058% against 1%. The top has not been laid out since
+top sign-off 10 (SIGNOFF FAIL), whose build was lost with its machine.
 
 The closure build of record runs from a clean clone with `make part` and
 then `make signoff`, resuming from the last finished stage. On a new
 machine, partition route 5 (runs/part-route-5.rst) rebuilt the partition
-from commit 3e16144 to global route with the same figures as partition
-route 4, and its detailed route ended with 0 violations after 46
-iterations (449,105 um of wire). The routed database reads setup
--84.2 ps and hold -28.9 ps at SS and -42.7 ps at FF on the flow's own
-extraction. The incremental ECO stage, which mends these, ran for the
-first time and stops: inside any global route the resizer finds no route
-tree for one tree-stage hold buffer's net (RSZ-0074), and with none open
-it crashed. Nine attempts are recorded in the run's record.
-The views, the partition's sign-off and the top's layout have not run
-since the machine was replaced.
+from commit 3e16144 to detailed route (0 violations). Partition ECO 4
+then repaired its hold at FF inside an incremental global route, with
+sign-off's input hold budget and load-pin buffers where the resizer
+stopped short, routed the partition again from a global route (0
+violations after 31 iterations), and swapped 689 cells to faster
+flavours. The partition's views and their mean clock arrivals (295.85,
+222.31 and 181.26 ps at SS, TT and FF) come from that final layout.
 
 The top's revised floorplan (inside corner by the plan's rule, node pins
 on both notch faces, the node register copies in channels V1 and V2) was
@@ -65,16 +62,17 @@ timing (commit 8849010, top placement 21's misses). Misses stand in
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records partition route 5 and top
-placement 21; the rows of the whole sign-offs stand as of the commit
-that records top sign-off 10 (runs/top-signoff-10.rst). The routed partition is the RTL of commit
-0d752b5. Top clock tree 7 is the RTL of commit 708c711 on the views of
-partition route 3; top clock tree 10, built by the flow of commit
-28291ea on the views of partition sign-off 6 and routed from its global
-route on with commit f6e28ed, was the routed top. Both use the
-partition's abstract with M6 open. None of these layouts exists any
-longer; rows from partition routes 4 and 5 and top placements 18 to 21
-are marked.
+The table stands as of the commit that records partition sign-off 8 and
+top placement 22. The partition's rows from sign-off 8 are its present
+layout, built from the partition RTL of commit 3e16144 by the flow up to
+commit 986baff. The top's rows of the whole sign-offs stand as of the
+commit that records top sign-off 10 (runs/top-signoff-10.rst): top clock
+tree 7 is the RTL of commit 708c711 on the views of partition route 3;
+top clock tree 10, built by the flow of commit 28291ea on the views of
+partition sign-off 6 and routed from its global route on with commit
+f6e28ed, was the routed top. Neither exists any longer, and neither do
+the layouts of partition sign-offs 6 and 7; rows from them and from top
+placements 18 to 22 are marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -82,11 +80,11 @@ are marked.
 | Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -69.3 ps (TNS -1.0 ns), not met; placement 12's +1.3 ps was a false credit of the ideal clock at the partition pins. On the revised floorplan -576.1 ps (TNS -92.6 ns, 4,010 endpoints) at the start of the placement hook's setup repair, not met | top placement 16 (runs/top-place-16.rst); top placement 21 (runs/top-place-21.rst) |
 | Setup at SS after global route, partition | >= 0 | -59.8 ps after the stage's repair (`u_node_buf` node inputs, behind up to five hold buffers), not met; partition route 2 read -4.4 ps | partition route 4 (runs/part-route-4.rst), the same in partition route 5 |
 | Hold after global route, partition | >= 0 | -33.7 ps in the repair's report with its 20 ps margin (`u_node_buf` node inputs); partition route 2 read +7.2 ps | partition route 4 (runs/part-route-4.rst), the same in partition route 5 |
-| Setup and hold after routing, partition (sign-off) | >= 0 | setup +5.3 ps at SS, hold +10.3 ps at FF | partition sign-off 6 (runs/part-eco-3.rst) |
-| Setup and hold after detailed routing, partition (flow) | >= 0 | setup -84.2 ps and hold -28.9 ps at SS, setup -15.0 ps and hold -42.7 ps at FF on the flow's extraction, before the ECO stage, not met | partition route 5 (runs/part-route-5.rst) |
-| Routing and DRC, partition | clean | 0 router and 0 antenna violations; DRC, LVS and routing checks pass; the detailed route of partition route 5 ends with 0 violations, not yet checked by sign-off | partition ECO 3, partition sign-off 6; partition route 5 |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 27 checks pass; at commit 06408b4 SIGNOFF PASS, 28 checks, the same figures | partition sign-off 6; partition sign-off 7 (runs/top-signoff-10.rst) |
-| Partition power | -- | 45.7 mW on the workload | partition sign-off 6 |
+| Setup and hold after routing, partition (sign-off) | >= 0 | setup -4.3 ps at SS in functional mode (three `node_data` endpoints of `u_ray_issue`, 9.5 ps in all), not met; hold +4.7 ps at FF; sign-off 6's earlier layout read +5.3 and +10.3 ps | partition sign-off 8 (runs/part-eco-4.rst) |
+| Setup and hold after detailed routing, partition (flow) | >= 0 | after the ECO stage, on the flow's extraction: setup -76.6 ps at SS (the chains' first scan inputs, which the functional mode cuts) and hold +3.8 ps at FF; before it -84.2 ps and -42.7 ps | partition ECO 4 (runs/part-eco-4.rst), partition route 5 |
+| Routing and DRC, partition | clean | 0 router and 0 antenna violations after 31 iterations (450,612 um of wire); DRC, LVS and routing checks pass | partition ECO 4, partition sign-off 8 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack and ir fail (both in `signoff/pending`); sign-off 6 and 7 of the earlier layout passed | partition sign-off 8 (runs/part-eco-4.rst) |
+| Partition power | -- | 46.3 mW on the workload | partition sign-off 8 |
 | Global route overflow, partition | 0 | 0, with the partition's signals on M6 only over the list SRAMs (577,895 um of wire) | partition route 4 (runs/part-route-4.rst) |
 | Global route overflow, top | 0 | 12,905 in the flow's global route (M6 6,283, M7 3,086), not met; 42,848 before commit f6e28ed; 10,804 on clock tree 11 from a clean checkout; 10,970 on clock tree 12 (commit aad88d7) | top route 10 (runs/top-route-10.rst); top sign-off 10, section 5 |
 | Clock tree, top | registers balanced, each partition's mean register arrival at the top registers' mean (from commit 5b3316e; trees 7 and 10 aimed at the mean less the view's `max_clock_tree_path`) | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
@@ -102,7 +100,7 @@ are marked.
 | Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the final netlists of partition ECO 3 and top route 10 |
 | Droop alarm to stalled issue | at most 4 cycles | 4 | the same |
 | List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
-| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.57% VDD and 0.55% VSS (sign-off 6); top 2.91% VDD and 2.95% VSS inside the middle column's partitions, not met; with every partition strap joined (commit ec070d1) the own analysis estimates 1.27% and 1.26% on a placed top of the revised floorplan (top drop analysis 3, runs/top-ir-3.rst), not yet judged by sign-off (tree 7: 3.60% and 2.99% in channel V2); sensor pins 0.65% (tree 7: 0.63%) | partition sign-off 6; top sign-off 10, and `scripts/targets/sensor_ir_drop.tcl` on its drop files |
+| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 1.058% VDD, not met, and 0.844% VSS at the list SRAMs' clock buffer (sign-off 8; sign-off 6's layout 0.57% and 0.55%); top 2.91% VDD and 2.95% VSS inside the middle column's partitions, not met; with every partition strap joined (commit ec070d1) the own analysis estimates 1.27% and 1.26% on a placed top of the revised floorplan (top drop analysis 3, runs/top-ir-3.rst), not yet judged by sign-off (tree 7: 3.60% and 2.99% in channel V2); sensor pins 0.65% (tree 7: 0.63%) | partition sign-off 6; top sign-off 10, and `scripts/targets/sensor_ir_drop.tcl` on its drop files |
 | Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top, with sensor views that gave the outputs 6 ps early at the smallest load (213.95 ps, corrected to 220 ps at no load by commit 180f08a) | `scripts/targets/sensor_slack.tcl`, top route 10 |
 | Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps). Scan budgets from the falling edge and case-held groups are read correctly from commit 5b3316e, which has not run on a routed top | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,828 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL (1,720 with 20 records and the former admission reserve, the depth of the routed databases). Branching spines of four internal children: 1,988 from two root groups and 1,995 from four (1,769 with the former reserve) | bench `test=workload` and `test=branching` (bench of commit 8849010) |
@@ -209,10 +207,15 @@ last to finish.
 `make signoff` has not yet run to its end from a clean checkout. An
 earlier clean clone rebuilt partition sign-off 6's layout identically at
 commit 52fa3ef (5 hours 24 minutes at 8 threads) and passed its whole
-sign-off again. The present run of record is partition route 5 (above):
-on this machine, at 8 threads, synthesis to global route took 47 minutes
-from a clean clone (most of it the global route's repair) and the
-detailed route 81 minutes.
+sign-off again. The present run of record is partition route 5 and
+partition ECO 4 (above): on this machine, at 8 threads, synthesis to
+global route took 47 minutes from a clean clone (most of it the global
+route's repair), the detailed route 81 minutes, the ECO stage's repair
+and new route 88 minutes, and the threshold-voltage stage, final stage
+and views 15 minutes; the partition's whole sign-off took 21 minutes at
+14 jobs. The ECO stage's three sessions ran by hand in that clone with
+the committed script, its stage signature written from the committed
+files; the stages after it ran by `make part part-abstract`.
 
 `make handoff` writes each level's hand-off views into `build/handoff`
 from the final databases of one build: the partition's and the top's
