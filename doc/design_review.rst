@@ -144,15 +144,13 @@ S3 is closed. Both branching figures come from the run with plusargs
 ``+test=branching +box_units=1``, on spines of 16 levels in which every
 visit passes its rays to four internal children and each side child ends
 in a leaf at the next level. The first, from the second batch of the
-four-wide spine of ``test=fanout``, rose from 1,639 to 1,988 ray-node
-tests a kcycle for one box unit with the release at node arrival. The
-second comes from a spine over the whole scene from four root groups,
-with 16 rays of every root group in each partition on every list. It
-rose from 1,769 to 1,995 with the depth-first bound, and from 1,605,
-1,708 and 1,933 to 1,991, 1,994 and 1,998 with 8, 12 and 64 rays a list.
-The run with plusargs ``+test=workload +box_units=1`` gives 1,828, against
-1,820 with the former reserve, because its visits are held back by leaf
-records on ``leaf_out`` rather than by admission.
+four-wide spine of ``test=fanout``, gives 1,988 ray-node tests a kcycle
+for one box unit. The second comes from a spine over the whole scene
+from four root groups, with 16 rays of every root group in each
+partition on every list. It gives 1,995, and 1,991, 1,994 and 1,998 with
+8, 12 and 64 rays a list. The run with plusargs
+``+test=workload +box_units=1`` gives 1,828; its visits are held back by
+leaf records on ``leaf_out`` rather than by admission.
 
 The partitions take the batch start through the column load registers,
 a cycle after ``level_sched``. The scheduler's first offer comes at

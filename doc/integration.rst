@@ -158,20 +158,10 @@ over the sensor.
 6. Known limits of this revision
 ================================
 
-The design is not signed off. The partition passes its whole sign-off
-(partition sign-off 6); the top does not. It has been rebuilt and
-routed on the partition views of that run, with 18,315 router
-violations left, most of them at the notch's inside corner, and has
-not had a sign-off run since. The open items stand in
-``signoff/pending`` and in the README's targets table. Setup at SS is
-not yet closed at the top, the partition holds about 65,000 cells
-against the plan's 28,000. The sustained workload reaches 1,820
-ray-node tests a kcycle for one box unit against the goal of 1,800 on
-the RTL with 44-record leaf FIFO lanes. The routed databases still
-carry 20-record lanes (1,720), and the deeper lanes add about 1,440
-flip-flops to each partition. A standalone Yosys mapping of ``leaf_fifo``
-to the kit's RVT cells at the typical corner gives 1,268 um2 at 44
-records against 607 um2 at 20. The 661 um2 added is more than the
-500 um2 of cells that the partition's die-area goal leaves for closure,
-so the partition is likely to outgrow its 168.5 um side at 53%
-utilization. The flow has not been run on it.
+The design is not signed off. The partition's present layout fails
+its whole sign-off on setup at SS and on static drop on VDD (partition
+sign-off 8), and the top has not been laid out on the present RTL. The
+open items stand in ``signoff/pending`` and in the README's targets
+table. The partition holds 69,196 cells after synthesis against the
+plan's 28,000. The workload of specification section 4.5 gives 1,828
+ray-node tests a kcycle for one box unit against the goal of 1,800.

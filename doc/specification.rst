@@ -262,8 +262,7 @@ scene and pass through a grid of 64 x 32 pixels 0.125 apart. Its visits
 hold 24 to 29 rays a list in each partition on average, it makes 0.162
 leaf records for each ray-node test, and the node cache answers each
 request after 4 to 8 cycles. It gives 1,828 ray-node tests a kcycle with
-44 records. Under the admission rule that section 5 replaced, it gave
-1,720 with 20 records, 1,805 with 40 and 1,820 with 44.
+44 records.
 
 5. Admission
 ============
@@ -363,37 +362,28 @@ every level queue is empty, and that the deepest pending visit is never
 refused with nothing in flight. The bench run ``test=levels`` watches the
 first 4,000 cycles of a full four-wide tree from four root groups, in
 which every visit passes its rays to four internal children, and fails
-on a pause of 1,000 cycles in its traffic. With the test of this section
-removed, the pool ran out there after 18 node requests.
+on a pause of 1,000 cycles in its traffic.
 
 The bench run ``test=branching`` measures admission with one box unit on
 two spines of 16 levels whose visits pass their rays to four internal
-children. On the first, from two root groups with about 12 rays a list,
-the release at node arrival raised the rate from 1,639 to 1,988 ray-node
-tests a kcycle, because each side visit had held the entries of its leaf
-and empty children until it completed. The second spans the whole scene
+children. The first, from two root groups with about 12 rays a list,
+gives 1,988 ray-node tests a kcycle. The second spans the whole scene
 from four root groups, with the same number of rays of every root group
-in each partition on every list. Its 16 level-1 visits wait together
-after the root visits. The former reserve, 3 * (15 - Lmin) + 1 with Lmin
-the shallowest level among the pending visits and the child levels of
-the visits in flight, the visit under test counted as in flight, then
-stood at 43 entries, so no second visit passed beside one in flight and
-the box units stood idle for about 40 cycles of each spine visit. The
-rates of the second spine with the former reserve and with the test
-above are given below, from the batch's first node request to its
-batch-done record.
+in each partition on every list, and its 16 level-1 visits wait together
+after the root visits. Its rates under the test above are given below,
+from the batch's first node request to its batch-done record.
 
-+----------------+------------------+-----------------------+
-| Rays a list    | Former reserve   | Depth-first bound     |
-+================+==================+=======================+
-| 8              | 1,605            | 1,991                 |
-+----------------+------------------+-----------------------+
-| 12             | 1,708            | 1,994                 |
-+----------------+------------------+-----------------------+
-| 16 (bench run) | 1,769            | 1,995                 |
-+----------------+------------------+-----------------------+
-| 64             | 1,933            | 1,998                 |
-+----------------+------------------+-----------------------+
++----------------+-----------------------+
+| Rays a list    | Depth-first bound     |
++================+=======================+
+| 8              | 1,991                 |
++----------------+-----------------------+
+| 12             | 1,994                 |
++----------------+-----------------------+
+| 16 (bench run) | 1,995                 |
++----------------+-----------------------+
+| 64             | 1,998                 |
++----------------+-----------------------+
 
 6. Pipelines
 ============

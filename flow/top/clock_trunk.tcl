@@ -290,9 +290,8 @@ proc net_of {pin_name} {
 # late, as the port budgets of both levels count it. A tap's time is its
 # registers' mean (the sensor's clock pin for its own tap), a
 # partition's its latest pin arrival plus the partition's own mean
-# register arrival. The view's max_clock_tree_path, its latest sink
-# without derates, served before and stood 49 ps over that mean at SS
-# for top clock tree 7 (349.3 against 300.0 ps). That offset differs
+# register arrival. The view's max_clock_tree_path is its latest sink
+# without derates, not that mean: the offset between the two differs
 # from build to build, even in sign, and no port budget carries it.
 set trunk_corner slow
 

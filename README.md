@@ -103,7 +103,7 @@ placements 18 to 22 are marked.
 | Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 1.058% VDD, not met, and 0.844% VSS at the list SRAMs' clock buffer (sign-off 8; sign-off 6's layout 0.57% and 0.55%); top 2.91% VDD and 2.95% VSS inside the middle column's partitions, not met; with every partition strap joined (commit ec070d1) the own analysis estimates 1.27% and 1.26% on a placed top of the revised floorplan (top drop analysis 3, runs/top-ir-3.rst), not yet judged by sign-off (tree 7: 3.60% and 2.99% in channel V2); sensor pins 0.65% (tree 7: 0.63%) | partition sign-off 6; top sign-off 10, and `scripts/targets/sensor_ir_drop.tcl` on its drop files |
 | Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top, with sensor views that gave the outputs 6 ps early at the smallest load (213.95 ps, corrected to 220 ps at no load by commit 180f08a) | `scripts/targets/sensor_slack.tcl`, top route 10 |
 | Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps). Scan budgets from the falling edge and case-held groups are read correctly from commit 5b3316e, which has not run on a routed top | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
-| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,828 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL (1,720 with 20 records and the former admission reserve, the depth of the routed databases). Branching spines of four internal children: 1,988 from two root groups and 1,995 from four (1,769 with the former reserve) | bench `test=workload` and `test=branching` (bench of commit 8849010) |
+| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,828 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL. Branching spines of four internal children: 1,988 from two root groups and 1,995 from four | bench `test=workload` and `test=branching` (bench of commit 8849010) |
 | Bench | every run passes, under 40 s together | 15 of 15 items; the runs simulate in 19.0 s with the offset step probes of `test=planes` (commit 2286daf), 55 s with the bench's build (commit a9547c5) | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels; top 99.02% of lines and 98.89% of branches (bench of commit 8849010) | `signoff run --only coverage` |
 | Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20 (bench of commit 2286daf); partition 28 of 30 and 18 of 20 with its extra bench, 27 of 30 and 17 of 20 by the design's own bench alone (bench of commit a9547c5) | `signoff run --only mutants` |
