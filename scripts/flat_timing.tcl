@@ -23,8 +23,10 @@ if {$mode ni {func shift}} {
 
 set top_sdc flow/top/rte_top.sdc
 set part_sdc flow/part/rte_part.sdc
+set part_func_sdc [setting PART_FUNC_SDC flow/part/rte_part_func.sdc]
 need_file $top_sdc "top constraints"
 need_file $part_sdc "partition constraints"
+need_file $part_func_sdc "partition functional-mode constraints"
 
 # Both levels' constraints read the mode from here
 set ::env(SIGNOFF_MODE) $mode
@@ -121,6 +123,52 @@ if {![dict size $budgets] || $period <= 0} {
     exit 2
 }
 
+# The partition's sign-off reads its functional-mode file after the SDC
+# in that mode. The file may only cut paths from input ports; those
+# ports' budgets are then not judged in that mode, and the flat paths
+# through the same partition pins are cut as well.
+set cut_ports {}
+proc keep_cut {args} {
+    if {[llength $args] != 2 || [lindex $args 0] ne "-from"} {
+        error "set_false_path $args: the budget check reads only -from a list of ports"
+    }
+    lappend ::cut_ports {*}[lindex $args 1]
+}
+set parser [interp create]
+$parser eval {proc get_ports {patterns} {return $patterns}}
+$parser alias set_false_path keep_cut
+set stream [open $part_func_sdc]
+set failed [catch {$parser eval [read $stream]} message]
+close $stream
+interp delete $parser
+if {$failed} {
+    puts "ERROR $part_func_sdc: $message"
+    exit 2
+}
+if {![llength $cut_ports]} {
+    puts "ERROR no cut ports found in $part_func_sdc"
+    exit 2
+}
+set cut_groups {}
+if {$mode eq "func"} {
+    foreach ports [dict keys $budgets] {
+        set kept 0
+        foreach port $ports {
+            if {$port ni $cut_ports} {
+                incr kept
+            }
+        }
+        if {$kept == 0} {
+            lappend cut_groups $ports
+        }
+    }
+    if {[llength $cut_groups] != [llength $cut_ports]} {
+        puts "ERROR the cut ports [join $cut_ports] do not match whole budget groups of $part_sdc"
+        exit 2
+    }
+    set budgets [dict remove $budgets {*}$cut_groups]
+}
+
 # {setup hold}: a group's limits on the flat time at the partition's
 # pin, in ps from the mean clock arrival at that partition's registers,
 # empty where the SDC gives no such budget. An input must arrive between
@@ -154,6 +202,9 @@ proc limit_text {limit} {
 
 if {[setting TIMING_DRY_RUN 0]} {
     puts "Partition port budgets from $part_sdc, mode $mode"
+    foreach ports $cut_groups {
+        puts "Cut in mode $mode by $part_func_sdc: [join $ports]"
+    }
     puts [format "Period %s ps, setup uncertainty %s ps, hold uncertainty %s ps" \
         $period $uncertainty(setup) $uncertainty(hold)]
     puts "Limits in ps from the mean clock arrival at the partition's registers"
@@ -269,6 +320,14 @@ source $top_sdc
 set sram_cells [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
 set_timing_derate -early -cell_delay 0.90 $sram_cells
 set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+foreach ports $cut_groups {
+    foreach partition $partitions {
+        foreach pattern $ports {
+            set_false_path -through [get_pins $partition/$pattern]
+        }
+    }
+}
 
 # ---------------------------------------------------------------------
 # Worst slack
@@ -455,6 +514,9 @@ lappend lines "Partition port budgets from $part_sdc, period $period ps"
 lappend lines "Margin is the budget less the flat delay outside the partition, with the"
 lappend lines "outside counted from the mean clock arrival at that partition's registers,"
 lappend lines "and half a period later for a budget after the falling edge."
+foreach ports $cut_groups {
+    lappend lines "Cut in mode $mode by $part_func_sdc, flat paths through them too: [join $ports]"
+}
 lappend lines ""
 set lines [concat $lines $budget_lines]
 
