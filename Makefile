@@ -395,11 +395,12 @@ scan-shift-part: $(PART_RESULTS)/6_final.odb
 	scripts/scan_shift/run.sh part $(PART_RESULTS)/6_final.v $(CHECKS)/scan_shift_part \
 	    $(PART_LOGS)/3_1_place_gp_skip_io.log
 
-# The top's chains run through the final partition netlist
+# The top's chains run through the final partition netlist, against the
+# lengths of their reorder after global placement
 .PHONY: scan-shift-top
 scan-shift-top: $(TOP_FINAL) $(PART_RESULTS)/6_final.odb
 	scripts/scan_shift/run.sh top $(TOP_RESULTS)/6_final.v $(CHECKS)/scan_shift_top \
-	    $(TOP_LOGS)/3_1_place_gp_skip_io.log $(PART_RESULTS)/6_final.v
+	    $(TOP_LOGS)/3_4_place_resized.log $(PART_RESULTS)/6_final.v
 
 # Icarus does not read the RTL as written (see the script), so the
 # simulation runs on the RTL as Yosys elaborates it

@@ -534,7 +534,12 @@ enable on ``scan_en``. Every flip-flop becomes a scan flip-flop in the
 layout. Each partition has four chains. The top has eight chains, each
 through one partition's four chains and a share of the top's own
 registers, with lockup latches where a chain crosses a level. The sensor
-stays out of scan.
+stays out of scan. The top's chains are stitched on the placement
+without pins, so that the pin placer sees them, and linked again once
+global placement is done. The top's flops are then taken in the order
+of a Hilbert curve over the die and cut into eight runs of equal length,
+each run going to the chain whose port and partition entry lie nearest
+its ends.
 
 Beside each timing view, the partition publishes the mean clock arrival
 at its registers from its clock port, counted as its port budgets count
@@ -627,14 +632,25 @@ placement and held there through it.
 +----------------------------------+------------------------------------------------------+
 | Cells                            | Place                                                |
 +==================================+======================================================+
-| Node register copy 0             | Channel V1, four columns on every other row, centred |
-| (``u_node_fetch/u_node_copy0``)  | 10 um above the second row's middle                  |
+| Node register copy 0             | Channel V1, four columns on every other row, each    |
+| (``u_node_fetch/u_node_copy0``)  | flop's bus inverter on the row above it, centred     |
+|                                  | 10 um above the second row's middle                  |
 +----------------------------------+------------------------------------------------------+
 | Node register copy 1             | Channel V2, the same, centred at the second row's    |
 | (``u_node_fetch/u_node_copy1``)  | middle                                               |
 +----------------------------------+------------------------------------------------------+
 | Ray pin stage of ``ray_intake``  | South strip, each register under its ray pin         |
 +----------------------------------+------------------------------------------------------+
+| Leaf port (``u_leaf_port``)      | West strip, centred on the leaf pins, three rows for |
+|                                  | each bit: its four entry registers, then the gates   |
+|                                  | that feed them                                       |
++----------------------------------+------------------------------------------------------+
+
+The channels' soft blockages would keep a copy's bus inverters away
+from their flops, and ``leaf_out_ready``, which arrives late in the
+cycle, reaches every register of the leaf port through the gates that
+feed them. Both are therefore held with their registers rather than
+left to gather.
 
 The node ports are on the notch's west and south faces. They start 2 um
 beyond the sensor's 10 um keep-out and keep to the part of each face

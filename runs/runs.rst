@@ -549,3 +549,21 @@ routing.
      - --
      - 0 after 31 iterations of the router
      - --
+   * - Top placement 23, leaf port and bus inverters held, scan reordered (top-place-23.rst)
+     - 4aa59f3 and the flow changes of its record (RTL of 8849010)
+     - detailed placement
+     - -353.6 (end of the hook's repair), -353.9 in an own session
+     - -294,876 (end of the hook's repair)
+     - --
+     - --
+     - not routed
+     - 9,530 (cells)
+   * - Top placement 24, the placer's wire buffers removed too, from placement 23's global placement (top-place-24.rst)
+     - 4aa59f3 and the flow changes of its record (RTL of 8849010)
+     - detailed placement
+     - -359.4 (end of the hook's repair), -359.8 in an own session
+     - -260,000 (end of the hook's repair)
+     - --
+     - --
+     - not routed
+     - 9,643 (cells)

@@ -105,7 +105,8 @@ export PLACE_DENSITY = 0.60
 # over capacity. The trial global route judges congestion instead.
 export GPL_ROUTABILITY_DRIVEN = 0
 
-# The timing rounds' buffers are removed before repair
+# The timing rounds' buffers are removed and the scan chains relinked
+# on the placed cells before repair
 export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_setup.tcl
 
 # Repair can put a buffer in the notch, outside the L, or over a
@@ -113,12 +114,13 @@ export PRE_RESIZE_TCL = $(TOP_FLOW)/resize_setup.tcl
 # the legalizer's default reach of 500 sites and 100 rows
 export DETAIL_PLACEMENT_ARGS = -max_displacement {2000 400}
 
-# Chains stitched by location once the cells have a first place
+# Chains stitched once the cells have a first place, so that the pin
+# placer sees them
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW)/scan_stitch.tcl
 
-# The ray port's pin stage and the node register copies are held in
-# place through global placement, the channels are closed to it, and
-# setup is repaired once the cells are legal
+# The ray port's pin stage, the leaf port and the node register copies
+# are held in place through global placement, the channels are closed
+# to it, and setup is repaired once the cells are legal
 export PRE_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_setup.tcl
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW)/pin_stage_release.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW)/place_repair.tcl

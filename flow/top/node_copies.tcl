@@ -6,10 +6,17 @@
 # Each copy of the node response register stands in the vertical
 # channel beside its partitions, at the height from which the far node
 # pins of its columns are nearest (specification, node bus). Its flops
-# are set in a block of rows there and held FIRM through global
-# placement, with the inverters after their QN outputs left to gather
-# beside them, as the ray pin stage is; flow/top/pin_stage_release.tcl
-# frees both for legalization.
+# are set in a block of rows there, each with the inverter after its QN
+# output on the free row above it, and both are held FIRM through
+# global placement; flow/top/pin_stage_release.tcl frees them for
+# legalization.
+#
+# The inverters drive the bus and must stand with their flops. Left to
+# global placement, they were kept out of the channel by its soft
+# blockage (flow/top/channel_blockages.tcl) and settled in the north
+# strip: copy 1's node_data[296] ran from its flop at y = 300 um up to
+# its inverter at y = 582 um and back down to u_part2, 1,100 ps in all
+# (top placement 22).
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -77,20 +84,47 @@ foreach {copy west east centre} $copies {
     set column_width [expr {$column_width + $site_width}]
     set left  [expr {$west + round(2.0 * $dbu)}]
     set left  [expr {$left + ($site_width - $left % $site_width) % $site_width}]
+
+    # Past the tap cell at the west end of the channel's rows
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        if {[$box xMin] == $left && [string match TAPCELL* [[$inst getMaster] getName]]} {
+            set left [$box xMax]
+            break
+        }
+    }
     set columns [expr {min(4, int((($east - round(2.0 * $dbu)) - $left) / $column_width))}]
     set levels [expr {int(ceil([llength $flops] / double($columns)))}]
     set first_row [expr {int((round($centre * $dbu) - $core_bottom) / $row_height) - $levels}]
 
     set index 0
+    set inverters 0
     foreach inst $flops {
         set column [expr {$index % $columns}]
         set level  [expr {$first_row + 2 * ($index / $columns)}]
+        set x [expr {$left + $column * $column_width}]
         $inst setOrient [expr {$level % 2 == 0 ? $even_orient : $odd_orient}]
-        $inst setLocation [expr {$left + $column * $column_width}] [expr {$core_bottom + $level * $row_height}]
+        $inst setLocation $x [expr {$core_bottom + $level * $row_height}]
         $inst setPlacementStatus FIRM
+
+        # Bus inverter on the row above
+        foreach load [[[$inst findITerm QN] getNet] getITerms] {
+            set inverter [$load getInst]
+            if {[$load isInputSignal] && [string match INV* [[$inverter getMaster] getName]]
+                    && [regexp "(^|/)u_node_copy$copy/" [$inverter getName]]} {
+                $inverter setOrient [expr {($level + 1) % 2 == 0 ? $even_orient : $odd_orient}]
+                $inverter setLocation $x [expr {$core_bottom + ($level + 1) * $row_height}]
+                $inverter setPlacementStatus FIRM
+                incr inverters
+                break
+            }
+        }
         incr index
     }
-    utl::info FLW 463 [format "node copy %d: %d flops in %d columns from (%.2f, %.2f) um, %d rows" \
-        $copy $index $columns [expr {$left / double($dbu)}] \
+    if {$inverters == 0} {
+        utl::error FLW 464 "node copy $copy has no inverter after its flops"
+    }
+    utl::info FLW 463 [format "node copy %d: %d flops and %d inverters in %d columns from (%.2f, %.2f) um, %d rows" \
+        $copy $index $inverters $columns [expr {$left / double($dbu)}] \
         [expr {($core_bottom + $first_row * $row_height) / double($dbu)}] [expr {2 * $levels}]]
 }

@@ -1,6 +1,6 @@
 # =====================================================================
 # resize_setup.tcl
-# Placer's timing buffers removed ahead of repair
+# Placer's buffers removed and scan reordered before repair
 # =====================================================================
 
 # The placer's timing rounds buffer nets before the cells settle, and
@@ -11,9 +11,16 @@
 # snapshot (top placement 20). The buffers therefore stay through global
 # placement and are removed here, so that repair buffers the settled
 # nets.
+#
+# The rounds name their long-wire buffers wire*, not place*. The 153 of
+# them that stayed dragged scan_out[3] from u_part3 up to y = 610 um and
+# back (wire30607, -176.1 ps) and node_rsp_data[92] to y = 610 um on its
+# way to copy 0 (wire10809, -319.3 ps) on top placement 23. No repair
+# runs between global placement and this hook, so both names are the
+# rounds' own.
 set names {}
 foreach inst [[ord::get_db_block] getInsts] {
-    if {[regexp {(^|/)place\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    if {[regexp {(^|/)(place|wire)\d+$} [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
         lappend names [$inst getName]
     }
 }
@@ -24,3 +31,6 @@ set before [llength [[ord::get_db_block] getInsts]]
 remove_buffers {*}$names
 utl::info FLW 453 [format "%d of the placer's %d timing buffers removed" \
     [expr {$before - [llength [[ord::get_db_block] getInsts]]}] [llength $names]]
+
+# Scan chains relinked on the placed cells
+source $::env(TOP_FLOW)/scan_order.tcl

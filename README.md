@@ -31,16 +31,18 @@ flavours. The partition's views and their mean clock arrivals (295.85,
 
 The top's revised floorplan (inside corner by the plan's rule, node pins
 on both notch faces, the node register copies in channels V1 and V2) was
-placed to the end by top placement 22 (runs/top-place-22.rst), on the
+placed to the end by top placement 24 (runs/top-place-24.rst), on the
 partition's clock-tree views and the RTL of commit 8849010, which gives
 each unit a reset register of its own, sends the leaf push from
-registers and writes the scheduler's pointer rows from registers. Its
-setup repair ends at -518.4 ps with 2,629 failing endpoints: the leaf
-arbiter's select crosses the arbiter's spread between the partitions'
-leaf pins, `leaf_out_ready` reaches the leaf port's entries through
-565 ps of wire, and the node bus, `u_level_sched`'s `next_table` and
-scan stitches across the die follow. No clock tree or global route of
-this floorplan exists.
+registers and writes the scheduler's pointer rows from registers. The
+whole leaf port is held beside the leaf pins, each node copy's bus
+inverter beside its flop, the scan chains are linked again after global
+placement, and all of the placer's timing buffers are removed before
+repair. Its setup repair ends at -359.4 ps with 1,497 failing endpoints
+(placement 22: -518.4 ps and 2,629): `u_level_sched`'s `next_table`,
+`u_ray_intake`, the leaf arbiter, the ray record into `u_part6` and the
+arbiter's push into the leaf port. `leaf_out_ready` meets by 23.6 ps.
+No clock tree or global route of this floorplan exists.
 
 Since top route 10 the RTL carries deeper leaf FIFO lanes (44 records,
 for the throughput goal), the release of reserved entries at node
@@ -77,7 +79,7 @@ placements 18 to 22 are marked.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
-| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -69.3 ps (TNS -1.0 ns), not met; placement 12's +1.3 ps was a false credit of the ideal clock at the partition pins. On the revised floorplan -576.1 ps (TNS -92.6 ns, 4,010 endpoints) at the start of the placement hook's setup repair, not met | top placement 16 (runs/top-place-16.rst); top placement 21 (runs/top-place-21.rst) |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -69.3 ps (TNS -1.0 ns), not met; placement 12's +1.3 ps was a false credit of the ideal clock at the partition pins. On the revised floorplan -359.4 ps (TNS -260.0 ns, 1,497 endpoints) at the end of the placement hook's setup repair, not met | top placement 16 (runs/top-place-16.rst); top placement 24 (runs/top-place-24.rst) |
 | Setup at SS after global route, partition | >= 0 | -59.8 ps after the stage's repair (`u_node_buf` node inputs, behind up to five hold buffers), not met; partition route 2 read -4.4 ps | partition route 4 (runs/part-route-4.rst), the same in partition route 5 |
 | Hold after global route, partition | >= 0 | -33.7 ps in the repair's report with its 20 ps margin (`u_node_buf` node inputs); partition route 2 read +7.2 ps | partition route 4 (runs/part-route-4.rst), the same in partition route 5 |
 | Setup and hold after routing, partition (sign-off) | >= 0 | setup -4.3 ps at SS in functional mode (three `node_data` endpoints of `u_ray_issue`, 9.5 ps in all), not met; hold +4.7 ps at FF; sign-off 6's earlier layout read +5.3 and +10.3 ps | partition sign-off 8 (runs/part-eco-4.rst) |
