@@ -79,8 +79,12 @@ $(PART_STAMPS)/eco.sig: $(PART_STAMPS)/route.sig
 $(PART_STAMPS)/eco.sig: STAMP_FILES = $(PART_STAMPS)/route.sig flow/part/eco.tcl flow/part/eco_load.tcl \
     flow/part/rte_part.sdc
 
-$(PART_STAMPS)/vt.sig: $(PART_STAMPS)/eco.sig
-$(PART_STAMPS)/vt.sig: STAMP_FILES = $(PART_STAMPS)/eco.sig flow/part/vt_eco.tcl flow/part/eco_load.tcl \
+$(PART_STAMPS)/fix.sig: $(PART_STAMPS)/eco.sig
+$(PART_STAMPS)/fix.sig: STAMP_FILES = $(PART_STAMPS)/eco.sig flow/part/fix.tcl flow/part/eco_load.tcl \
+    flow/part/grt_m6.tcl flow/part/m6_window.tcl flow/part/rte_part.sdc flow/part/rte_part_func.sdc
+
+$(PART_STAMPS)/vt.sig: $(PART_STAMPS)/fix.sig
+$(PART_STAMPS)/vt.sig: STAMP_FILES = $(PART_STAMPS)/fix.sig flow/part/vt_eco.tcl flow/part/eco_load.tcl \
     flow/part/rte_part.sdc
 
 $(PART_STAMPS)/final.sig: $(PART_STAMPS)/vt.sig
@@ -127,11 +131,21 @@ $(PART_RESULTS)/5_4_eco.odb: $(PART_STAMPS)/eco.sig $(PART_RESULTS)/5_route.odb
 	$(PART_ECO) ECO_STEP=repair RUN_LOG_NAME_STEM=5_4_eco
 	$(PART_ECO) ECO_STEP=check RUN_LOG_NAME_STEM=5_4_eco_check
 
+# Setup misses at the end of hold buffer chains and the drop at SRAM
+# clock buffers are mended by moving a pin or a cell and routing the
+# changed nets, in three sessions as the ECO stage (flow/part/fix.tcl)
+PART_FIX = $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/fix.tcl
+
+$(PART_RESULTS)/5_4_fix.odb: $(PART_STAMPS)/fix.sig $(PART_RESULTS)/5_4_eco.odb
+	$(PART_FIX) FIX_STEP=timing RUN_LOG_NAME_STEM=5_4_fix_timing
+	$(PART_FIX) FIX_STEP=repair RUN_LOG_NAME_STEM=5_4_fix
+	$(PART_FIX) FIX_STEP=check RUN_LOG_NAME_STEM=5_4_fix_check
+
 # Setup paths that the route left short are mended by faster flavours of
 # their cells, which keep every wire (flow/part/vt_eco.tcl)
 PART_VT = $(PART_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/part/vt_eco.tcl
 
-$(PART_RESULTS)/5_5_vt.odb: $(PART_STAMPS)/vt.sig $(PART_RESULTS)/5_4_eco.odb
+$(PART_RESULTS)/5_5_vt.odb: $(PART_STAMPS)/vt.sig $(PART_RESULTS)/5_4_fix.odb
 	$(PART_VT) RUN_LOG_NAME_STEM=5_5_vt_eco
 	$(PART_VT) RUN_LOG_NAME_STEM=5_5_vt_apply VT_APPLY=1
 
@@ -143,7 +157,7 @@ $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds &: $(PART_STAMPS)/final.
 	cp $(PART_RESULTS)/5_5_vt.sdc $(PART_RESULTS)/6_final.sdc
 	$(PART_ORFS) do-6_report do-gds
 
-.PHONY: part-synth part-floorplan part-global-place part-place part-cts part-grt part-route part-eco part-final part
+.PHONY: part-synth part-floorplan part-global-place part-place part-cts part-grt part-route part-eco part-fix part-final part
 part-synth: $(PART_RESULTS)/1_synth.odb
 part-floorplan: $(PART_RESULTS)/2_floorplan.odb
 part-global-place: $(PART_RESULTS)/3_3_place_gp.odb
@@ -152,6 +166,7 @@ part-cts: $(PART_RESULTS)/4_cts.odb
 part-grt: $(PART_RESULTS)/5_1_grt.odb
 part-route: $(PART_RESULTS)/5_route.odb
 part-eco: $(PART_RESULTS)/5_4_eco.odb
+part-fix: $(PART_RESULTS)/5_4_fix.odb
 part-final: $(PART_RESULTS)/6_final.gds
 part: part-final
 

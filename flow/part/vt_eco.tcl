@@ -3,7 +3,7 @@
 # Threshold-voltage ECO on the routed partition, without new routing
 # =====================================================================
 
-# Reads the ECO stage's routed and filled database, extracts it, and
+# Reads the fix stage's routed and filled database, extracts it, and
 # swaps cells on failing setup paths at SS to a faster flavour of the same
 # cell (R to L, L to SL). The flavours of an ASAP7 cell share their
 # outline and pins, so the wires stay as routed. A swap is kept only if
@@ -33,7 +33,7 @@ if {[info exists ::env(VT_HOLD_MARGIN)]} {
     set hold_margin $::env(VT_HOLD_MARGIN)
 }
 
-set eco_database 5_4_eco.odb
+set eco_database 5_4_fix.odb
 source [file join [file dirname [info script]] eco_load.tcl]
 
 set swaps_file $::env(RESULTS_DIR)/5_5_vt_swaps.txt
