@@ -42,7 +42,10 @@
   "files": [
    "rtl/top/cfg_regs.sv",
    "rtl/top/leaf_arb.sv",
+   "rtl/top/leaf_column.sv",
+   "rtl/top/leaf_final.sv",
    "rtl/top/leaf_port.sv",
+   "rtl/top/leaf_records.sv",
    "rtl/top/level_sched.sv",
    "rtl/top/node_bcast.sv",
    "rtl/top/node_copy.sv",

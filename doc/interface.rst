@@ -178,10 +178,13 @@ counts and no traversal, so a batch end that follows a full batch does
 not start a second, empty one.
 
 ``ray_in_ready`` is low from the cycle after the record that starts the
-batch until the batch-done record has been transferred. It is also low
-for a few cycles after each register write, and after each status request
-or batch end packet with k equal to 0 until the record that it produces
-has been transferred. A testbench must not rely on the exact number.
+batch until the batch-done record has been transferred, and after a batch
+end packet with k equal to 0 until its batch-done record has been
+transferred. It is also low for a few cycles after each register write
+and each status request. The engine holds at most eleven status records
+that have not been transferred, and ``ray_in_ready`` stays low after the
+eleventh until one of them has been transferred. A testbench must not
+rely on the exact number of cycles.
 
 5.2 Traversal
 -------------

@@ -56,13 +56,20 @@ The top contains the units listed below.
 | ``level_sched``  | Pool of 64 visit entries with one linked queue per level,   |
 |                  | admission, offer and decision, completion collection        |
 +------------------+-------------------------------------------------------------+
-| ``leaf_arb``     | Leaf link receivers, round-robin arbitration of eight       |
-|                  | partitions and the top's own records onto ``leaf_out``,     |
-|                  | through an output and a skid register and a push register   |
-|                  | beside the arbiter and a four-entry port FIFO beside the    |
-|                  | west-edge port, which returns a credit a cycle after each   |
-|                  | record leaves; only the FIFO's registers see                |
-|                  | ``leaf_out_ready``                                          |
+| ``leaf_arb``     | Leaf record path from the eight leaf links and the top's    |
+|                  | own records to the port FIFO (section 6.4), with no logic   |
+|                  | of its own                                                  |
++------------------+-------------------------------------------------------------+
+| ``leaf_column``  | Leaf link receivers and round-robin arbiter of one          |
+|                  | partition column (three instances)                          |
++------------------+-------------------------------------------------------------+
+| ``leaf_records`` | Queue of depth error, batch-done and status records         |
++------------------+-------------------------------------------------------------+
+| ``leaf_final``   | FIFOs of the column streams and the record queue, final     |
+|                  | arbiter and push register                                   |
++------------------+-------------------------------------------------------------+
+| ``leaf_port``    | Four-entry port FIFO beside the west-edge port, whose       |
+|                  | registers alone see ``leaf_out_ready``                      |
 +------------------+-------------------------------------------------------------+
 | ``sensor_if``    | Sensor input registers, output capture, alarm               |
 |                  | distribution, status record                                 |
@@ -261,7 +268,7 @@ batches of 2,048 camera rays through a seven-level quadtree over a 128 x
 scene and pass through a grid of 64 x 32 pixels 0.125 apart. Its visits
 hold 24 to 29 rays a list in each partition on average, it makes 0.162
 leaf records for each ray-node test, and the node cache answers each
-request after 4 to 8 cycles. It gives 1,828 ray-node tests a kcycle with
+request after 4 to 8 cycles. It gives 1,829 ray-node tests a kcycle with
 44 records.
 
 5. Admission
@@ -364,10 +371,21 @@ first 4,000 cycles of a full four-wide tree from four root groups, in
 which every visit passes its rays to four internal children, and fails
 on a pause of 1,000 cycles in its traffic.
 
+The link rows of the level queues are written in the cycle after the
+enqueue, from registers. A dequeue in that cycle of the entry that gains
+the link takes the new head from the write registers instead of the row.
+This happens when the only pending visit at a level is offered and a
+visit one level up completes during the offer, so that its first hit
+child is queued in the last cycle of the offer. The bench run
+``test=links`` holds two level-1 visits in flight with three and two rays
+in each partition, which gives that case at both of its cache latencies.
+The run changes the entry of the queued child from batch to batch, so a
+row read ahead of its write returns a wrong head.
+
 The bench run ``test=branching`` measures admission with one box unit on
 two spines of 16 levels whose visits pass their rays to four internal
 children. The first, from two root groups with about 12 rays a list,
-gives 1,988 ray-node tests a kcycle. The second spans the whole scene
+gives 1,989 ray-node tests a kcycle. The second spans the whole scene
 from four root groups, with the same number of rays of every root group
 in each partition on every list, and its 16 level-1 visits wait together
 after the root visits. Its rates under the test above are given below,
@@ -461,14 +479,171 @@ The alarm passes the sensor interface's capture register, the top's branch
 register and the partition's input register, and the issue stall acts in
 the fourth cycle. A ray is issued when it enters box setup.
 
+6.4 Leaf path
+-------------
+
+A leaf record passes two arbiters on its way to the west-edge port. The
+column unit of its partition receives it from the leaf link and chooses
+among its partitions. The final arbiter chooses among the three columns
+and the record queue, and the port FIFO drives ``leaf_out``. The units
+are listed below with the place where each is meant to sit. Global
+placement places the column units, the record queue and the final
+arbiter, since none of their cells is held. The soft blockages over the
+channels (section 10.2) keep global placement out of V1 and V2, so
+``u_column0`` and ``u_column1`` are placed outside the channels, and only
+repair and legalization may move their cells into them. The registers
+and clock gates of the port FIFO are held beside the leaf pins.
+
++---------------------------+----------------------------+--------------------------------------------+
+| Instance                  | Intended place             | Function                                   |
++===========================+============================+============================================+
+| ``u_leaf_arb/u_column0``  | Channel V1, at the leaf    | Receivers of ``u_part0``, ``u_part3`` and  |
+|                           | pins of its partitions     | ``u_part6``, arbiter, push register        |
++---------------------------+----------------------------+--------------------------------------------+
+| ``u_leaf_arb/u_column1``  | Channel V2, the same       | The same for ``u_part1``, ``u_part4`` and  |
+|                           |                            | ``u_part7``                                |
++---------------------------+----------------------------+--------------------------------------------+
+| ``u_leaf_arb/u_column2``  | East strip, the same       | The same for ``u_part2`` and ``u_part5``   |
++---------------------------+----------------------------+--------------------------------------------+
+| ``u_leaf_arb/u_records``  | Beside ``level_sched``     | Queue of four depth error, batch-done and  |
+|                           |                            | status records, push register              |
++---------------------------+----------------------------+--------------------------------------------+
+| ``u_leaf_arb/u_final``    | West strip, beside the     | Two-entry FIFO of each column and of the   |
+|                           | leaf pins                  | record queue, arbiter, push register       |
++---------------------------+----------------------------+--------------------------------------------+
+| ``u_leaf_port``           | West strip, beside the     | Four-entry port FIFO, ``leaf_out_valid``   |
+|                           | leaf pins (held)           | and ``leaf_out_data``                      |
++---------------------------+----------------------------+--------------------------------------------+
+
+Three single-cycle paths carry records between these units, each from a
+push register to the entries of a FIFO: from a column's push register to
+its FIFO in the final arbiter, from the record queue's push register to
+the record FIFO, and from the final arbiter's push register to the port
+FIFO. The sending stage holds one credit for each entry of that FIFO and
+spends it at its grant, and the FIFO returns it from a register in the
+cycle after the record leaves. The first two paths are as long as the
+distance between their units. The east strip starts about 541 um east of
+the west edge, so the push stream of ``u_column2`` crosses most of the
+die's width in one cycle, and the record queue's stream runs from beside
+``level_sched`` to the west strip. At top placement 25 the leaf arbiter
+had one failing setup endpoint, the input of column 0's push register
+(``u_leaf_arb/u_column0/push_record[57]``) at -1.9 ps, so the paths into
+the final arbiter met setup there. That figure comes from a timing
+session of its own on ``3_place.odb`` with placement parasitics and an
+ideal clock.
+
+Each receiver holds two records of two beats, one for each of the four
+credits of its link (section 4.4), and selects its head record by its own
+read slot. A column's arbiter takes the heads in round-robin order. The
+receiver frees the granted slot a cycle after the grant, from the
+registered grant, and its request is masked in that cycle. It sends the
+record's two ``leaf_credit`` pulses in the two cycles after the grant's
+register, as early as an unregistered grant would have sent them. A link
+brings at most one record every two cycles, so the mask costs no rate.
+
+A partition alone on its link sends one record every four cycles (0.25
+records a cycle), because each of its four credits returns eight cycles
+after it is spent. The table below follows the first beat of a record
+from the cycle in which the partition sends it.
+
++-------+-------------------------------------------------------------+
+| Cycle | Event                                                       |
++=======+=============================================================+
+| 0     | The partition spends a credit and sends the first beat      |
++-------+-------------------------------------------------------------+
+| 1     | First beat in the partition's ``leaf_valid`` register,      |
+|       | second beat sent                                            |
++-------+-------------------------------------------------------------+
+| 2     | First beat in the column's link input register              |
++-------+-------------------------------------------------------------+
+| 3     | Second beat in the link input register                      |
++-------+-------------------------------------------------------------+
+| 4     | Slot full, request and grant                                |
++-------+-------------------------------------------------------------+
+| 5     | Registered grant, the slot is freed                         |
++-------+-------------------------------------------------------------+
+| 6     | First ``leaf_credit`` pulse                                 |
++-------+-------------------------------------------------------------+
+| 7     | Second pulse, the first one in the partition's credit       |
+|       | input register                                              |
++-------+-------------------------------------------------------------+
+| 8     | The credit count holds the first credit again, and the      |
+|       | partition can send                                          |
++-------+-------------------------------------------------------------+
+
+The four credits are spent on the four beats of two records in cycles 0
+to 3 and come back in cycles 8 to 11, so two records leave the partition
+every eight cycles. That is twice a partition's share of ``leaf_out``
+while all eight partitions send, and half of what a column can pass.
+
+Each hop's credit loop is four cycles: the grant, the push register, the
+receiving stage's grant and its credit register. The port FIFO's four
+entries therefore let the final arbiter send a record in every cycle. A
+column FIFO's two entries let its column send one every other cycle,
+which is more than the column's share of ``leaf_out`` while every column
+has records. With four entries instead, the workload run gave 1,831
+ray-node tests a kcycle against 1,829 with two. The own records keep
+only their type and bits 43 to 0 in the queue and its FIFO, since bits
+59 to 44 of every such record are zero.
+
+The final arbiter grants in round-robin order over nine turns, those of
+``u_part0`` to ``u_part7`` and then the record queue, and gives each
+partition's turn to its column. When every source has records, each
+partition and the queue thus get one ninth of ``leaf_out``. A record
+needs five cycles from the link register of its second beat to
+``leaf_out_valid`` when nothing waits.
+
+The record queue takes at most one record a cycle, and only while one of
+its four entries is free. It serves its sources in the following order:
+
+* a depth error record from ``level_sched``,
+* the batch-done record,
+* the batch-done record of an empty batch,
+* a status record from ``sensor_if``.
+
+A source that is not served keeps its record until the queue takes it.
+``level_sched`` holds ``error_valid`` until ``error_taken`` and produces
+no further depth error before then. ``traversal_done`` stays high until
+``batch_closed``, and ``sensor_if`` holds its status record, with
+``ray_in_ready`` low, until ``status_taken``. The queue's push register
+sends its head to the final arbiter whenever it holds a credit of the
+record FIFO.
+
+``level_sched`` raises ``traversal_done`` once every visit has completed
+and every depth error record of the batch has been taken. The batch-done
+record enters the queue once ``traversal_done`` has been high for four
+cycles and the queue has room, without its leaf count, and
+``batch_closed`` follows in the next cycle. At the head of the record
+FIFO it waits until every column reports idle (all links empty, every
+receiver empty) and the three column FIFOs are empty. A column's idle
+flag reaches the final arbiter two cycles after the state that it
+describes, and by then every record that the column had pushed is in its
+FIFO. A partition's ``leaf_empty`` is high only once every record of its
+completed visits has left (section 4.4), so no leaf record of the batch
+is still on its way when the batch-done record is granted. The own
+records ahead of it leave first, because the queue and the record FIFO
+keep their order. The batch-done record therefore leaves the final
+arbiter after every earlier record, and the arbiter writes the number of
+leaf records that it has granted since the previous batch-done record
+into bits 31 to 0. Records queued behind it wait until it has left.
+
+The bench run ``test=records`` holds ``leaf_out_ready`` low while the
+engine queues eleven status records, then seven status records and a
+zero-count batch-done record, and then the eight depth error records of
+two level-15 visits and their batch-done record. Each burst fills the
+port FIFO and the record FIFO of the final arbiter and leaves the rest in
+the record queue. The first burst fills its four entries as well, and its
+eleventh status record waits in ``sensor_if``. A record sent without a
+credit would overwrite an entry of the record FIFO.
+
 7. Reset
 ========
 
 ``rst_n`` is registered at the top (stage 1) and reaches the partitions
 through two more stages. Each unit of the top has its own reset register,
 loaded with stage 1 AND stage 2, so the top's logic is in reset while
-stage 2 or stage 3 is low, and the partitions while stage 3 is low. Both
-levels leave reset at the same edge. The copies start each unit's reset
+stage 2 or stage 3 is low, and the partitions while stage 3 is low.
+Both levels leave reset at the same edge. The copies start each unit's reset
 fan-out beside the unit, and synthesis keeps them apart. Messages from the
 partitions that left before their reset reach the top while the top is
 still in reset. The top's ready and valid outputs are gated with stage 1,
@@ -477,6 +652,25 @@ at the ports from the first edge that samples the pin low, and the
 units' registers are cleared from the second edge after it. The minimum
 length of 8 cycles covers the three stages, the one-cycle crossings both
 ways and the partitions' output registers.
+
+Each instance of the leaf path (section 6.4) has a reset register of its
+own, as listed below.
+
++--------------------------+---------------------------+
+| Reset register           | Instance                  |
++==========================+===========================+
+| ``reset_leaf_column0_n`` | ``u_leaf_arb/u_column0``  |
++--------------------------+---------------------------+
+| ``reset_leaf_column1_n`` | ``u_leaf_arb/u_column1``  |
++--------------------------+---------------------------+
+| ``reset_leaf_column2_n`` | ``u_leaf_arb/u_column2``  |
++--------------------------+---------------------------+
+| ``reset_leaf_records_n`` | ``u_leaf_arb/u_records``  |
++--------------------------+---------------------------+
+| ``reset_leaf_final_n``   | ``u_leaf_arb/u_final``    |
++--------------------------+---------------------------+
+| ``reset_port_n``         | ``u_leaf_port``           |
++--------------------------+---------------------------+
 
 8. Droop and thermal sensor
 ===========================
@@ -693,8 +887,11 @@ jumpers to M8 4.1% of the M7 tracks (section 11.1). A wire that crosses
 a partition on M6 must pass north or south of its M6 window (section
 10.1), so 75.9 um of each partition's 168.48 um height is counted. A
 node half is 224 wires (225 with ``node_valid``), a node register copy's bus 449, the ray record with its
-slot, valid and batch start 266, and the control and leaf link pins of
-one partition 89, of which about 20 are shared by all partitions.
+slot, valid and batch start 266, the control and leaf link pins of
+one partition 89, of which about 20 are common to all partitions, a
+column's leaf stream 63 (the record's 60 bits, its push, the credit and
+the idle flag), and the record queue's stream 50 (48 bits of type and
+data, its push and the credit).
 
 +-----------------------------+---------+--------+-------+---------------------------------------------+------+
 | Region                      | Layers  | Tracks | Wires | Wires planned through it                    | Use  |
@@ -725,8 +922,11 @@ one partition 89, of which about 20 are shared by all partitions.
 +-----------------------------+---------+--------+-------+---------------------------------------------+------+
 | M6 over row 3               | M6      | 1,017  | 449   | Copy 0's feeder from both faces (449)       | 44%  |
 +-----------------------------+---------+--------+-------+---------------------------------------------+------+
-| M6 over rows 1 and 2        | M6      | 1,017  | 350   | Leaf links and control toward the west      | 34%  |
-|                             |         |        |       | strip and the corner (350)                  |      |
+| M6 over rows 1 and 2        | M6      | 1,017  | 309   | The three column leaf streams (189), the    | 30%  |
+|                             |         |        |       | record queue's stream from beside           |      |
+|                             |         |        |       | ``level_sched`` to the west strip (50), and |      |
+|                             |         |        |       | control toward the west strip and the       |      |
+|                             |         |        |       | corner (70)                                 |      |
 +-----------------------------+---------+--------+-------+---------------------------------------------+------+
 | Apron at the corner, x 390  | M4, M6  | 590    | 290   | South-face node bits turning west (290)     | 49%  |
 +-----------------------------+---------+--------+-------+---------------------------------------------+------+

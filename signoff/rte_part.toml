@@ -80,7 +80,10 @@ plusargs  = ["+test=banks", "+test=completion"]
 files     = [
   "rtl/top/cfg_regs.sv",
   "rtl/top/leaf_arb.sv",
+  "rtl/top/leaf_column.sv",
+  "rtl/top/leaf_final.sv",
   "rtl/top/leaf_port.sv",
+  "rtl/top/leaf_records.sv",
   "rtl/top/level_sched.sv",
   "rtl/top/node_bcast.sv",
   "rtl/top/node_copy.sv",

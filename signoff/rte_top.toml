@@ -60,6 +60,26 @@ lib   = { slow = "views/sensor/rte_sensor_ss.lib", typical = "views/sensor/rte_s
 model = ["tb/sensor_stim_pkg.sv", "tb/rte_sensor_model.sv"]
 
 # ---------------------------------------------------------------------
+# Extra bench
+# ---------------------------------------------------------------------
+
+# The top's bench again, for two runs beyond the design file's twelve:
+# a queue link written in the cycle that dequeues its entry, and bursts
+# of the engine's own records while leaf_out_ready is low
+[[extra_bench]]
+top       = "rte_top_tb"
+timescale = "1ns/1ps"
+plusargs  = ["+test=links", "+test=records"]
+files     = [
+  "model/rte_model_pkg.sv",
+  "tb/sensor_stim_pkg.sv",
+  "tb/rte_scene_pkg.sv",
+  "tb/rte_check_pkg.sv",
+  "tb/rte_node_cache.sv",
+  "tb/rte_top_tb.sv",
+]
+
+# ---------------------------------------------------------------------
 # Scan
 # ---------------------------------------------------------------------
 

@@ -1403,6 +1403,197 @@ module rte_top_tb;
   endtask
 
   // ===================================================================
+  // Bursts of the engine's own records with leaf_out held
+  // ===================================================================
+
+  // A 16-level chain whose level-15 node has four internal children, so
+  // each of its visits gives four depth error records and no leaf record
+  function automatic logic [31:0] build_depth_chain();
+    logic [31:0] chain [$];
+    node_t node;
+    plane_set_t full_low;
+    plane_set_t full_high;
+    full_low = '0;
+    full_high = {8'd255, 8'd255, 8'd255};
+    for (int level = 0; level < 16; level++) begin
+      chain.push_back(new_pointer());
+    end
+    for (int level = 0; level < 16; level++) begin
+      node = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
+      if (level < 15) begin
+        set_child(node, 0, INTERNAL, chain[level + 1], full_low, full_high);
+      end else begin
+        for (int c = 0; c < 4; c++) begin
+          set_child(node, c, INTERNAL, new_pointer(), full_low, full_high);
+        end
+      end
+      node_memory[chain[level]] = node_word(node);
+    end
+    return chain[0];
+  endfunction
+
+  // Status requests with a new temperature each, so that every status
+  // record differs from the one before. A record takes the temperature
+  // when it enters the record queue, so the code holds for 12 cycles after
+  // each request, and after the last one until that has been queued.
+  task automatic status_burst(int count);
+    for (int k = 0; k < count; k++) begin
+      sensor_stim_pkg::temperature_code = sensor_stim_pkg::temperature_code + 10'd37;
+      idle(4);
+      send_one(status_request());
+      idle(12);
+    end
+  endtask
+
+  task automatic run_records();
+    logic [31:0] chain;
+    logic [255:0] rays [$];
+    longint wait_cycles;
+    start_up(10);
+    set_cache(2, 6, 0, 0);
+    sensor_stim_pkg::temperature_code = 10'h101;
+    sensor_stim_pkg::droop_code = 6'h12;
+    send_one(register_write(8'h03, sensor_word(1'b1, 8'h44, 6'h30)));
+    idle(16);
+    chain = build_depth_chain();
+    send_one(register_write(8'h00, chain));
+
+    // status records alone: the port FIFO, the final FIFO and the record
+    // queue fill, and the eleventh waits in the sensor interface
+    leaf_ready_mode = 2;
+    status_burst(11);
+    idle(20);
+    sb.check(sb.statuses.size() == 11 && leaf_out_valid, "status records left while leaf_out_ready was low");
+    leaf_ready_mode = 0;
+    drain("status burst");
+
+    // status records and a zero-count batch-done record
+    leaf_ready_mode = 2;
+    status_burst(7);
+    send_one(batch_end());
+    idle(20);
+    sb.check(sb.statuses.size() == 7 && sb.batches.size() == 1, "own records left while leaf_out_ready was low");
+    leaf_ready_mode = 0;
+    drain("status and batch-done burst");
+
+    // depth errors of two level-15 visits, then the batch-done record
+    leaf_ready_mode = 2;
+    rays.delete();
+    unit_rays(rays, 1024, take_ids(1024), 4);
+    send_rays(rays);
+    send_one(batch_end());
+    wait_cycles = 0;
+    while (sb.requests_left > 0 && wait_cycles < 20000) begin
+      @(posedge clk);
+      wait_cycles = wait_cycles + 1;
+    end
+    idle(100);
+    sb.check(sb.batches.size() == 1 && leaf_out_valid, "depth error records left while leaf_out_ready was low");
+    leaf_ready_mode = 0;
+    drain("depth error burst");
+
+    // all three kinds with leaf_out_ready at random
+    leaf_ready_mode = 1;
+    leaf_ready_percent = 20;
+    status_burst(3);
+    rays.delete();
+    unit_rays(rays, 1024, take_ids(1024), 4);
+    send_rays(rays);
+    send_one(batch_end());
+    status_burst(3);
+    send_one(batch_end());
+    status_burst(3);
+    drain("own records at random ready");
+    leaf_ready_mode = 0;
+    sb.check(sb.batches_done == 4, $sformatf("%0d batches done, 4 expected", sb.batches_done));
+  endtask
+
+  // ===================================================================
+  // Queue link written in the cycle of a dequeue
+  // ===================================================================
+
+  // Root children A (x below 0.5) and B (x above 0.5) are both in flight.
+  // A completes first and queues its one internal child C at level 2,
+  // which is offered at once. B completes during that offer and queues its
+  // internal child D behind C. D stands at child slot d of B, and d changes
+  // from batch to batch, so D's entry does too. A link row keeps its value
+  // from the batch before, and a dequeue that read C's row ahead of its
+  // write would otherwise still find D there.
+  function automatic logic [31:0] build_link_tree(int d);
+    logic [31:0] root;
+    logic [31:0] side [2];
+    logic [31:0] below;
+    node_t node;
+    node_t child;
+    node_t last;
+    plane_set_t full_low;
+    plane_set_t full_high;
+    plane_set_t leaf_high;
+    full_low = '0;
+    full_high = {8'd255, 8'd255, 8'd255};
+    leaf_high = {8'd255, 8'd255, 8'd31};
+    root = new_pointer();
+    node = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
+    for (int s = 0; s < 2; s++) begin
+      side[s] = new_pointer();
+      below = new_pointer();
+      set_child(node, s, INTERNAL, side[s], {8'd0, 8'd0, 8'(128 * s)}, {8'd255, 8'd255, 8'(127 + 128 * s)});
+      child = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
+      set_child(child, s == 0 ? 0 : d, INTERNAL, below, full_low, full_high);
+      node_memory[side[s]] = node_word(child);
+      last = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
+      set_child(last, 0, LEAF, new_leaf(), full_low, leaf_high);
+      node_memory[below] = node_word(last);
+    end
+    node_memory[root] = node_word(node);
+    return root;
+  endfunction
+
+  // A row of eight rays puts one ray in every partition. The first rows
+  // pass through A and the others through B.
+  function automatic void link_rays(ref logic [255:0] rays [$], input int rows_a, input int rows_b, input logic [27:0] first_id);
+    real x;
+    for (int k = 0; k < 8 * (rows_a + rows_b); k++) begin
+      x = k < 8 * rows_a ? uniform(0.01, 0.49) : uniform(0.51, 0.99);
+      rays.push_back(ray_word(fp(x), fp(uniform(0.002, 0.99)), fp(-1.0), FP_POS_INF, FP_POS_INF, FP_ONE, FP_POS_INF,
+                              first_id + 28'(k)));
+    end
+  endfunction
+
+  // Each partition holds the same number of rays of A and of B. With
+  // three of A and two of B, B completes in the last cycle of the offer of
+  // C, so the link from C to D is written in the cycle that dequeues C.
+  // The other counts and two cache latencies move that cycle on either
+  // side.
+  localparam int LINK_LATENCIES [2] = '{4, 9};
+
+  task automatic run_links();
+    logic [31:0] roots [4];
+    logic [255:0] rays [$];
+    int batches;
+    start_up(10);
+    for (int d = 0; d < 4; d++) begin
+      roots[d] = build_link_tree(d);
+    end
+    batches = 0;
+    foreach (LINK_LATENCIES[l]) begin
+      set_cache(LINK_LATENCIES[l], LINK_LATENCIES[l], 0, 0);
+      for (int rows_a = 1; rows_a <= 4; rows_a++) begin
+        for (int rows_b = 1; rows_b <= 4; rows_b++) begin
+          send_one(register_write(8'h00, roots[batches % 4]));
+          rays.delete();
+          link_rays(rays, rows_a, rows_b, take_ids(8 * (rows_a + rows_b)));
+          send_rays(rays);
+          send_one(batch_end());
+          drain("links");
+          batches = batches + 1;
+        end
+      end
+    end
+    sb.check(sb.batches_done == batches, $sformatf("%0d batches done, %0d expected", sb.batches_done, batches));
+  endtask
+
+  // ===================================================================
   // Random trees, rays, registers and stalls
   // ===================================================================
 
@@ -1452,6 +1643,8 @@ module rte_top_tb;
       "config":       run_config();
       "planes":       run_planes();
       "random":       run_random();
+      "links":        run_links();
+      "records":      run_records();
       default:        sb.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask

@@ -590,8 +590,9 @@ module level_sched (
   // Level queues
   // A queue can take a child and give up its head in one cycle. When that
   // head is also its tail, the child becomes the new head.
-  logic dequeue_single;
-  logic dequeue_refill;
+  logic       dequeue_single;
+  logic       dequeue_refill;
+  logic [5:0] dequeue_next;
 
   assign dequeue_single = queue_head[offered_level_q] == queue_tail[offered_level_q];
   assign enqueue_tail   = admit_state == ADMIT_INIT ? queue_tail[0] : finish_tail;
@@ -620,18 +621,47 @@ module level_sched (
 
   always_ff @(posedge clk) begin
     if (dequeue) begin
-      queue_head[offered_level_q] <= offered_next;
+      queue_head[offered_level_q] <= dequeue_next;
     end
     if (enqueue) begin
       queue_tail[enqueue_level] <= enqueue_entry;
-      if (queue_valid[enqueue_level]) begin
-        next_table[enqueue_tail] <= enqueue_entry;
-      end
       if (!queue_valid[enqueue_level] || (dequeue && dequeue_single && dequeue_refill)) begin
         queue_head[enqueue_level] <= enqueue_entry;
       end
     end
   end
+
+  // Link rows
+  // A link is written a cycle after its enqueue, from registers, so that
+  // the child select, the tail select and the queue's valid bit do not
+  // lie in front of the 64 rows. A dequeue in that cycle of the entry
+  // being linked takes the new link from the write registers instead.
+  logic       link_write_valid_q;
+  logic [5:0] link_write_entry_q;
+  logic [5:0] link_write_data_q;
+  logic       link_bypass;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      link_write_valid_q <= 1'b0;
+    end else begin
+      link_write_valid_q <= enqueue && queue_valid[enqueue_level];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_write_entry_q <= enqueue_tail;
+    link_write_data_q  <= enqueue_entry;
+  end
+
+  always_ff @(posedge clk) begin
+    if (link_write_valid_q) begin
+      next_table[link_write_entry_q] <= link_write_data_q;
+    end
+  end
+
+  assign link_bypass  = link_write_valid_q && link_write_entry_q == offered_entry_q;
+  assign dequeue_next = link_bypass ? link_write_data_q : offered_next;
 
   // Pointer rows, one clock gate each
   // A row is written a cycle after its enqueue, from registers, so that
@@ -967,6 +997,8 @@ module level_sched (
         else $error("level_sched: copied child entries differ from the flight slot");
       assert (!enqueue || enqueue_tail == queue_tail[enqueue_level])
         else $error("level_sched: copied queue tail differs from the tail");
+      assert (!(dequeue && !dequeue_single) || !free_map[dequeue_next])
+        else $error("level_sched: new queue head is a free entry");
       assert (!(admit_state == ADMIT_IDLE && test_valid_q && test_free_q && flight_count == 3'd0 && !admit))
         else $error("level_sched: deepest visit refused with nothing in flight");
       assert ((queue_valid == 16'd0) == (pending_count == 7'd0) && pending_count <= POOL_SIZE)

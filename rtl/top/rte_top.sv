@@ -46,7 +46,11 @@ module rte_top (
   logic reset_sensor_n;
   logic reset_sched_n;
   logic reset_fetch_n;
-  logic reset_arbiter_n;
+  logic reset_leaf_column0_n;
+  logic reset_leaf_column1_n;
+  logic reset_leaf_column2_n;
+  logic reset_leaf_records_n;
+  logic reset_leaf_final_n;
   logic reset_port_n;
   logic reset_column0_n;
   logic reset_column1_n;
@@ -79,7 +83,27 @@ module rte_top (
 
   (* keep *)
   always_ff @(posedge clk) begin
-    reset_arbiter_n <= reset_stage1 & reset_stage2;
+    reset_leaf_column0_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_leaf_column1_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_leaf_column2_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_leaf_records_n <= reset_stage1 & reset_stage2;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_leaf_final_n <= reset_stage1 & reset_stage2;
   end
 
   (* keep *)
@@ -299,7 +323,7 @@ module rte_top (
     .part_node_data  (part_node_data)
   );
 
-  // Leaf arbiter
+  // Leaf arbiters
   logic [7:0]  part_leaf_valid;
   logic [31:0] part_leaf_data [8];
   logic [7:0]  part_leaf_empty;
@@ -311,7 +335,9 @@ module rte_top (
 
   leaf_arb u_leaf_arb (
     .clk             (clk),
-    .rst_n           (reset_arbiter_n),
+    .column_rst_n    ({reset_leaf_column2_n, reset_leaf_column1_n, reset_leaf_column0_n}),
+    .records_rst_n   (reset_leaf_records_n),
+    .final_rst_n     (reset_leaf_final_n),
     .scan_en         (scan_en),
     .part_leaf_valid (part_leaf_valid),
     .part_leaf_data  (part_leaf_data),
