@@ -134,7 +134,7 @@ the test or run that covers it. Bench runs are named by their plusargs.
    * - S3
      - serious
      - With all four children hit, the reserve allows few visits in flight. The 16-level spine of four internal children gives 1,639 ray-node tests a kcycle for one box unit (82% of peak), because each side visit holds the entries and chunks of its leaf and empty children until it completes. From four root groups, 15 pending level-1 visits hold the reserve at 43 entries, so the spine's visits run one at a time and give 1,769.
-     - Entries and chunks of children that are not internal are released when the node arrives, and completion releases only internal children that no ray hit. The reserve is replaced by a depth-first bound that counts, level by level, the entries a depth-first traversal still has to carry (specification, section 5). The two-group spine then gives 1,988, the four-group spine 1,995, and the workload 1,828.
+     - Entries and chunks of children that are not internal are released when the node arrives, and completion releases only internal children that no ray hit. The reserve is replaced by a depth-first bound that counts, level by level, the entries a depth-first traversal still has to carry (specification, section 5). The two-group spine then gives 1,989, the four-group spine 1,995, and the workload 1,829 (bench of commit 29bafc8).
      - Bench run ``test=branching`` (``branching_tests_per_kcycle`` and ``branching_groups_tests_per_kcycle``, each bound at 1,800), and RTL assertions in every run: no entry, list or chunk released twice, chunks matched to lists, pool full at batch end, no list or chunk left at batch start, pending count matched to the queues, deepest visit never refused with nothing in flight
 
 2. Open items
@@ -144,12 +144,12 @@ S3 is closed. Both branching figures come from the run with plusargs
 ``+test=branching +box_units=1``, on spines of 16 levels in which every
 visit passes its rays to four internal children and each side child ends
 in a leaf at the next level. The first, from the second batch of the
-four-wide spine of ``test=fanout``, gives 1,988 ray-node tests a kcycle
+four-wide spine of ``test=fanout``, gives 1,989 ray-node tests a kcycle
 for one box unit. The second comes from a spine over the whole scene
 from four root groups, with 16 rays of every root group in each
 partition on every list. It gives 1,995, and 1,991, 1,994 and 1,998 with
 8, 12 and 64 rays a list. The run with plusargs
-``+test=workload +box_units=1`` gives 1,828; its visits are held back by
+``+test=workload +box_units=1`` gives 1,829; its visits are held back by
 leaf records on ``leaf_out`` rather than by admission.
 
 The partitions take the batch start through the column load registers,
@@ -322,3 +322,62 @@ of the specification as written.
      - The sensor's view gives its outputs about 214 ps at both corners, so hold at the capture registers is met only by that assumption, while the requirements state only when the outputs are valid.
      - The top's constraints take the sensor's output delay as zero for hold (an early derate of 0 on the sensor), so the capture registers get the hold delay that an output changing at the clock edge needs.
      - Sign-off's hold at FF and flat timing of the sensor outputs
+
+4. Review of the leaf path change
+=================================
+
+The split of the leaf path into column arbiters, a record queue and a
+final arbiter, and the link rows written a cycle after the enqueue
+(commit 29bafc8), changed the plan. The changed sections were reviewed
+with only the requirements, the plan and the changed specification at
+hand. The table below gives each finding with its fix and the run or
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 30 27
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - P1
+     - serious
+     - A level-14 visit whose four children each end in four internal children makes 16 depth error records within about 10 cycles, while the record queue, its push register and the final FIFO hold seven. The text gave no place for the rest, nor for the batch-done record that follows.
+     - The queue's sources hold their records while it is full, and the batch-done record leaves only after every earlier record (specification, section 6.4).
+     - Bench run ``test=records`` in the top's extra bench (status, depth error and batch-done records in bursts with ``leaf_out`` held), and the arbiter's assertion that no batch-done record leaves with a leaf link busy
+   * - P2
+     - serious
+     - A level queue holds one entry A. A completion enqueues B behind it, and admission dequeues A in the next cycle, before the late link row is written, so the new head is stale.
+     - The dequeue takes the new link from the write registers (specification, section 5).
+     - Bench run ``test=links`` in the top's extra bench, which reaches the forwarding twice and fails with it removed, and the scheduler's assertion that a new queue head is never a free entry
+   * - P3
+     - minor
+     - Column 2's push register in the east strip and the record queue beside the scheduler reach the final arbiter over 525 to 635 um in one cycle, at or over the plan's single-cycle reach.
+     - The hops are given with their lengths (specification, section 6.4).
+     - Top placement 25: the leaf arbiter's one failing endpoint is -1.9 ps inside column 0, and every hop meets; not yet routed
+   * - P4
+     - minor
+     - The channels' soft blockages keep the column units out of V1 and V2, where the plan put them.
+     - The specification gives the units' intended places and states that global placement places them.
+     - Top placement 25 (runs/top_place25.png)
+   * - P5
+     - minor
+     - The reset section counted five leaf-path stages where six units have a reset register.
+     - A table of the six reset registers (specification, section 7).
+     - Specification only
+   * - P6
+     - minor
+     - The track budget left out the record queue's stream to the west strip, about 50 wires.
+     - Added to the budget of M6 over rows 1 and 2, 309 of 1,017 tracks.
+     - Trial global route of the top (not yet run on this RTL)
+   * - P7
+     - minor
+     - One partition alone cannot use its link's rate, since its credits return late.
+     - The rate is given: 0.25 records a cycle for one partition, 0.5 for one column and one a cycle for all eight (specification, section 6.4).
+     - Not covered by a bench run; the figures come from a simulation of the leaf path outside the repository
+
+The place of the ``rst_n`` pin, which gates ``leaf_out_valid``'s
+register with 0.5 ns of input delay, is not given by the plan and is
+still open.

@@ -158,10 +158,10 @@ over the sensor.
 6. Known limits of this revision
 ================================
 
-The design is not signed off. The partition's present layout fails
-its whole sign-off on setup at SS and on static drop on VDD (partition
-sign-off 8), and the top has not been laid out on the present RTL. The
-open items stand in ``signoff/pending`` and in the README's targets
-table. The partition holds 69,196 cells after synthesis against the
-plan's 28,000. The workload of specification section 4.5 gives 1,828
-ray-node tests a kcycle for one box unit against the goal of 1,800.
+The design is not signed off. The partition's present layout passes
+its whole sign-off (partition sign-off 9), and the top has been laid out
+on the present RTL only to placement. The open items stand in
+``signoff/pending`` and in the README's targets table. The partition
+holds 69,196 cells after synthesis against the plan's 28,000. The
+workload of specification section 4.5 gives 1,829 ray-node tests a
+kcycle for one box unit against the goal of 1,800.

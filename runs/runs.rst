@@ -567,3 +567,21 @@ routing.
      - --
      - not routed
      - 9,643 (cells)
+   * - Partition fix 1, hold buffer chains and the SRAM clock buffer's rail, and partition sign-off 9 (part-fix-1.rst)
+     - 4264cbd (fix stage), signed off at a5dcc37
+     - final, views and whole sign-off (SIGNOFF PASS)
+     - +5.5 (sign-off, functional mode)
+     - 0 (sign-off)
+     - +4.9 at FF (sign-off)
+     - --
+     - 0 after 4 iterations of the router
+     - --
+   * - Top placement 25, split leaf path and late link rows (top-place-25.rst)
+     - 480870d with the RTL of 29bafc8
+     - detailed placement
+     - -609.7 (end of the hook's repair), -632.1 in an own session
+     - -6,638 (end of the hook's repair)
+     - -79.4 (stage report, ideal clock)
+     - --
+     - not routed
+     - 9,187 (cells)

@@ -8,10 +8,10 @@ rte_part,core_area_um2,27662.3
 rte_part,die_area_um2,28385.5
 rte_part,excepted_endpoints,4
 rte_part,exceptions,3
-rte_part,hold_slack_ns,0.004706
+rte_part,hold_slack_ns,0.004934
 rte_part,period_ns,1
-rte_part,power_mw,46.2642
-rte_part,setup_slack_ns,-0.004263
+rte_part,power_mw,46.264
+rte_part,setup_slack_ns,0.0055
 rte_part,synth_cells,69190
 rte_part,timed_endpoints,39878
-rte_part,wire_length_um,450612
+rte_part,wire_length_um,450796

@@ -9,47 +9,49 @@ for each leaf hit. It is built in ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C)
 with OpenROAD-flow-scripts and the project's own Tcl hooks, under a top
 level that also holds the analog team's droop and thermal sensor.
 
-![Routed partition, sign-off 8](runs/part_eco4.png) ![Routed top, route 10](runs/top_route10.png)
+![Routed partition, sign-off 9](runs/part_fix1.png) ![Routed top, route 10](runs/top_route10.png)
 
-The design is **not signed off**. The partition's whole sign-off on its
-present layout, partition sign-off 8 (runs/part-eco-4.rst), gives
-SIGNOFF FAIL with 26 checks passing: setup misses by 4.3 ps at SS in
-functional mode at three `node_data` endpoints, and the static drop on
-VDD reaches 1.058% against 1%. The top has not been laid out since
-top sign-off 10 (SIGNOFF FAIL), whose build was lost with its machine.
+The design is **not signed off**. The partition passes its whole
+sign-off on its present layout: partition sign-off 9
+(runs/part-fix-1.rst) gives SIGNOFF PASS, with setup +5.5 ps at SS and
+hold +4.9 ps at FF, and a static drop of 0.648% on VDD. The top has not
+been laid out on the present RTL beyond placement. Its last routed
+layout, top sign-off 10 (SIGNOFF FAIL), was lost with its machine.
 
 The closure build of record runs from a clean clone with `make part` and
 then `make signoff`, resuming from the last finished stage. On a new
 machine, partition route 5 (runs/part-route-5.rst) rebuilt the partition
 from commit 3e16144 to detailed route (0 violations). Partition ECO 4
-then repaired its hold at FF inside an incremental global route, with
-sign-off's input hold budget and load-pin buffers where the resizer
-stopped short, routed the partition again from a global route (0
-violations after 31 iterations), and swapped 689 cells to faster
-flavours. The partition's views and their mean clock arrivals (295.85,
-222.31 and 181.26 ps at SS, TT and FF) come from that final layout.
+(runs/part-eco-4.rst) then repaired its hold at FF inside an incremental
+global route and routed the partition again from a global route.
+Partition fix 1 moved 486 data pins at the end of hold buffer chains to
+earlier nets of their chains and one SRAM clock buffer beside its rail's
+via stack, and routed the changed nets (0 violations), and the
+threshold-voltage stage swapped 519 cells to faster flavours. The
+partition's views and their mean clock arrivals (295.7, 222.4 and
+181.5 ps at SS, TT and FF) come from that final layout.
 
 The top's revised floorplan (inside corner by the plan's rule, node pins
 on both notch faces, the node register copies in channels V1 and V2) was
-placed to the end by top placement 24 (runs/top-place-24.rst), on the
-partition's clock-tree views and the RTL of commit 8849010, which gives
-each unit a reset register of its own, sends the leaf push from
-registers and writes the scheduler's pointer rows from registers. The
-whole leaf port is held beside the leaf pins, each node copy's bus
-inverter beside its flop, the scan chains are linked again after global
-placement, and all of the placer's timing buffers are removed before
-repair. Its setup repair ends at -359.4 ps with 1,497 failing endpoints
-(placement 22: -518.4 ps and 2,629): `u_level_sched`'s `next_table`,
-`u_ray_intake`, the leaf arbiter, the ray record into `u_part6` and the
-arbiter's push into the leaf port. `leaf_out_ready` meets by 23.6 ps.
-No clock tree or global route of this floorplan exists.
+placed to the end by top placement 25 (runs/top-place-25.rst), on the
+RTL of commit 29bafc8, whose leaf path runs through three column
+arbiters, a record queue and a final arbiter beside the leaf port, and
+whose scheduler writes its link rows from registers. The flow holds the
+whole leaf port beside the leaf pins and each node copy's bus inverter
+beside its flop, links the scan chains again after global placement and
+removes the placer's timing buffers before repair. Its setup repair ends
+at -609.7 ps with 48 failing endpoints and a TNS of -6.6 ns (placement
+24 on the former RTL: -359.4 ps, 1,497 endpoints, -260.0 ns). The worst
+paths are long wires into the configuration registers and from the
+top's reset register into `u_ray_intake` and `ray_in_ready`. No clock
+tree or global route of this floorplan exists.
 
 Since top route 10 the RTL carries deeper leaf FIFO lanes (44 records,
 for the throughput goal), the release of reserved entries at node
 arrival (review row S3), the node register in two copies (review row
-R3) and admission by a depth-first bound (review row S3, the branching
-case from four root groups), each with the report or review row that
-called for it.
+R3), admission by a depth-first bound (review row S3, the branching
+case from four root groups) and the split leaf path (review rows P1 to
+P7), each with the report or review row that called for it.
 
 **RTL freeze** was declared at commit 708c711. The changes since, each
 for a recorded reason, are the arming of the partitions' checks (commit
@@ -57,36 +59,38 @@ for a recorded reason, are the arming of the partitions' checks (commit
 (commit 99f8390, the throughput goal's report), the release at node
 arrival (commit 4a92460, review row S3), the node register copies
 (commit 19c035b, review row R3), the depth-first admission bound
-(commit a9547c5, review row S3) and the top's registers for placement
-timing (commit 8849010, top placement 21's misses). Misses stand in
+(commit a9547c5, review row S3), the top's registers for placement
+timing (commit 8849010, top placement 21's misses) and the split leaf
+path with the scheduler's late link rows (commit 29bafc8, top placement
+24's misses). Misses stand in
 `signoff/pending`.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records partition sign-off 8 and
-top placement 22. The partition's rows from sign-off 8 are its present
+The table stands as of the commit that records partition sign-off 9 and
+top placement 25. The partition's rows from sign-off 9 are its present
 layout, built from the partition RTL of commit 3e16144 by the flow up to
-commit 986baff. The top's rows of the whole sign-offs stand as of the
+commit 4264cbd and signed off at commit a5dcc37. The top's rows of the whole sign-offs stand as of the
 commit that records top sign-off 10 (runs/top-signoff-10.rst): top clock
 tree 7 is the RTL of commit 708c711 on the views of partition route 3;
 top clock tree 10, built by the flow of commit 28291ea on the views of
 partition sign-off 6 and routed from its global route on with commit
 f6e28ed, was the routed top. Neither exists any longer, and neither do
-the layouts of partition sign-offs 6 and 7; rows from them and from top
-placements 18 to 22 are marked.
+the layouts of partition sign-offs 6 to 8; rows from them and from top
+placements 18 to 24 are marked.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
-| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -69.3 ps (TNS -1.0 ns), not met; placement 12's +1.3 ps was a false credit of the ideal clock at the partition pins. On the revised floorplan -359.4 ps (TNS -260.0 ns, 1,497 endpoints) at the end of the placement hook's setup repair, not met | top placement 16 (runs/top-place-16.rst); top placement 24 (runs/top-place-24.rst) |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -69.3 ps (TNS -1.0 ns), not met; placement 12's +1.3 ps was a false credit of the ideal clock at the partition pins. On the revised floorplan -632.1 ps (TNS -6.9 ns, 51 endpoints) after the placement hook's setup repair, not met; placement 24 on the former leaf path read -359.8 ps (TNS -260.1 ns, 1,502 endpoints) | top placement 16 (runs/top-place-16.rst); top placement 25 (runs/top-place-25.rst) |
 | Setup at SS after global route, partition | >= 0 | -59.8 ps after the stage's repair (`u_node_buf` node inputs, behind up to five hold buffers), not met; partition route 2 read -4.4 ps | partition route 4 (runs/part-route-4.rst), the same in partition route 5 |
 | Hold after global route, partition | >= 0 | -33.7 ps in the repair's report with its 20 ps margin (`u_node_buf` node inputs); partition route 2 read +7.2 ps | partition route 4 (runs/part-route-4.rst), the same in partition route 5 |
-| Setup and hold after routing, partition (sign-off) | >= 0 | setup -4.3 ps at SS in functional mode (three `node_data` endpoints of `u_ray_issue`, 9.5 ps in all), not met; hold +4.7 ps at FF; sign-off 6's earlier layout read +5.3 and +10.3 ps | partition sign-off 8 (runs/part-eco-4.rst) |
-| Setup and hold after detailed routing, partition (flow) | >= 0 | after the ECO stage, on the flow's extraction: setup -76.6 ps at SS (the chains' first scan inputs, which the functional mode cuts) and hold +3.8 ps at FF; before it -84.2 ps and -42.7 ps | partition ECO 4 (runs/part-eco-4.rst), partition route 5 |
-| Routing and DRC, partition | clean | 0 router and 0 antenna violations after 31 iterations (450,612 um of wire); DRC, LVS and routing checks pass | partition ECO 4, partition sign-off 8 |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, slack and ir fail (both in `signoff/pending`); sign-off 6 and 7 of the earlier layout passed | partition sign-off 8 (runs/part-eco-4.rst) |
-| Partition power | -- | 46.3 mW on the workload | partition sign-off 8 |
+| Setup and hold after routing, partition (sign-off) | >= 0 | setup +5.5 ps at SS in functional mode (`rst_n` to `u_list_mgr/u_queue/entry_valid[24]`), hold +4.9 ps at FF (`node_data[432]`) | partition sign-off 9 (runs/part-fix-1.rst) |
+| Setup and hold after detailed routing, partition (flow) | >= 0 | after the fix and threshold-voltage stages, on the flow's extraction in functional mode: setup -0.4 ps at SS (three `entry_valid` registers behind `rst_n`), not met, and hold +5.3 ps at FF; in the flow's mode with the chains' first scan inputs -70.0 ps | partition fix 1 (runs/part-fix-1.rst) |
+| Routing and DRC, partition | clean | 0 router and 0 antenna violations after the fix stage's route (450,829 um of wire); DRC, LVS and routing checks pass | partition fix 1, partition sign-off 9 |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (the pending rows of sign-off 8's misses removed at commit a5dcc37) | partition sign-off 9 (runs/part-fix-1.rst) |
+| Partition power | -- | 46.3 mW on the workload | partition sign-off 9 |
 | Global route overflow, partition | 0 | 0, with the partition's signals on M6 only over the list SRAMs (577,895 um of wire) | partition route 4 (runs/part-route-4.rst) |
 | Global route overflow, top | 0 | 12,905 in the flow's global route (M6 6,283, M7 3,086), not met; 42,848 before commit f6e28ed; 10,804 on clock tree 11 from a clean checkout; 10,970 on clock tree 12 (commit aad88d7) | top route 10 (runs/top-route-10.rst); top sign-off 10, section 5 |
 | Clock tree, top | registers balanced, each partition's mean register arrival at the top registers' mean (from commit 5b3316e; trees 7 and 10 aimed at the mean less the view's `max_clock_tree_path`) | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
@@ -96,19 +100,19 @@ placements 18 to 22 are marked.
 | Routing, DRC and LVS, top (sign-off) | clean | 18,688 router violations and 4,426 traced shorts; 16,004 DRC markers in 19 rules on 794 of 3,969 windows (V7.M7.EN.1 7,321 and M7.W.5 4,978 at the mesh's stacked vias); LVS 202 shorts, 0 opens; not met | top sign-off 10 |
 | Partition cells | 128,000 planned ceiling | 69,196 after synthesis with the 44-record leaf lanes (`BOX_UNITS` = 1) | partition route 4, synthesis report |
 | Top's own cells | 62,000 planned ceiling | 46,053 movable cells before the placement hook's setup repair (top placement 21); 64,878 after the placement repair of a stopped run (top placement 18), over the ceiling; 30,950 after synthesis and 34,573 after placement on the earlier floorplan (top placement 8) | top placements 18 and 21 (runs/top-place-18.rst, runs/top-place-21.rst) |
-| Partition utilization | 53% | 55.0% on the final database, not met | `scripts/targets`, partition ECO 3 |
+| Partition utilization | 53% | 54.8% on the final database, not met | `scripts/targets`, partition fix 1 |
 | Channels between partitions | at most 12 um | 12.000 um | `scripts/targets`, top route 10 (runs/top-route-10.rst) |
 | SLVT share | at most 32% a level | partition 2.9%, top 14.5% | `scripts/targets`, partition ECO 3 and top route 10 |
 | Node response port to box test | at most 4 cycles | 4 | `scripts/targets` on the final netlists of partition ECO 3 and top route 10 |
 | Droop alarm to stalled issue | at most 4 cycles | 4 | the same |
 | List chunk allocation | one cycle | 1, and an RTL assertion in every bench run | the same; bench |
-| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 1.058% VDD, not met, and 0.844% VSS at the list SRAMs' clock buffer (sign-off 8; sign-off 6's layout 0.57% and 0.55%); top 2.91% VDD and 2.95% VSS inside the middle column's partitions, not met; with every partition strap joined (commit ec070d1) the own analysis estimates 1.27% and 1.26% on a placed top of the revised floorplan (top drop analysis 3, runs/top-ir-3.rst), not yet judged by sign-off (tree 7: 3.60% and 2.99% in channel V2); sensor pins 0.65% (tree 7: 0.63%) | partition sign-off 6; top sign-off 10, and `scripts/targets/sensor_ir_drop.tcl` on its drop files |
+| Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.648% VDD and 0.475% VSS (sign-off 9); top 2.91% VDD and 2.95% VSS inside the middle column's partitions, not met; with every partition strap joined (commit ec070d1) the own analysis estimates 1.27% and 1.26% on a placed top of the revised floorplan (top drop analysis 3, runs/top-ir-3.rst), not yet judged by sign-off (tree 7: 3.60% and 2.99% in channel V2); sensor pins 0.65% (tree 7: 0.63%) | partition sign-off 9; top sign-off 10, and `scripts/targets/sensor_ir_drop.tcl` on its drop files |
 | Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top, with sensor views that gave the outputs 6 ps early at the smallest load (213.95 ps, corrected to 220 ps at no load by commit 180f08a) | `scripts/targets/sensor_slack.tcl`, top route 10 |
 | Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps). Scan budgets from the falling edge and case-held groups are read correctly from commit 5b3316e, which has not run on a routed top | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
-| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,828 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL. Branching spines of four internal children: 1,988 from two root groups and 1,995 from four | bench `test=workload` and `test=branching` (bench of commit 8849010) |
-| Bench | every run passes, under 40 s together | 15 of 15 items; the runs simulate in 19.0 s with the offset step probes of `test=planes` (commit 2286daf), 55 s with the bench's build (commit a9547c5) | `signoff run --only bench` |
-| Coverage | 90% of lines and branches | passes at both levels; top 99.02% of lines and 98.89% of branches (bench of commit 8849010) | `signoff run --only coverage` |
-| Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20 (bench of commit 2286daf); partition 28 of 30 and 18 of 20 with its extra bench, 27 of 30 and 17 of 20 by the design's own bench alone (bench of commit a9547c5) | `signoff run --only mutants` |
+| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,829 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL. Branching spines of four internal children: 1,989 from two root groups and 1,995 from four | bench `test=workload` and `test=branching` (bench of commit 29bafc8) |
+| Bench | every run passes, under 40 s together | 15 of 15 items at both levels (bench of commit 29bafc8), with `test=links` and `test=records` in the top's extra bench; the runs simulated in 19.0 s at commit 2286daf, not measured since | `signoff run --only bench` |
+| Coverage | 90% of lines and branches | passes at both levels; top 99.08% of lines and 99.08% of branches (bench of commit 29bafc8) | `signoff run --only coverage` |
+| Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20, 90.0% of all by the design's own bench alone (bench of commit 29bafc8); partition 28 of 30 and 18 of 20 with its extra bench (bench of commit 29bafc8); partition sign-off 9's draw 27 of 30 and 18 of 20, 26 of 30 and 17 of 20 by the design's own bench alone | `signoff run --only mutants` |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
@@ -118,7 +122,7 @@ routed guides with the sign-off constraints of each mode, not from
 
 ### Surviving mutants
 
-The top's draw leaves three survivors (bench of commit 2286daf), so each
+The top's draw leaves three survivors (bench of commit 29bafc8), so each
 stays listed as a weakness of the bench:
 
 - `level_sched.sv:380`, `offered_last_q` stuck at 1. The register is read
@@ -150,6 +154,12 @@ no stimulus that was tried reached it (at two visits in flight only banks
 0 and 1 lent chunks, and at one a bank peaked at exactly its 16 chunks).
 A run that fills banks 1 and 2 first is still to be written.
 
+The top's extra bench (`signoff/rte_top.toml`) holds `test=links`, which
+reaches the scheduler's forwarding of a late link row, and
+`test=records`, which catches the record queue's credit check
+(`leaf_records.sv:41`). Neither counts at a release, where the design
+file's twelve runs give 90.0%.
+
 The partition's draw left four survivors in `chunk_allocator`,
 `list_mgr` and `list_queue` and three in `part_ctrl` after partition
 sign-off 6. The partition's extra bench (`signoff/rte_part.toml`, runs
@@ -177,6 +187,10 @@ figure is 27 of 30 (bench of commit a9547c5). Four survive:
   partition has fewer than four free chunks at an offer, which the top's
   admission prevents. The partition's own smoke bench drives refusals,
   but from inside the partition, which a sign-off bench may not do.
+
+Partition sign-off 9 drew from its own netlist and left a fifth,
+`chunk_allocator.sv:63` (bit 63 of `~spare_low` stuck at 1 in
+`spare & ~spare_low`), which has not been analysed yet.
 
 The admission analysis (specification, section 5) gives 59 entries in
 use for a pure descent from four root groups and lets the depth-first
@@ -209,15 +223,16 @@ last to finish.
 `make signoff` has not yet run to its end from a clean checkout. An
 earlier clean clone rebuilt partition sign-off 6's layout identically at
 commit 52fa3ef (5 hours 24 minutes at 8 threads) and passed its whole
-sign-off again. The present run of record is partition route 5 and
-partition ECO 4 (above): on this machine, at 8 threads, synthesis to
-global route took 47 minutes from a clean clone (most of it the global
-route's repair), the detailed route 81 minutes, the ECO stage's repair
-and new route 88 minutes, and the threshold-voltage stage, final stage
-and views 15 minutes; the partition's whole sign-off took 21 minutes at
-14 jobs. The ECO stage's three sessions ran by hand in that clone with
-the committed script, its stage signature written from the committed
-files; the stages after it ran by `make part part-abstract`.
+sign-off again. The present run of record is partition route 5,
+partition ECO 4 and partition fix 1 (above): on this machine, at 8
+threads, synthesis to global route took 47 minutes from a clean clone
+(most of it the global route's repair), the detailed route 81 minutes,
+the ECO stage's repair and new route 88 minutes, and the fix stage, the
+threshold-voltage stage, final stage and views 70 minutes; the
+partition's whole sign-off took 18 minutes at 12 jobs. The ECO stage's
+three sessions ran by hand in that clone with the committed script, its
+stage signature written from the committed files; the stages after it
+ran by `make part part-abstract`.
 
 `make handoff` writes each level's hand-off views into `build/handoff`
 from the final databases of one build: the partition's and the top's
@@ -232,11 +247,12 @@ of the top's half ran by hand on the final database of top clock tree 8
 only.
 
 Other targets: `make part` (partition to GDS), `make part-place`,
-`make part-cts`, `make part-grt`, `make part-route`, `make part-eco` (the
-incremental repair of the routed partition: only the nets of new, resized
-or moved cells are routed again, and the threshold-voltage swaps follow
-without new wiring; on partition route 5 it stops in its repair with
-RSZ-0074), `make
+`make part-cts`, `make part-grt`, `make part-route`, `make part-eco` (hold
+repair of the routed partition inside an incremental global route, and
+a new route of every signal net), `make part-fix` (data pins moved
+along hold buffer chains and SRAM clock buffers moved to their rails'
+via stacks, with only the changed nets routed again; the
+threshold-voltage swaps follow without new wiring), `make
 part-abstract` (timing views, one corner a session), `make
 part-handoff`, `make handoff-check`, `make top-place`, `make
 top-trial-grt` (a trial global route of the placed top, its overflow
