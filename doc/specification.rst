@@ -42,7 +42,8 @@ The top contains the units listed below.
 | ``ray_column``   | Ray load and batch start register of one partition column   |
 |                  | (three instances), in that column's channel                 |
 +------------------+-------------------------------------------------------------+
-| ``cfg_regs``     | Root pointer, batch size, visit throttle, sensor controls   |
+| ``cfg_regs``     | Relay register of the write, root pointer, batch size,      |
+|                  | visit throttle, sensor controls                             |
 +------------------+-------------------------------------------------------------+
 | ``node_fetch``   | Request issue, request credit, response port register in    |
 |                  | two copies, capture of child types and pointers             |
@@ -647,7 +648,9 @@ Both levels leave reset at the same edge. The copies start each unit's reset
 fan-out beside the unit, and synthesis keeps them apart. Messages from the
 partitions that left before their reset reach the top while the top is
 still in reset. The top's ready and valid outputs are gated with stage 1,
-and the register of ``leaf_out_valid`` with the pin itself, so reset acts
+through two copies of its register (``reset_stage1_intake`` for the ray
+port and ``reset_stage1_fetch`` for the node ports) that stand beside
+their ports, and the register of ``leaf_out_valid`` with the pin itself, so reset acts
 at the ports from the first edge that samples the pin low, and the
 units' registers are cleared from the second edge after it. The minimum
 length of 8 cycles covers the three stages, the one-cycle crossings both

@@ -24,17 +24,41 @@ module cfg_regs (
   localparam logic [11:0] BATCH_SIZE_FULL    = 12'd2048;
   localparam logic [2:0]  MAX_VISITS_FULL    = 3'd4;
 
+  // Relay stage: the write is registered once before its decode, so
+  // that the wire from the intake in the south strip to the registers
+  // beside the scheduler ends at a register halfway. A write thus takes
+  // effect two cycles after it leaves the intake; the intake's ready hold
+  // covers both cycles (specification, section 4).
+  logic        relay_valid;
+  logic [7:0]  relay_address;
+  logic [31:0] relay_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      relay_valid <= 1'b0;
+    end else begin
+      relay_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_valid) begin
+      relay_address <= write_address;
+      relay_data    <= write_data;
+    end
+  end
+
   // Clamped field values
   logic [11:0] written_size;
   logic [2:0]  written_visits;
 
   always_comb begin
-    written_size = write_data[11:0];
-    if (write_data[11:0] == 12'd0 || write_data[11:0] > BATCH_SIZE_FULL) begin
+    written_size = relay_data[11:0];
+    if (relay_data[11:0] == 12'd0 || relay_data[11:0] > BATCH_SIZE_FULL) begin
       written_size = BATCH_SIZE_FULL;
     end
-    written_visits = write_data[2:0];
-    if (write_data[2:0] == 3'd0 || write_data[2:0] > MAX_VISITS_FULL) begin
+    written_visits = relay_data[2:0];
+    if (relay_data[2:0] == 3'd0 || relay_data[2:0] > MAX_VISITS_FULL) begin
       written_visits = MAX_VISITS_FULL;
     end
   end
@@ -48,10 +72,10 @@ module cfg_regs (
       sensor_enable    <= 1'b0;
       sensor_trim      <= 8'h80;
       sensor_threshold <= 6'h20;
-    end else if (write_valid) begin
-      case (write_address)
+    end else if (relay_valid) begin
+      case (relay_address)
         ADDRESS_ROOT_PTR: begin
-          root_pointer <= write_data;
+          root_pointer <= relay_data;
         end
         ADDRESS_BATCH_SIZE: begin
           batch_size <= written_size;
@@ -60,9 +84,9 @@ module cfg_regs (
           max_visits <= written_visits;
         end
         ADDRESS_SENSOR: begin
-          sensor_enable    <= write_data[0];
-          sensor_trim      <= write_data[15:8];
-          sensor_threshold <= write_data[21:16];
+          sensor_enable    <= relay_data[0];
+          sensor_trim      <= relay_data[15:8];
+          sensor_threshold <= relay_data[21:16];
         end
         default: begin
         end

@@ -159,7 +159,12 @@ module ray_intake (
   // sets traversal, and the batch-done record of the batch before clears
   // it (a new batch cannot be done in the cycle after its start).
   // Three cycles of hold cover the register write, the new batch limit
-  // and the status request until status_busy rises.
+  // and the status request until status_busy rises. A write staged in
+  // cycle s leaves the port register in s + 1 and this unit's write
+  // register in s + 2, passes the configuration registers' relay in
+  // s + 3 and is in its register from s + 4, the cycle in which
+  // last_now_q is formed for the first record that ready_q can let in
+  // (s + 5).
   logic       traversal_q;
   logic       traversal_next;
   logic [1:0] hold_q;

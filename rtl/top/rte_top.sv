@@ -35,6 +35,23 @@ module rte_top (
     reset_stage3 <= reset_stage2;
   end
 
+  // Copies of stage 1 that gate the ready and valid outputs of the ray
+  // port and the node ports, so that the gate's register stands beside
+  // its port instead of at the middle of the unit reset registers. They
+  // equal stage 1, so each process is kept, or synthesis would merge them.
+  logic reset_stage1_intake;
+  logic reset_stage1_fetch;
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_stage1_intake <= rst_n;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    reset_stage1_fetch <= rst_n;
+  end
+
   // Unit resets
   // Each unit has its own reset register, loaded with stage 1 AND stage 2,
   // so that its wide fan-out starts beside the unit. A unit is in reset
@@ -168,7 +185,7 @@ module rte_top (
   ray_intake u_ray_intake (
     .clk             (clk),
     .rst_n           (reset_intake_n),
-    .reset_stage1    (reset_stage1),
+    .reset_stage1    (reset_stage1_intake),
     .scan_en         (scan_en),
     .ray_in_valid    (ray_in_valid),
     .ray_in_ready    (ray_in_ready),
@@ -298,7 +315,7 @@ module rte_top (
   node_fetch u_node_fetch (
     .clk                 (clk),
     .rst_n               (reset_fetch_n),
-    .reset_stage1        (reset_stage1),
+    .reset_stage1        (reset_stage1_fetch),
     .scan_en             (scan_en),
     .commit_valid        (commit_valid),
     .commit_pointer      (commit_pointer),
