@@ -37,13 +37,14 @@ The top contains the units listed below.
 | Unit             | Function                                                    |
 +==================+=============================================================+
 | ``ray_intake``   | Pin stage beside the ray port, type decode, register        |
-|                  | writes, ray distribution to the partitions, batch start     |
+|                  | writes, batch size register, ray distribution to the        |
+|                  | partitions, batch start                                     |
 +------------------+-------------------------------------------------------------+
 | ``ray_column``   | Ray load and batch start register of one partition column   |
 |                  | (three instances), in that column's channel                 |
 +------------------+-------------------------------------------------------------+
-| ``cfg_regs``     | Relay register of the write, root pointer, batch size,      |
-|                  | visit throttle, sensor controls                             |
+| ``cfg_regs``     | Relay register of the write, root pointer, visit throttle,  |
+|                  | sensor controls                                             |
 +------------------+-------------------------------------------------------------+
 | ``node_fetch``   | Request issue, request credit, response port register in    |
 |                  | two copies, capture of child types and pointers             |
@@ -478,7 +479,8 @@ the first rays of the next visit ahead of its node.
 
 The alarm passes the sensor interface's capture register, the top's branch
 register and the partition's input register, and the issue stall acts in
-the fourth cycle. A ray is issued when it enters box setup.
+the fourth cycle. Each partition has a branch register of its own, which
+the layout sets beside that partition's alarm pin. A ray is issued when it enters box setup.
 
 6.4 Leaf path
 -------------
@@ -837,6 +839,9 @@ placement and held there through it.
 | (``u_node_fetch/u_node_copy1``)  | middle                                               |
 +----------------------------------+------------------------------------------------------+
 | Ray pin stage of ``ray_intake``  | South strip, each register under its ray pin         |
++----------------------------------+------------------------------------------------------+
+| Alarm branch registers of        | Just outside each partition's edge beside its alarm  |
+| ``sensor_if``                    | pin, set after global placement                      |
 +----------------------------------+------------------------------------------------------+
 | Leaf port (``u_leaf_port``)      | West strip, centred on the leaf pins, three rows for |
 |                                  | each bit: its four entry registers, then the gates   |

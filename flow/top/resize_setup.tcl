@@ -1,6 +1,6 @@
 # =====================================================================
 # resize_setup.tcl
-# Placer's buffers removed and scan reordered before repair
+# Placer's buffers removed, alarm branches set and scan reordered before repair
 # =====================================================================
 
 # The placer's timing rounds buffer nets before the cells settle, and
@@ -32,5 +32,7 @@ remove_buffers {*}$names
 utl::info FLW 453 [format "%d of the placer's %d timing buffers removed" \
     [expr {$before - [llength [[ord::get_db_block] getInsts]]}] [llength $names]]
 
-# Scan chains relinked on the placed cells
+# Alarm branch registers beside their partitions, then the scan chains
+# relinked on the placed cells
+source $::env(TOP_FLOW)/alarm_branch.tcl
 source $::env(TOP_FLOW)/scan_order.tcl

@@ -69,7 +69,8 @@ $(TOP_STAMPS)/place.sig: $(TOP_STAMPS)/floorplan.sig
 $(TOP_STAMPS)/place.sig: STAMP_FILES = $(TOP_STAMPS)/floorplan.sig \
     flow/top/pins.tcl flow/top/scan_stitch.tcl flow/top/pin_stage.tcl flow/top/leaf_stage.tcl \
     flow/top/place_setup.tcl flow/top/node_copies.tcl flow/top/channel_blockages.tcl \
-    flow/top/pin_stage_release.tcl flow/top/resize_setup.tcl flow/top/scan_order.tcl \
+    flow/top/pin_stage_release.tcl flow/top/resize_setup.tcl flow/top/alarm_branch.tcl \
+    flow/top/scan_order.tcl \
     flow/top/place_repair.tcl \
     flow/top/ideal_latency.tcl \
     flow/top/part_clock.tcl views/sensor/rte_sensor_ff.lib

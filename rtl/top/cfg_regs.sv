@@ -10,7 +10,6 @@ module cfg_regs (
   input  logic [7:0]  write_address,
   input  logic [31:0] write_data,
   output logic [31:0] root_pointer,
-  output logic [11:0] batch_size,
   output logic [2:0]  max_visits,
   output logic        sensor_enable,
   output logic [7:0]  sensor_trim,
@@ -18,17 +17,17 @@ module cfg_regs (
 );
 
   localparam logic [7:0]  ADDRESS_ROOT_PTR   = 8'h00;
-  localparam logic [7:0]  ADDRESS_BATCH_SIZE = 8'h01;
   localparam logic [7:0]  ADDRESS_MAX_VISITS = 8'h02;
   localparam logic [7:0]  ADDRESS_SENSOR     = 8'h03;
-  localparam logic [11:0] BATCH_SIZE_FULL    = 12'd2048;
   localparam logic [2:0]  MAX_VISITS_FULL    = 3'd4;
 
   // Relay stage: the write is registered once before its decode, so
   // that the wire from the intake in the south strip to the registers
   // beside the scheduler ends at a register halfway. A write thus takes
-  // effect two cycles after it leaves the intake; the intake's ready hold
-  // covers both cycles (specification, section 4).
+  // effect two cycles after it leaves the intake, within the intake's
+  // ready hold, so that it still takes effect for the record that follows
+  // it (interface, section 4). BATCH_SIZE is kept in the intake, its one
+  // reader.
   logic        relay_valid;
   logic [7:0]  relay_address;
   logic [31:0] relay_data;
@@ -48,15 +47,10 @@ module cfg_regs (
     end
   end
 
-  // Clamped field values
-  logic [11:0] written_size;
-  logic [2:0]  written_visits;
+  // Clamped field value
+  logic [2:0] written_visits;
 
   always_comb begin
-    written_size = relay_data[11:0];
-    if (relay_data[11:0] == 12'd0 || relay_data[11:0] > BATCH_SIZE_FULL) begin
-      written_size = BATCH_SIZE_FULL;
-    end
     written_visits = relay_data[2:0];
     if (relay_data[2:0] == 3'd0 || relay_data[2:0] > MAX_VISITS_FULL) begin
       written_visits = MAX_VISITS_FULL;
@@ -67,7 +61,6 @@ module cfg_regs (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       root_pointer     <= 32'd0;
-      batch_size       <= BATCH_SIZE_FULL;
       max_visits       <= MAX_VISITS_FULL;
       sensor_enable    <= 1'b0;
       sensor_trim      <= 8'h80;
@@ -76,9 +69,6 @@ module cfg_regs (
       case (relay_address)
         ADDRESS_ROOT_PTR: begin
           root_pointer <= relay_data;
-        end
-        ADDRESS_BATCH_SIZE: begin
-          batch_size <= written_size;
         end
         ADDRESS_MAX_VISITS: begin
           max_visits <= written_visits;

@@ -11,7 +11,6 @@ module ray_intake (
   input  logic         ray_in_valid,
   output logic         ray_in_ready,
   input  logic [255:0] ray_in_data,
-  input  logic [11:0]  batch_size,
   input  logic         status_busy,
   input  logic         batch_done_sent,
   output logic [7:0]   load_valid,
@@ -30,6 +29,14 @@ module ray_intake (
   localparam logic [3:0] TYPE_WRITE  = 4'd2;
   localparam logic [3:0] TYPE_END    = 4'd3;
   localparam logic [3:0] TYPE_STATUS = 4'd4;
+
+  // BATCH_SIZE is the one configuration register that this unit reads,
+  // so it is kept here beside the count that compares with it; the
+  // others are in cfg_regs (interface, section 4).
+  localparam logic [7:0]  ADDRESS_BATCH_SIZE = 8'h01;
+  localparam logic [11:0] BATCH_SIZE_FULL    = 12'd2048;
+
+  logic [11:0] batch_size;
 
   // Port handshake: the accept and the ready decision are the only
   // logic on the port's pins. Every accepted record is registered in the
@@ -160,11 +167,11 @@ module ray_intake (
   // it (a new batch cannot be done in the cycle after its start).
   // Three cycles of hold cover the register write, the new batch limit
   // and the status request until status_busy rises. A write staged in
-  // cycle s leaves the port register in s + 1 and this unit's write
-  // register in s + 2, passes the configuration registers' relay in
-  // s + 3 and is in its register from s + 4, the cycle in which
-  // last_now_q is formed for the first record that ready_q can let in
-  // (s + 5).
+  // cycle s leaves the port register in s + 1. A new batch size is in
+  // its register below from s + 2; the other registers leave this unit's
+  // write register in s + 2, pass the configuration registers' relay in
+  // s + 3 and are in their registers from s + 4. The first record that
+  // ready_q can let in comes in s + 5.
   logic       traversal_q;
   logic       traversal_next;
   logic [1:0] hold_q;
@@ -195,8 +202,13 @@ module ray_intake (
   // stop clears ready_base_q for the cycle in which the staged record
   // has not yet reached the hold and traversal state. Ready therefore
   // rises a cycle later than that state allows and never early.
+  // ready_base_q is kept as two registers, the state's ready and the
+  // stop, so that the stop's register stands beside the pins and the
+  // state's beside the status and batch-done inputs that it reads.
   logic       ready_base;
   logic       ready_base_q;
+  logic       ready_state_q;
+  logic       kill_q;
   logic       kill_low;
   logic       kill_odd;
   logic       kill_type;
@@ -210,21 +222,24 @@ module ray_intake (
   assign kill_odd   = pin_type[0] && !pin_type[2] && (pin_type[1] || last_now);
   assign kill_type  = !pin_type[3] && (kill_low || kill_odd);
   assign kill       = accept && kill_type;
-  assign ready_next = ready_base_q && !kill;
+  assign ready_base_q = ready_state_q && !kill_q;
+  assign ready_next   = ready_base_q && !kill;
 
   // The engine is idle after reset, so ready_base_q starts high and
   // ready_q rises at the first edge out of reset.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      ready_q      <= 1'b0;
-      ready_base_q <= 1'b1;
-      traversal_q  <= 1'b0;
-      hold_q       <= 2'd0;
+      ready_q       <= 1'b0;
+      ready_state_q <= 1'b1;
+      kill_q        <= 1'b0;
+      traversal_q   <= 1'b0;
+      hold_q        <= 2'd0;
     end else begin
-      ready_q      <= ready_next;
-      ready_base_q <= ready_base && !kill;
-      traversal_q  <= traversal_next;
-      hold_q       <= hold_next;
+      ready_q       <= ready_next;
+      ready_state_q <= ready_base;
+      kill_q        <= kill;
+      traversal_q   <= traversal_next;
+      hold_q        <= hold_next;
     end
   end
 
@@ -306,6 +321,25 @@ module ray_intake (
 
   always_ff @(posedge port_clock) begin
     port_data_q <= stage_data_q;
+  end
+
+  // Batch size register, written from the port register. A size of 0
+  // or above 2048 counts as 2048.
+  logic [11:0] written_size;
+
+  always_comb begin
+    written_size = port_data_q[11:0];
+    if (port_data_q[11:0] == 12'd0 || port_data_q[11:0] > BATCH_SIZE_FULL) begin
+      written_size = BATCH_SIZE_FULL;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      batch_size <= BATCH_SIZE_FULL;
+    end else if (port_write_q && port_data_q[39:32] == ADDRESS_BATCH_SIZE) begin
+      batch_size <= written_size;
+    end
   end
 
   // Ray placement

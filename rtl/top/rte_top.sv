@@ -151,7 +151,6 @@ module rte_top (
   logic [7:0]  write_address;
   logic [31:0] write_data;
   logic [31:0] root_pointer;
-  logic [11:0] batch_size;
   logic [2:0]  max_visits;
   logic        sensor_enable;
   logic [7:0]  sensor_trim;
@@ -164,7 +163,6 @@ module rte_top (
     .write_address    (write_address),
     .write_data       (write_data),
     .root_pointer     (root_pointer),
-    .batch_size       (batch_size),
     .max_visits       (max_visits),
     .sensor_enable    (sensor_enable),
     .sensor_trim      (sensor_trim),
@@ -190,7 +188,6 @@ module rte_top (
     .ray_in_valid    (ray_in_valid),
     .ray_in_ready    (ray_in_ready),
     .ray_in_data     (ray_in_data),
-    .batch_size      (batch_size),
     .status_busy     (status_busy),
     .batch_done_sent (batch_done_sent),
     .load_valid      (load_valid),

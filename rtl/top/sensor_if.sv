@@ -62,10 +62,22 @@ module sensor_if (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alarm_q <= 1'b0;
-      alarm   <= 8'd0;
     end else begin
       alarm_q <= pin_alarm;
-      alarm   <= {8{alarm_q}};
+    end
+  end
+
+  // One branch register for each partition, which the layout sets
+  // beside that partition's alarm pin. The copies are equal, so each is
+  // kept, or synthesis would merge them into one register.
+  for (genvar part = 0; part < 8; part++) begin : g_alarm
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        alarm[part] <= 1'b0;
+      end else begin
+        alarm[part] <= alarm_q;
+      end
     end
   end
 
