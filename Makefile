@@ -52,6 +52,10 @@ $(PART_STAMPS)/yosys.sig: STAMP_TEXT = $(PART_SYNTH_DONT_USE) $(TOOL_VERSIONS)
 
 $(PART_STAMPS)/synth.sig: $(PART_STAMPS)/yosys.sig
 $(PART_STAMPS)/synth.sig: STAMP_FILES = $(PART_STAMPS)/yosys.sig flow/part/rte_part.sdc
+# Its own, or it would take the text of whichever signature asks for it
+# first: built on its own it read empty, built for floorplan.sig that
+# one's, and the next build redid every stage after synthesis
+$(PART_STAMPS)/synth.sig: STAMP_TEXT = $(PART_DONT_USE)
 
 $(PART_STAMPS)/floorplan.sig: $(PART_STAMPS)/synth.sig
 $(PART_STAMPS)/floorplan.sig: STAMP_FILES = $(PART_STAMPS)/synth.sig flow/part/floorplan.mk \
