@@ -226,7 +226,14 @@ if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_
                 -skip_gate_cloning -skip_buffer_removal} message]} {
     utl::warn FLW 409 "repair after the tree stopped: $message"
 }
-detailed_placement
+# The hold buffers crowd the channels beside the node register copies:
+# on top placement 27 the tree's repair added 7,499 of them, and 27 cells
+# found no site within the default reach of 27 um (DPL-0036). A failed
+# legalization is therefore repeated with the placement's reach.
+if {[catch {detailed_placement} message]} {
+    utl::warn FLW 491 "legalization after the tree failed ($message), repeated with DETAIL_PLACEMENT_ARGS"
+    detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+}
 check_placement -verbose
 
 estimate_parasitics -placement
