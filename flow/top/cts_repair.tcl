@@ -229,10 +229,11 @@ if {[catch {repair_timing_helper -max_passes 40 -max_iterations 200 -max_buffer_
 # The hold buffers crowd the channels beside the node register copies:
 # on top placement 27 the tree's repair added 7,499 of them, and 27 cells
 # found no site within the default reach of 27 um (DPL-0036). A failed
-# legalization is therefore repeated with the placement's reach.
+# legalization is therefore repeated with the reach that the placement
+# stage's DETAIL_PLACEMENT_ARGS give, which this stage does not receive.
 if {[catch {detailed_placement} message]} {
-    utl::warn FLW 491 "legalization after the tree failed ($message), repeated with DETAIL_PLACEMENT_ARGS"
-    detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+    utl::warn FLW 491 "legalization after the tree failed ($message), repeated with a reach of 2000 um by 400 um"
+    detailed_placement -max_displacement {2000 400}
 }
 check_placement -verbose
 
