@@ -7,7 +7,10 @@ package rte_check_pkg;
 
   import rte_model_pkg::*;
 
-  // Leaf records may still leave this long after the alarm rises
+  // Leaf records, node requests and batch-done records may still leave
+  // this long after the alarm rises. Rays issued before the stall finish,
+  // and a visit whose rays were all issued completes and has its children
+  // requested.
   localparam int ALARM_DRAIN_CYCLES = 1000;
 
   class rte_scoreboard;
@@ -82,6 +85,22 @@ package rte_check_pkg;
     longint alarm_since      = 0;
     longint leaves_in_quiet  = 0;
 
+    // One flag for each open batch, set when the batch started while the
+    // alarm was high. No ray of such a batch can be issued before the
+    // alarm falls, so only its root visits may be requested.
+    logic   started_under_alarm [$];
+
+    function void alarm_change(logic raised);
+      alarm_held = raised;
+      if (raised) begin
+        alarm_since = cycle;
+      end else begin
+        foreach (started_under_alarm[b]) begin
+          started_under_alarm[b] = 1'b0;
+        end
+      end
+    endfunction
+
     function void reset_shadows();
       shadow_root = 32'd0;
       shadow_batch_size = 2048;
@@ -105,6 +124,7 @@ package rte_check_pkg;
       rte_batch batch;
       batch = model_batch(shadow_root, shadow_max_visits, loaded_rays);
       batches.push_back(batch);
+      started_under_alarm.push_back(alarm_held);
       batches_started = batches_started + 1;
       if (batch.ray_count > 0) begin
         give_credit(shadow_root, (batch.ray_count + 511) / 512);
@@ -195,6 +215,9 @@ package rte_check_pkg;
             leaves_in_quiet = leaves_in_quiet + 1;
             fail($sformatf("leaf record %h %0d cycles after the alarm rose", record, cycle - alarm_since));
           end
+          if (alarm_held && started_under_alarm.size() > 0 && started_under_alarm[0]) begin
+            fail($sformatf("leaf record %h of a batch that started under the alarm", record));
+          end
           if (batches.size() == 0) begin
             fail($sformatf("leaf record %h with no batch in progress", record));
           end else if (batches[0].leaf_records.exists(record) && batches[0].leaf_records[record] != 0) begin
@@ -220,6 +243,11 @@ package rte_check_pkg;
             fail($sformatf("batch-done record %h with no batch in progress", record));
           end else begin
             batch = batches.pop_front();
+            if (alarm_held && batch.ray_count > 0 &&
+                (started_under_alarm[0] || cycle > alarm_since + ALARM_DRAIN_CYCLES)) begin
+              fail($sformatf("batch-done record %h %0d cycles after the alarm rose", record, cycle - alarm_since));
+            end
+            void'(started_under_alarm.pop_front());
             check(record == {4'h2, 16'd0, 12'(batch.ray_count), batch.leaf_count},
                   $sformatf("batch-done record %h, expected %0d rays and %0d leaf records", record, batch.ray_count,
                             batch.leaf_count));
@@ -270,6 +298,11 @@ package rte_check_pkg;
       if (batches.size() == 0) begin
         fail($sformatf("node request %h with no batch in progress", pointer));
         return;
+      end
+      if (alarm_held && started_under_alarm[0] && pointer != batches[0].root) begin
+        fail($sformatf("node request %h for a child visit of a batch that started under the alarm", pointer));
+      end else if (alarm_held && !started_under_alarm[0] && cycle > alarm_since + ALARM_DRAIN_CYCLES) begin
+        fail($sformatf("node request %h %0d cycles after the alarm rose", pointer, cycle - alarm_since));
       end
       check(outstanding <= int'(batches[0].max_visits),
             $sformatf("%0d requests outstanding with MAX_VISITS %0d", outstanding, batches[0].max_visits));

@@ -168,6 +168,7 @@ module rte_top_tb;
       low_run = low_run + 1;
       release_edges = 0;
       sb.batches.delete();
+      sb.started_under_alarm.delete();
       sb.batches_started = sb.batches_done;
       sb.statuses.delete();
       sb.credits.delete();
@@ -975,19 +976,32 @@ module rte_top_tb;
   endtask
 
   // ===================================================================
-  // Droop alarm during loading, traversal and completion
+  // Droop alarm during loading, batch start, traversal and completion
   // ===================================================================
 
   task automatic set_alarm(logic raised);
-    if (raised) begin
-      sensor_stim_pkg::droop_code = 6'h38;
-      sb.alarm_held = 1'b1;
-      sb.alarm_since = cycle;
-    end else begin
-      sensor_stim_pkg::droop_code = 6'h10;
-      sb.alarm_held = 1'b0;
-    end
+    sensor_stim_pkg::droop_code = raised ? 6'h38 : 6'h10;
+    sb.alarm_change(raised);
   endtask
+
+  // A leaf child and the quadtree, both over the whole scene. Every ray
+  // hits the leaf, so a ray issued in any partition under the alarm gives
+  // a leaf record at once.
+  function automatic logic [31:0] build_alarm_root(logic [31:0] quadtree);
+    logic [31:0] root;
+    node_t node;
+    plane_set_t full_low;
+    plane_set_t full_high;
+    full_low = '0;
+    full_high = {8'd255, 8'd255, 8'd255};
+    root = new_pointer();
+    node = empty_node(fp(0.0), fp(0.0), fp(64.0), scale_for(128.0));
+    node.scale[2] = scale_for(32.0);
+    set_child(node, 0, LEAF, new_leaf(), full_low, full_high);
+    set_child(node, 1, INTERNAL, quadtree, full_low, full_high);
+    node_memory[root] = node_word(node);
+    return root;
+  endfunction
 
   task automatic run_alarm();
     logic [31:0] quad;
@@ -995,13 +1009,14 @@ module rte_top_tb;
     logic [255:0] rest [$];
     longint taken_before;
     longint leaves_before;
+    longint requests_before;
     longint wait_cycles;
     start_up(10);
     set_cache(4, 10, 0, 0);
     quad = build_quadtree(6, 10, 128.0);
     sensor_stim_pkg::temperature_code = 10'h1C7;
     sensor_stim_pkg::droop_code = 6'h10;
-    send_one(register_write(8'h00, quad));
+    send_one(register_write(8'h00, build_alarm_root(quad)));
     send_one(register_write(8'h03, sensor_word(1'b1, 8'h5A, 6'h30)));
 
     // during loading
@@ -1015,12 +1030,24 @@ module rte_top_tb;
     send_rays(rays);
     sb.check(sb.loaded_rays.size() == taken_before + 250, "ray loading stopped under the alarm");
     set_alarm(1'b0);
-    rays = rest[250:$];
+    rays = rest[250:374];
     send_rays(rays);
+
+    // batch start under the alarm: the root visits are requested, and
+    // nothing else happens until the alarm falls
+    set_alarm(1'b1);
+    rays = rest[375:$];
+    send_rays(rays);
+    requests_before = sb.requests_seen;
     send_one(batch_end());
-    drain("alarm during loading");
+    idle(ALARM_DRAIN_CYCLES);
+    sb.check(sb.requests_seen > requests_before, "no root request for a batch started under the alarm");
+    sb.check(sb.batches.size() == 1, "batch started under the alarm ended before it fell");
+    set_alarm(1'b0);
+    drain("alarm at batch start");
 
     // during traversal, slow cache
+    send_one(register_write(8'h00, quad));
     set_cache(30, 60, 20, 30);
     rays.delete();
     camera_rays(rays, 1024, 60.0, 20.0, 0.125, take_ids(1024));
@@ -1038,6 +1065,10 @@ module rte_top_tb;
     sb.check(sb.leaves_in_quiet == 0, "leaf records while the alarm was held");
 
     // during completion
+    // The alarm is raised at the last node request, so every partition
+    // stalls at most six cycles later. That node reaches box setup no
+    // earlier than seven cycles after its request, so its rays wait for the
+    // alarm to fall and the batch stays open.
     set_cache(4, 10, 0, 0);
     rays.delete();
     camera_rays(rays, 700, 90.0, 70.0, 0.125, take_ids(700));
@@ -1049,7 +1080,8 @@ module rte_top_tb;
       wait_cycles = wait_cycles + 1;
     end
     set_alarm(1'b1);
-    idle(600);
+    idle(ALARM_DRAIN_CYCLES + 500);
+    sb.check(sb.batches.size() == 1, "batch ended under the alarm after its last node request");
     set_alarm(1'b0);
     drain("alarm during completion");
   endtask
