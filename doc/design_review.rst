@@ -356,7 +356,7 @@ check that covers it.
      - minor
      - Column 2's push register in the east strip and the record queue beside the scheduler reach the final arbiter over 525 to 635 um in one cycle, at or over the plan's single-cycle reach.
      - The hops are given with their lengths (specification, section 6.4).
-     - Top placement 25: the leaf arbiter's one failing endpoint is -1.9 ps inside column 0, and every hop meets; not yet routed
+     - Top placement 27: the leaf arbiter's failing endpoints are six push register bits inside column 0 (-22.0 to -3.4 ps), and every hop into the final arbiter meets; -126.7 ps inside column 0 after clock tree 13; not yet routed
    * - P4
      - minor
      - The channels' soft blockages keep the column units out of V1 and V2, where the plan put them.

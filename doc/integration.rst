@@ -160,7 +160,8 @@ over the sensor.
 
 The design is not signed off. The partition's present layout passes
 its whole sign-off (partition sign-off 9), and the top has been laid out
-on the present RTL only to placement. The open items stand in
+on the present RTL to its clock tree and a global route that overflows,
+not to a detailed route. The open items stand in
 ``signoff/pending`` and in the README's targets table. The partition
 holds 69,196 cells after synthesis against the plan's 28,000. The
 workload of specification section 4.5 gives 1,829 ray-node tests a

@@ -528,12 +528,13 @@ cycle after the record leaves. The first two paths are as long as the
 distance between their units. The east strip starts about 541 um east of
 the west edge, so the push stream of ``u_column2`` crosses most of the
 die's width in one cycle, and the record queue's stream runs from beside
-``level_sched`` to the west strip. At top placement 25 the leaf arbiter
-had one failing setup endpoint, the input of column 0's push register
-(``u_leaf_arb/u_column0/push_record[57]``) at -1.9 ps, so the paths into
-the final arbiter met setup there. That figure comes from a timing
-session of its own on ``3_place.odb`` with placement parasitics and an
-ideal clock.
+``level_sched`` to the west strip. At top placement 27 the leaf
+arbiter's failing setup endpoints were six bits of column 0's push
+register (``u_leaf_arb/u_column0/push_record``, -22.0 to -3.4 ps), on
+the path from the column's read slot through its record select, and the
+paths into the final arbiter met setup. Those figures come from the
+flow's stage report on ``3_place.odb`` with placement parasitics and an
+ideal clock; after clock tree 13 the worst of them reads -126.7 ps.
 
 Each receiver holds two records of two beats, one for each of the four
 credits of its link (section 4.4), and selects its head record by its own

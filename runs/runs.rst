@@ -585,3 +585,30 @@ routing.
      - --
      - not routed
      - 9,187 (cells)
+   * - Top placement 26, configuration write relay and port reset copies (top-place-26.rst)
+     - d3b910c
+     - detailed placement
+     - -123.4 (end of the hook's repair and own session)
+     - -219.6 (stage report)
+     - -78.8 (stage report, ideal clock)
+     - --
+     - not routed
+     - 8,533 (cells)
+   * - Top placement 27, batch size in the intake and alarm branch registers (top-place-27.rst)
+     - 1c47fc0, alarm branch script of 85829bb
+     - detailed placement
+     - -22.0 (stage report)
+     - -69.7 (stage report)
+     - -78.9 (stage report, ideal clock)
+     - 17,462 (trial route, 5 iterations); 10,216 (15 iterations)
+     - not routed
+     - 8,594 (cells)
+   * - Top clock tree 13 and its global route (top-cts-13.rst)
+     - 9747ba4 on top placement 27
+     - global route
+     - -127.7 after the tree, -300.1 after global route
+     - -20,257 (after the tree)
+     - -89.8 at FF, -111.5 at SS (after the tree)
+     - 18,767 (M6 10,617, M7 6,580)
+     - not routed
+     - 9,948 (cells)

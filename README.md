@@ -33,18 +33,22 @@ partition's views and their mean clock arrivals (295.7, 222.4 and
 
 The top's revised floorplan (inside corner by the plan's rule, node pins
 on both notch faces, the node register copies in channels V1 and V2) was
-placed to the end by top placement 25 (runs/top-place-25.rst), on the
-RTL of commit 29bafc8, whose leaf path runs through three column
-arbiters, a record queue and a final arbiter beside the leaf port, and
-whose scheduler writes its link rows from registers. The flow holds the
-whole leaf port beside the leaf pins and each node copy's bus inverter
-beside its flop, links the scan chains again after global placement and
-removes the placer's timing buffers before repair. Its setup repair ends
-at -609.7 ps with 48 failing endpoints and a TNS of -6.6 ns (placement
-24 on the former RTL: -359.4 ps, 1,497 endpoints, -260.0 ns). The worst
-paths are long wires into the configuration registers and from the
-top's reset register into `u_ray_intake` and `ray_in_ready`. No clock
-tree or global route of this floorplan exists.
+placed by top placement 27 (runs/top-place-27.rst) on the RTL of commit
+1c47fc0: the configuration write passes a relay register, the ports'
+ready and valid read copies of reset stage 1 beside them, `BATCH_SIZE`
+sits in the intake and each partition's alarm branch register beside its
+alarm pin. The placement hook's setup repair ends at -21.8 ps, and the
+stage report reads -22.0 ps (TNS -69.7 ps, seven endpoints, six of them
+in the leaf arbiter's column 0); placement 25 ended at -609.7 ps with 48
+endpoints. Clock tree 13 and its global route (runs/top-cts-13.rst)
+followed: setup -127.7 ps and hold -89.8 ps at FF after the tree, and
+the global route overflows by 18,767 (M6 10,617, M7 6,580) with setup at
+-300.1 ps, so the top was not routed in detail. Two causes stand out.
+With some 900 ps of clock latency at SS, the derates alone cost every
+input register about 90 ps of hold, since the port budgets count from
+the registers' mean arrival. And the node response wires to copy 0 cross
+`u_part4` at the copy's height, where the partition's own M6 wires and
+straps leave no horizontal track (capacity 0 over 4,531 gcell edges).
 
 Since top route 10 the RTL carries deeper leaf FIFO lanes (44 records,
 for the throughput goal), the release of reserved entries at node
@@ -62,14 +66,18 @@ arrival (commit 4a92460, review row S3), the node register copies
 (commit a9547c5, review row S3), the top's registers for placement
 timing (commit 8849010, top placement 21's misses) and the split leaf
 path with the scheduler's late link rows (commit 29bafc8, top placement
-24's misses). Misses stand in
+24's misses), the configuration write relay and the ports' reset copies
+(commit d3b910c, top placement 25's misses), and the batch size register
+in the intake, the intake's ready stop register and one alarm branch
+register for each partition (commit 1c47fc0, top placement 26's
+misses). Misses stand in
 `signoff/pending`.
 
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
 The table stands as of the commit that records partition sign-off 9 and
-top placement 25. The partition's rows from sign-off 9 are its present
+top clock tree 13. The partition's rows from sign-off 9 are its present
 layout, built from the partition RTL of commit 3e16144 by the flow up to
 commit 4264cbd and signed off at commit a5dcc37. The top's rows of the whole sign-offs stand as of the
 commit that records top sign-off 10 (runs/top-signoff-10.rst): top clock
@@ -83,7 +91,7 @@ placements 18 to 24 are marked.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Setup at SS after placement, partition | WNS >= -50 ps (trial netlist) | -35.9 ps (TNS -2.6 ns) | partition placement 6 |
-| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -69.3 ps (TNS -1.0 ns), not met; placement 12's +1.3 ps was a false credit of the ideal clock at the partition pins. On the revised floorplan -632.1 ps (TNS -6.9 ns, 51 endpoints) after the placement hook's setup repair, not met; placement 24 on the former leaf path read -359.8 ps (TNS -260.1 ns, 1,502 endpoints) | top placement 16 (runs/top-place-16.rst); top placement 25 (runs/top-place-25.rst) |
+| Setup at SS after placement, top | WNS >= -50 ps (trial netlist) | -22.0 ps (TNS -69.7 ps, 7 endpoints) on the revised floorplan, met; placement 25 read -632.1 ps (TNS -6.9 ns, 51 endpoints) and placement 26 -123.4 ps (4 endpoints); on the former floorplan -69.3 ps (TNS -1.0 ns) | top placement 27 (runs/top-place-27.rst); top placements 25 and 26; top placement 16 (runs/top-place-16.rst) |
 | Setup at SS after global route, partition | >= 0 | -59.8 ps after the stage's repair (`u_node_buf` node inputs, behind up to five hold buffers), not met; partition route 2 read -4.4 ps | partition route 4 (runs/part-route-4.rst), the same in partition route 5 |
 | Hold after global route, partition | >= 0 | -33.7 ps in the repair's report with its 20 ps margin (`u_node_buf` node inputs); partition route 2 read +7.2 ps | partition route 4 (runs/part-route-4.rst), the same in partition route 5 |
 | Setup and hold after routing, partition (sign-off) | >= 0 | setup +5.5 ps at SS in functional mode (`rst_n` to `u_list_mgr/u_queue/entry_valid[24]`), hold +4.9 ps at FF (`node_data[432]`) | partition sign-off 9 (runs/part-fix-1.rst) |
@@ -92,9 +100,9 @@ placements 18 to 24 are marked.
 | Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (the pending rows of sign-off 8's misses removed at commit a5dcc37) | partition sign-off 9 (runs/part-fix-1.rst) |
 | Partition power | -- | 46.3 mW on the workload | partition sign-off 9 |
 | Global route overflow, partition | 0 | 0, with the partition's signals on M6 only over the list SRAMs (577,895 um of wire) | partition route 4 (runs/part-route-4.rst) |
-| Global route overflow, top | 0 | 12,905 in the flow's global route (M6 6,283, M7 3,086), not met; 42,848 before commit f6e28ed; 10,804 on clock tree 11 from a clean checkout; 10,970 on clock tree 12 (commit aad88d7) | top route 10 (runs/top-route-10.rst); top sign-off 10, section 5 |
+| Global route overflow, top | 0 | 18,767 in the flow's global route of clock tree 13 on the revised floorplan (M6 10,617, M7 6,580), not met; trial routes of placement 27: 17,462 with 5 congestion iterations, 10,216 with 15. On the former floorplan 12,905 (top route 10, M6 and M7 at full capacity), 10,804 on clock tree 11 and 10,970 on clock tree 12 | top clock tree 13 (runs/top-cts-13.rst); top route 10 (runs/top-route-10.rst); top sign-off 10, section 5 |
 | Clock tree, top | registers balanced, each partition's mean register arrival at the top registers' mean (from commit 5b3316e; trees 7 and 10 aimed at the mean less the view's `max_clock_tree_path`) | registers 867.6 to 890.0 ps (5th to 95th percentile) at the tree, partition pins within -7.9 to +5.0 ps of the 528.7 ps target; setup -321.2 ps and hold -221.0 ps after the tree (stage report), not met | top clock tree 7 |
-| Clock tree, top, latest | the same | registers 863.8 to 882.7 ps (5th to 95th percentile), partition pins within -7.7 to +2.8 ps of 590.4 ps; setup -142.0 ps and hold -98.9 ps after the tree, -277.1 ps setup after global route, not met | top clock tree 10 (runs/top-place-16.rst) |
+| Clock tree, top, latest | the same | registers' mean arrival 908.1 ps at SS; partition pins -0.0 to +11.2 ps from the 612.4 ps target at SS and +1.7 to +36.1 ps from 385.6 ps at FF (the partition's mean register arrival written beside its views); setup -127.7 ps and hold -89.8 ps at FF after the tree (7,499 hold buffers), -300.1 ps setup after global route, not met. Tree 10: registers 863.8 to 882.7 ps (5th to 95th percentile), setup -142.0 ps and hold -98.9 ps after the tree | top clock tree 13 (runs/top-cts-13.rst); top clock tree 10 (runs/top-place-16.rst) |
 | Detailed route, top | clean | 18,315 router violations after three iterations, about 9,000 at the notch's inside corner (tree 10); 14,742 on tree 7 and 13,840 on tree 8 | top route 10 (runs/top-route-10.rst) |
 | Whole sign-off, top | SIGNOFF PASS | SIGNOFF FAIL at commit b94c2f4: 19 checks pass; gatesim failed (fixed by commit 06408b4, then 24 of 24), rtl failed only on a pending row left without a failure, routing failed without a pending row. At commit 538174b: 20 pass, levels failed on the partition's stale report and passes once the partition's sign-off is run again into its own folder; ir, drc, lvs, routing, slack, clocks, electrical, goals and record open, not met | top sign-off 10 (runs/top-signoff-10.rst) |
 | Routing, DRC and LVS, top (sign-off) | clean | 18,688 router violations and 4,426 traced shorts; 16,004 DRC markers in 19 rules on 794 of 3,969 windows (V7.M7.EN.1 7,321 and M7.W.5 4,978 at the mesh's stacked vias); LVS 202 shorts, 0 opens; not met | top sign-off 10 |
@@ -109,10 +117,10 @@ placements 18 to 24 are marked.
 | Static IR drop | 1.0% partition, 1.5% top, 1% at the sensor pins | partition 0.648% VDD and 0.475% VSS (sign-off 9); top 2.91% VDD and 2.95% VSS inside the middle column's partitions, not met; with every partition strap joined (commit ec070d1) the own analysis estimates 1.27% and 1.26% on a placed top of the revised floorplan (top drop analysis 3, runs/top-ir-3.rst), not yet judged by sign-off (tree 7: 3.60% and 2.99% in channel V2); sensor pins 0.65% (tree 7: 0.63%) | partition sign-off 9; top sign-off 10, and `scripts/targets/sensor_ir_drop.tcl` on its drop files |
 | Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top, with sensor views that gave the outputs 6 ps early at the smallest load (213.95 ps, corrected to 220 ps at no load by commit 180f08a) | `scripts/targets/sensor_slack.tcl`, top route 10 |
 | Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps). Scan budgets from the falling edge and case-held groups are read correctly from commit 5b3316e, which has not run on a routed top | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
-| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,829 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL. Branching spines of four internal children: 1,989 from two root groups and 1,995 from four | bench `test=workload` and `test=branching` (bench of commit 29bafc8) |
-| Bench | every run passes, under 40 s together | 15 of 15 items at both levels (bench of commit 29bafc8), with `test=links` and `test=records` in the top's extra bench; the runs simulated in 19.0 s at commit 2286daf, not measured since | `signoff run --only bench` |
-| Coverage | 90% of lines and branches | passes at both levels; top 99.08% of lines and 99.08% of branches (bench of commit 29bafc8) | `signoff run --only coverage` |
-| Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20, 90.0% of all by the design's own bench alone (bench of commit 29bafc8); partition 28 of 30 and 18 of 20 with its extra bench (bench of commit 29bafc8); partition sign-off 9's draw 27 of 30 and 18 of 20, 26 of 30 and 17 of 20 by the design's own bench alone | `signoff run --only mutants` |
+| Throughput | 1,800 ray-node tests a kcycle a box unit | 1,829 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL. Branching spines of four internal children: 1,989 from two root groups and 1,995 from four | bench `test=workload` and `test=branching` (bench of commit d2da622) |
+| Bench | every run passes, under 40 s together | 15 of 15 items at both levels (bench of commit d2da622), with `test=links` and `test=records` in the top's extra bench; the runs simulated in 19.0 s at commit 2286daf, not measured since | `signoff run --only bench` |
+| Coverage | 90% of lines and branches | passes at both levels; top 99.09% of lines and 99.09% of branches (bench of commit d2da622) | `signoff run --only coverage` |
+| Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20, 90.0% of all by the design's own bench alone (bench of commit d2da622); partition 28 of 30 and 18 of 20 with its extra bench (bench of commit 29bafc8); partition sign-off 9's draw 27 of 30 and 18 of 20, 26 of 30 and 17 of 20 by the design's own bench alone | `signoff run --only mutants` |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
@@ -122,7 +130,7 @@ routed guides with the sign-off constraints of each mode, not from
 
 ### Surviving mutants
 
-The top's draw leaves three survivors (bench of commit 29bafc8), so each
+The top's draw leaves three survivors (bench of commit d2da622), so each
 stays listed as a weakness of the bench:
 
 - `level_sched.sv:380`, `offered_last_q` stuck at 1. The register is read
