@@ -105,6 +105,15 @@ bound of 7,499 buffers with ``batch_rays[10]``'s scan input still at
 -111.8 ps. The clock latency of the top, not the balance of its tree,
 decides these misses.
 
+The latency follows from the farthest partition. A walk of the clock
+net on 4_cts.odb from each partition's clock pin back to the port
+(placed by the pin placer at (543.5, 409.1) um, east of the array)
+passes 21 BUFx12f buffers to ``u_part0`` at the array's far corner, and
+28 to ``u_part2`` and ``u_part5``, the nearer ones, whose extra stages
+are the trunk's delay buffers. The partition pins are aimed at 612.4 ps
+and the partition's own tree adds 295.7 ps, so every register of both
+levels is clocked at some 908 ps at SS.
+
 4. Global route
 ===============
 
@@ -159,6 +168,30 @@ partition leaves no horizontal track. The heaviest 50 um squares are
 (350, 250) and (350, 300) um, channel V2 beside copy 1, and (250, 250)
 um over ``u_part4``.
 
+A trial tests that reading. A scratch session took placement 27's
+database, removed the 2,411 buffers on the nets into copy 0's flops and
+moved copy 0's 899 cells 55 um up, to the height where ``u_part4``'s M6
+is open again, and legalized them; a control removed the same buffers
+without the move. Both were routed by ``flow/top/trial_grt.tcl`` (five
+iterations, four threads):
+
+=========================================  ============  ============
+Figure                                     Control       Copy 0 moved
+=========================================  ============  ============
+Overflow, M6                               10,302        5,959
+Overflow, M7                               3,819         4,202
+Overflow, total                            14,805        10,771
+Overflowed edges over ``u_part4``          7,720         4,781
+Horizontal edges of capacity 0 in the      4,155         1,989
+region above
+=========================================  ============  ============
+
+The move takes 27% off the overflow and leaves 10,771. The nets still
+crossing the region are the response nets' branch between the two
+copies (unbuffered, each response bit feeds both) and copy 1's
+``node_data`` to the middle column's partitions. The trial says nothing
+of the node bus's timing, which the move would change by the 55 um.
+
 6. Not done
 ===========
 
@@ -166,6 +199,6 @@ um over ``u_part4``.
   misses by 300.1 ps.
 - The clock latency of some 900 ps at SS, which sets the input hold
   misses, was not reduced.
-- Copy 0 was not moved to a height where ``u_part4`` leaves M6 tracks
-  free, and the partition was not routed again without its own M6
-  signals; the node bus's timing would change with either.
+- Copy 0 was moved only in the trial above, and the partition was not
+  routed again without its own M6 signals; the node bus's timing would
+  change with either.
