@@ -159,7 +159,7 @@ over the sensor.
 ================================
 
 The design is not signed off. The partition's present layout passes
-its whole sign-off (partition sign-off 9), and the top has been laid out
+its whole sign-off (partition sign-off 11), and the top has been laid out
 on the present RTL to its clock tree and a global route that overflows,
 not to a detailed route. The open items stand in
 ``signoff/pending`` and in the README's targets table. The partition

@@ -603,6 +603,15 @@ routing.
      - 17,462 (trial route, 5 iterations); 10,216 (15 iterations)
      - not routed
      - 8,594 (cells)
+   * - Partition sign-off 11, partition fix 1's layout with the benches of d2da622 (part-signoff-11.rst)
+     - d2da622
+     - whole sign-off (SIGNOFF PASS, 29 checks)
+     - +5.5 (sign-off, functional mode)
+     - 0 (sign-off)
+     - +4.9 at FF (sign-off)
+     - --
+     - 0 (partition fix 1)
+     - --
    * - Top clock tree 13 and its global route (top-cts-13.rst)
      - 9747ba4 on top placement 27
      - global route

@@ -13,8 +13,10 @@ level that also holds the analog team's droop and thermal sensor.
 
 The design is **not signed off**. The partition passes its whole
 sign-off on its present layout: partition sign-off 9
-(runs/part-fix-1.rst) gives SIGNOFF PASS, with setup +5.5 ps at SS and
-hold +4.9 ps at FF, and a static drop of 0.648% on VDD. The top has not
+(runs/part-fix-1.rst) gave SIGNOFF PASS, with setup +5.5 ps at SS and
+hold +4.9 ps at FF, and a static drop of 0.648% on VDD, and partition
+sign-off 11, on the same layout with the benches and top RTL of commit
+d2da622, gives SIGNOFF PASS with 29 checks. The top has not
 been laid out on the present RTL beyond placement. Its last routed
 layout, top sign-off 10 (SIGNOFF FAIL), was lost with its machine.
 
@@ -76,7 +78,7 @@ misses). Misses stand in
 ## Targets
 
 Each figure names the run that gave it; the runs are recorded in `runs/`.
-The table stands as of the commit that records partition sign-off 9 and
+The table stands as of the commit that records partition sign-off 11 and
 top clock tree 13. The partition's rows from sign-off 9 are its present
 layout, built from the partition RTL of commit 3e16144 by the flow up to
 commit 4264cbd and signed off at commit a5dcc37. The top's rows of the whole sign-offs stand as of the
@@ -97,7 +99,7 @@ placements 18 to 24 are marked.
 | Setup and hold after routing, partition (sign-off) | >= 0 | setup +5.5 ps at SS in functional mode (`rst_n` to `u_list_mgr/u_queue/entry_valid[24]`), hold +4.9 ps at FF (`node_data[432]`) | partition sign-off 9 (runs/part-fix-1.rst) |
 | Setup and hold after detailed routing, partition (flow) | >= 0 | after the fix and threshold-voltage stages, on the flow's extraction in functional mode: setup -0.4 ps at SS (three `entry_valid` registers behind `rst_n`), not met, and hold +5.3 ps at FF; in the flow's mode with the chains' first scan inputs -70.0 ps | partition fix 1 (runs/part-fix-1.rst) |
 | Routing and DRC, partition | clean | 0 router and 0 antenna violations after the fix stage's route (450,829 um of wire); DRC, LVS and routing checks pass | partition fix 1, partition sign-off 9 |
-| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 28 checks pass (the pending rows of sign-off 8's misses removed at commit a5dcc37) | partition sign-off 9 (runs/part-fix-1.rst) |
+| Whole sign-off, partition | SIGNOFF PASS | SIGNOFF PASS, 29 checks pass, at commit d2da622; sign-off 9 passed 28 at commit a5dcc37 | partition sign-off 11 (runs/part-signoff-11.rst); partition sign-off 9 (runs/part-fix-1.rst) |
 | Partition power | -- | 46.3 mW on the workload | partition sign-off 9 |
 | Global route overflow, partition | 0 | 0, with the partition's signals on M6 only over the list SRAMs (577,895 um of wire) | partition route 4 (runs/part-route-4.rst) |
 | Global route overflow, top | 0 | 18,767 in the flow's global route of clock tree 13 on the revised floorplan (M6 10,617, M7 6,580), not met; trial routes of placement 27: 17,462 with 5 congestion iterations, 10,216 with 15. On the former floorplan 12,905 (top route 10, M6 and M7 at full capacity), 10,804 on clock tree 11 and 10,970 on clock tree 12 | top clock tree 13 (runs/top-cts-13.rst); top route 10 (runs/top-route-10.rst); top sign-off 10, section 5 |
@@ -120,7 +122,7 @@ placements 18 to 24 are marked.
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,829 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL. Branching spines of four internal children: 1,989 from two root groups and 1,995 from four | bench `test=workload` and `test=branching` (bench of commit d2da622) |
 | Bench | every run passes, under 40 s together | 15 of 15 items at both levels (bench of commit d2da622), with `test=links` and `test=records` in the top's extra bench; the runs simulated in 19.0 s at commit 2286daf, not measured since | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels; top 99.09% of lines and 99.09% of branches (bench of commit d2da622) | `signoff run --only coverage` |
-| Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20, 90.0% of all by the design's own bench alone (bench of commit d2da622); partition 28 of 30 and 18 of 20 with its extra bench (bench of commit 29bafc8); partition sign-off 9's draw 27 of 30 and 18 of 20, 26 of 30 and 17 of 20 by the design's own bench alone | `signoff run --only mutants` |
+| Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20, 90.0% of all by the design's own bench alone (bench of commit d2da622); partition sign-off 11's draw 28 of 30 and 18 of 20 with its extra bench, 27 of 30 and 17 of 20 by the design's own bench alone (bench of commit d2da622); partition sign-off 9's draw 27 of 30 and 18 of 20, 26 of 30 and 17 of 20 | `signoff run --only mutants` |
 
 The throughput figure counts from a batch's first node request to its
 batch-done record, so it leaves out the 2,048-cycle load of the batch.
@@ -196,7 +198,8 @@ figure is 27 of 30 (bench of commit a9547c5). Four survive:
   admission prevents. The partition's own smoke bench drives refusals,
   but from inside the partition, which a sign-off bench may not do.
 
-Partition sign-off 9 drew from its own netlist and left a fifth,
+Partition sign-off 11's draw (runs/part-signoff-11.rst) left the four
+above. Partition sign-off 9 drew from its own netlist and left a fifth,
 `chunk_allocator.sv:63` (bit 63 of `~spare_low` stuck at 1 in
 `spare & ~spare_low`), which has not been analysed yet.
 
