@@ -376,7 +376,7 @@ check that covers it.
      - minor
      - One partition alone cannot use its link's rate, since its credits return late.
      - The rate is given: 0.25 records a cycle for one partition, 0.5 for one column and one a cycle for all eight (specification, section 6.4).
-     - Not covered by a bench run; the figures come from a simulation of the leaf path outside the repository
+     - Bench run ``test=leafrate`` in the top's extra bench, which holds the rate at ``leaf_out`` of one partition, one column and all eight to these figures within 3%
 
 The place of the ``rst_n`` pin, which gates ``leaf_out_valid``'s
 register with 0.5 ns of input delay, is not given by the plan and is

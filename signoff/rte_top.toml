@@ -63,13 +63,14 @@ model = ["tb/sensor_stim_pkg.sv", "tb/rte_sensor_model.sv"]
 # Extra bench
 # ---------------------------------------------------------------------
 
-# The top's bench again, for two runs beyond the design file's twelve:
-# a queue link written in the cycle that dequeues its entry, and bursts
-# of the engine's own records while leaf_out_ready is low
+# The top's bench again, for three runs beyond the design file's twelve:
+# a queue link written in the cycle that dequeues its entry, bursts of
+# the engine's own records while leaf_out_ready is low, and the leaf
+# record rate of one partition, one column and all eight
 [[extra_bench]]
 top       = "rte_top_tb"
 timescale = "1ns/1ps"
-plusargs  = ["+test=links", "+test=records"]
+plusargs  = ["+test=links", "+test=records", "+test=leafrate"]
 files     = [
   "model/rte_model_pkg.sv",
   "tb/sensor_stim_pkg.sv",

@@ -436,6 +436,21 @@ package rte_scene_pkg;
     end
   endfunction
 
+  // Rays parallel to z, through the unit square in the partitions set in
+  // hitting and beside it in the others
+  function automatic void partition_rays(ref logic [255:0] rays [$], input int count, input logic [27:0] first_id,
+                                         input logic [7:0] hitting);
+    /* verilator no_inline_task */
+    int partition;
+    real x;
+    for (int k = 0; k < count; k++) begin
+      partition = (k + (k >> 3) + (k >> 6)) % 8;
+      x = hitting[partition] ? uniform(0.002, 0.99) : uniform(1.01, 3.0);
+      rays.push_back(ray_word(fp(x), fp(uniform(0.002, 0.99)), fp(-1.0), FP_POS_INF, FP_POS_INF, FP_ONE, FP_POS_INF,
+                              first_id + 28'(k)));
+    end
+  endfunction
+
   // ===================================================================
   // Graded spine: a different ray set on every side list
   // ===================================================================

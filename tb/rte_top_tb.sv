@@ -1626,6 +1626,93 @@ module rte_top_tb;
   endtask
 
   // ===================================================================
+  // Leaf record rate of one partition, one column and all eight
+  // ===================================================================
+
+  // A root with four leaf children over the unit square gives four records
+  // for each ray that enters it, so the leaf FIFOs of the hitting
+  // partitions stay full and only the leaf path sets the rate. Each phase
+  // is one batch of 512 rays, 64 in every partition.
+  localparam int  LEAF_RATE_RAYS = 512;
+  localparam real LEAF_RATE_TOLERANCE = 0.03;
+
+  logic   rate_watch = 1'b0;
+  longint rate_cycles [$];
+
+  always @(posedge clk) begin
+    if (rate_watch && leaf_out_valid && leaf_out_ready && leaf_out_data[63:60] == 4'h1) begin
+      rate_cycles.push_back(cycle);
+    end
+  end
+
+  // The rate is taken between two records at the port, after the first
+  // eighth of the batch's records and before its last quarter, to leave
+  // out the start and the tail in which some partitions have run out. The
+  // port sees a record only after the final arbiter and the port FIFO,
+  // which can move it by a few cycles, so the window's ends change the
+  // rate by about 1% over its 600 or more cycles. The tolerance of 3% stays
+  // well inside the drop from one more cycle in a credit loop (0.222 for
+  // one partition, 0.4 for a column and 0.8 at the port).
+  task automatic leaf_rate_phase(string name, logic [7:0] hitting, real expected);
+    logic [255:0] rays [$];
+    int  records;
+    int  first;
+    int  last;
+    real rate;
+    rate_cycles.delete();
+    partition_rays(rays, LEAF_RATE_RAYS, take_ids(LEAF_RATE_RAYS), hitting);
+    rate_watch = 1'b1;
+    send_rays(rays);
+    send_one(batch_end());
+    drain(name);
+    rate_watch = 1'b0;
+
+    records = rate_cycles.size();
+    sb.check(records == 4 * (LEAF_RATE_RAYS / 8) * $countones(hitting),
+             $sformatf("%s: %0d leaf records, %0d expected", name, records, 4 * (LEAF_RATE_RAYS / 8) * $countones(hitting)));
+    if (records < 16) begin
+      sb.fail($sformatf("%s: too few leaf records to measure a rate", name));
+      return;
+    end
+    first = records / 8;
+    last = records - records / 4 - 1;
+    rate = real'(last - first) / real'(rate_cycles[last] - rate_cycles[first]);
+    $display("leafrate %s: %0d records, %0d to %0d in cycles %0d to %0d, %0.4f records a cycle, %0.4f expected", name,
+             records, first, last, rate_cycles[first], rate_cycles[last], rate, expected);
+    $display("FIGURE leaf_rate_%s %0.4f", name, rate);
+    sb.check(rate >= expected * (1.0 - LEAF_RATE_TOLERANCE) && rate <= expected * (1.0 + LEAF_RATE_TOLERANCE),
+             $sformatf("%s: %0.4f leaf records a cycle at the port, %0.4f expected within %0.0f%%", name, rate, expected,
+                       100.0 * LEAF_RATE_TOLERANCE));
+  endtask
+
+  function automatic logic [31:0] build_rate_root();
+    logic [31:0] root;
+    node_t node;
+    plane_set_t full_low;
+    plane_set_t full_high;
+    full_low = '0;
+    full_high = {8'd255, 8'd255, 8'd255};
+    root = new_pointer();
+    node = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
+    for (int c = 0; c < 4; c++) begin
+      set_child(node, c, LEAF, new_leaf(), full_low, full_high);
+    end
+    node_memory[root] = node_word(node);
+    return root;
+  endfunction
+
+  // u_part0 alone, then its column with u_part3 and u_part6, then all eight
+  task automatic run_leafrate();
+    start_up(10);
+    set_cache(4, 8, 0, 0);
+    send_one(register_write(8'h00, build_rate_root()));
+    leaf_rate_phase("partition", 8'b0000_0001, 0.25);
+    leaf_rate_phase("column", 8'b0100_1001, 0.5);
+    leaf_rate_phase("engine", 8'b1111_1111, 1.0);
+    sb.check(sb.batches_done == 3, $sformatf("%0d batches done, 3 expected", sb.batches_done));
+  endtask
+
+  // ===================================================================
   // Random trees, rays, registers and stalls
   // ===================================================================
 
@@ -1677,6 +1764,7 @@ module rte_top_tb;
       "random":       run_random();
       "links":        run_links();
       "records":      run_records();
+      "leafrate":     run_leafrate();
       default:        sb.fail($sformatf("unknown test %s", test_name));
     endcase
   endtask
