@@ -120,7 +120,7 @@ placements 18 to 24 are marked.
 | Sensor interface, both modes, SS and FF | met | func 61.8 ps (SS) and 21.1 ps (FF), shift 132.2 and 146.3 ps, on the flow's own SPEF of the top, with sensor views that gave the outputs 6 ps early at the smallest load (213.95 ps, corrected to 220 ps at no load by commit 180f08a) | `scripts/targets/sensor_slack.tcl`, top route 10 |
 | Flat timing across both levels | met, within the partition port budgets | setup -245.9 ps at SS (node buffer registers in `u_part0`; the node bus misses its 700 ps budget at seven partitions, `u_part0` by 302.8 ps), hold -149.0 ps at FF, not met; on the flow's own SPEF of the top (tree 7 with sign-off's: -576.6 and -127.3 ps). Scan budgets from the falling edge and case-held groups are read correctly from commit 5b3316e, which has not run on a routed top | `scripts/flat_timing.tcl`, top route 10 (runs/top-route-10.rst) |
 | Throughput | 1,800 ray-node tests a kcycle a box unit | 1,829 (`BOX_UNITS` = 1) with 44-record leaf FIFO lanes on the workload of specification section 4.5 (a seven-level quadtree, 24 to 29 rays a list in each partition, 0.162 leaf records a test, node cache latency 4 to 8 cycles), met on the RTL. Branching spines of four internal children: 1,989 from two root groups and 1,995 from four | bench `test=workload` and `test=branching` (bench of commit d2da622) |
-| Bench | every run passes, under 40 s together | 15 of 15 items at both levels (bench of commit d2da622), with `test=links` and `test=records` in the top's extra bench; the runs simulated in 19.0 s at commit 2286daf, not measured since | `signoff run --only bench` |
+| Bench | every run passes, under 40 s together | 15 of 15 items at both levels (bench of commit d2da622), with `test=links`, `test=records` and `test=leafrate` (leaf record rates of 0.2508, 0.5005 and 1.0000 a cycle for one partition, one column and all eight; commit a874619) in the top's extra bench, which the coverage and mutant checks run; the runs simulated in 19.0 s at commit 2286daf, not measured since | `signoff run --only bench` |
 | Coverage | 90% of lines and branches | passes at both levels; top 99.09% of lines and 99.09% of branches (bench of commit d2da622) | `signoff run --only coverage` |
 | Mutants | 85% over all modules, 70% in control | top 28 of 30 and 19 of 20, 90.0% of all by the design's own bench alone (bench of commit d2da622); partition sign-off 11's draw 28 of 30 and 18 of 20 with its extra bench, 27 of 30 and 17 of 20 by the design's own bench alone (bench of commit d2da622); partition sign-off 9's draw 27 of 30 and 18 of 20, 26 of 30 and 17 of 20 | `signoff run --only mutants` |
 
@@ -165,10 +165,11 @@ no stimulus that was tried reached it (at two visits in flight only banks
 A run that fills banks 1 and 2 first is still to be written.
 
 The top's extra bench (`signoff/rte_top.toml`) holds `test=links`, which
-reaches the scheduler's forwarding of a late link row, and
-`test=records`, which catches the record queue's credit check
-(`leaf_records.sv:41`). Neither counts at a release, where the design
-file's twelve runs give 90.0%.
+reaches the scheduler's forwarding of a late link row, `test=records`,
+which catches the record queue's credit check (`leaf_records.sv:41`),
+and `test=leafrate`, which holds the leaf path's rates (review row P7).
+None counts at a release, where the design file's twelve runs give
+90.0%.
 
 The partition's draw left four survivors in `chunk_allocator`,
 `list_mgr` and `list_queue` and three in `part_ctrl` after partition
