@@ -603,15 +603,6 @@ routing.
      - 17,462 (trial route, 5 iterations); 10,216 (15 iterations)
      - not routed
      - 8,594 (cells)
-   * - Partition sign-off 11, partition fix 1's layout with the benches of d2da622 (part-signoff-11.rst)
-     - d2da622
-     - whole sign-off (SIGNOFF PASS, 29 checks)
-     - +5.5 (sign-off, functional mode)
-     - 0 (sign-off)
-     - +4.9 at FF (sign-off)
-     - --
-     - 0 (partition fix 1)
-     - --
    * - Top clock tree 13 and its global route (top-cts-13.rst)
      - 9747ba4 on top placement 27
      - global route
@@ -621,3 +612,21 @@ routing.
      - 18,767 (M6 10,617, M7 6,580)
      - not routed
      - 9,948 (cells)
+   * - Partition sign-off 11, partition fix 1's layout with the benches of d2da622 (part-signoff-11.rst)
+     - d2da622
+     - whole sign-off (SIGNOFF PASS, 29 checks)
+     - +5.5 (sign-off, functional mode)
+     - 0 (sign-off)
+     - +4.9 at FF (sign-off)
+     - --
+     - 0 (partition fix 1)
+     - --
+   * - Top placement 28, trial with copy 0 moved 55 um up (top-place-28.rst)
+     - 72700f2 with one uncommitted line in flow/top/node_copies.tcl
+     - detailed placement and trial route
+     - -163.0 (stage report)
+     - -1,440 (stage report)
+     - -78.8 (stage report, ideal clock)
+     - 9,300 (trial route, 5 iterations)
+     - not routed
+     - 9,070 (cells)
