@@ -51,6 +51,10 @@ input register about 90 ps of hold, since the port budgets count from
 the registers' mean arrival. And the node response wires to copy 0 cross
 `u_part4` at the copy's height, where the partition's own M6 wires and
 straps leave no horizontal track (capacity 0 over 4,531 gcell edges).
+Moving copy 0 55 um up on placement 27's cells took 27% off a trial
+route's overflow; a placement with the move (top placement 28, a trial,
+runs/top-place-28.rst) halved it but placed the scheduler elsewhere and
+lost 141 ps of setup, so the move is not yet in the flow.
 
 Since top route 10 the RTL carries deeper leaf FIFO lanes (44 records,
 for the throughput goal), the release of reserved entries at node
