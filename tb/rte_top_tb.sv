@@ -984,21 +984,21 @@ module rte_top_tb;
     sb.alarm_change(raised);
   endtask
 
+  // Planes of a child over its whole node
+  localparam plane_set_t FULL_LOW  = '0;
+  localparam plane_set_t FULL_HIGH = {8'd255, 8'd255, 8'd255};
+
   // A leaf child and the quadtree, both over the whole scene. Every ray
   // hits the leaf, so a ray issued in any partition under the alarm gives
   // a leaf record at once.
   function automatic logic [31:0] build_alarm_root(logic [31:0] quadtree);
     logic [31:0] root;
     node_t node;
-    plane_set_t full_low;
-    plane_set_t full_high;
-    full_low = '0;
-    full_high = {8'd255, 8'd255, 8'd255};
     root = new_pointer();
     node = empty_node(fp(0.0), fp(0.0), fp(64.0), scale_for(128.0));
     node.scale[2] = scale_for(32.0);
-    set_child(node, 0, LEAF, new_leaf(), full_low, full_high);
-    set_child(node, 1, INTERNAL, quadtree, full_low, full_high);
+    set_child(node, 0, LEAF, new_leaf(), FULL_LOW, FULL_HIGH);
+    set_child(node, 1, INTERNAL, quadtree, FULL_LOW, FULL_HIGH);
     node_memory[root] = node_word(node);
     return root;
   endfunction
@@ -1688,14 +1688,10 @@ module rte_top_tb;
   function automatic logic [31:0] build_rate_root();
     logic [31:0] root;
     node_t node;
-    plane_set_t full_low;
-    plane_set_t full_high;
-    full_low = '0;
-    full_high = {8'd255, 8'd255, 8'd255};
     root = new_pointer();
     node = empty_node(fp(0.0), fp(0.0), fp(0.0), UNIT_SCALE);
     for (int c = 0; c < 4; c++) begin
-      set_child(node, c, LEAF, new_leaf(), full_low, full_high);
+      set_child(node, c, LEAF, new_leaf(), FULL_LOW, FULL_HIGH);
     end
     node_memory[root] = node_word(node);
     return root;
